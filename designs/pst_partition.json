@@ -1,0 +1,38 @@
+{
+  "top": "pst_partition",
+  "files": [
+    "rtl/pst_pkg.sv",
+    "rtl/pst_regfile.sv",
+    "rtl/pst_clock_gate.sv",
+    "rtl/pst_bank.sv",
+    "rtl/pst_partition.sv"
+  ],
+  "inc": [],
+  "clocks": [{"port": "clk", "period_ns": 0.714, "target_ns": 0.714}],
+  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "bench": {
+    "top": "kaikoura_pst_tb",
+    "files": [
+      "rtl/pst_sync.sv",
+      "rtl/pst_reset_sync.sv",
+      "rtl/pst_clock_divider.sv",
+      "rtl/pst_sequencer.sv",
+      "rtl/pst_axi_regs.sv",
+      "rtl/pst_spine.sv",
+      "rtl/kaikoura_pst.sv",
+      "tb/kaikoura_pst_tb.sv"
+    ],
+    "inc": [],
+    "data": [],
+    "seconds": 40,
+    "instance": "dut.u_part0",
+    "plusargs": ["+test=workload"]
+  },
+  "spec": null,
+  "model": null,
+  "macros": ["fakeregfile_128x64"],
+  "platform": "asap7",
+  "flow": {"config": null, "sdc": ["constraints/pst_partition.sdc"]},
+  "goal": {"figure": null, "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

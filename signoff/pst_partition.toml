@@ -1,0 +1,58 @@
+include = "signoff/pst_partition.limits.toml"
+design = "designs/pst_partition.json"
+
+[vars]
+results = "build/flow/pst_partition/results/asap7/pst_partition/base"
+
+[files]
+synth = "$results/1_2_yosys.v"
+def = "$results/6_final.def"
+gds = "$results/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/pst_partition.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/pst_partition.sdc"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/fakeregfile_128x64.sv"]
+
+# port budgets
+[[timing.port]]
+name = ["upd_*", "flush_*"]
+modes = ["func"]
+input_ns = [-0.045, 0.545]
+output_ns = [0.0, 0.545]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["spine_*", "rst_n", "hop_*"]
+modes = ["func"]
+input_ns = [-0.045, 0.400]
+output_ns = [0.0, 0.400]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in", "scan_out"]
+stage = "layout"
+reason = "the scan flops, the chain and its lockup latch are inserted in layout; the ports stand in the RTL with scan_out tied low"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup*"]
+reason = "the chain ends in a lockup latch open on the low phase, so the next partition on another clock tap takes it without a hold race"
