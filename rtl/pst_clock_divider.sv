@@ -22,7 +22,7 @@ module pst_clock_divider (
   pst_clock_gate u_gate (
     .clk(clk),
     .enable(phase_q),
-    .test_enable(scan_en),
+    .scan_en(scan_en),
     .gated_clk(axi_clk)
   );
 
