@@ -1,0 +1,593 @@
+Kaikoura-PST specification
+==========================
+
+Kaikoura-PST keeps track of every dirty line of the 32-slice last-level cache (LLC) of the server processor.
+On a power-fail warning its sequencer has every one of those lines written back to DRAM before the hold-up energy runs out.
+The LLC holds 60 MB in 64-byte lines, and each slice has 2,048 sets of 15 ways served by two tag pipes.
+Each tag pipe reports every change of a line's dirty state on an update port, and on the walk command it receives a flush request for each line that is still dirty on its flush port.
+
+The design is one hardened partition, ``pst_partition``, placed eight times as ``u_part0`` to ``u_part7``, and a top level, ``kaikoura_pst``, which holds the spine ``u_spine`` (``pst_spine``) and the wiring between them.
+A partition tracks four slices through eight tag pipes.
+The spine holds the power-fail sequencer, the deadline timer, the AXI4-Lite registers, the clock divider and the reset synchronisers.
+The kit is ASAP7 and the core clock runs at 1.4 GHz.
+Ports and registers are specified in :doc:`interface`.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - cells (estimate)
+   * - partition
+     - ``pst_partition``
+     - ``u_part0`` to ``u_part7``
+     - 35,000 each
+   * - top
+     - ``kaikoura_pst``, holding ``u_spine``
+     - one
+     - 25,000 of its own
+
+Figures marked as estimates rest on the plan, on the typical-only Liberty of the SRAM macro or on its abstract power model.
+They are replaced by measured figures as the runs report them.
+
+
+Sets, ways and banks
+--------------------
+
+The partition's package sets the bank count ``BANKS`` to 8, and its elaboration check rejects every value other than 8 and 16.
+At 8, bank ``p`` serves tag pipe ``p`` of the partition.
+Tag pipe ``n`` of the top is pipe ``p = n mod 8`` of partition ``k = n / 8``, which serves slice ``4k + p/2`` and the sets of that slice whose set bit 0 equals ``p mod 2``.
+A bank therefore tracks 1,024 sets of 15 ways (15,360 lines) in two ``fakeregfile_128x64`` macros of 128 rows by 64 bits.
+The update word is decoded as follows.
+
+.. list-table::
+   :header-rows: 1
+
+   * - field
+     - bits
+     - use
+   * - set
+     - ``[10:0]``
+     - bit 0 must equal ``p mod 2``, bit 1 selects the macro, bits 3:2 select the field ``f`` of the word, bits 10:4 select the row
+   * - way
+     - ``[14:11]``
+     - way ``w`` from 0 to 14 is bit ``16f + w`` of the word, and 15 is not a way
+   * - dirty
+     - ``[15]``
+     - 1 for a dirtying update, 0 for a cleaning one
+
+Each 64-bit word holds the dirty vectors of four sets in 16-bit fields.
+Bit 15 of every field has no line and is masked wherever a field is tested.
+A dirtying update writes ones under a one-hot mask on its way's bit, and a clean update writes zeros under the same mask, so no update needs a read of the old contents.
+An update whose way is 15 or whose set bit 0 is wrong completes its handshake, writes nothing and is counted on ``spine_drops``.
+
+The rows at one address in both macros of a bank form a pair, which covers eight sets and 120 lines.
+Each bank keeps two 128-bit registers indexed by pair.
+The summary bit of a pair is set by every dirtying update to it and cleared only when a read finds both rows clean.
+The mark of a pair is set by every clean update to it and cleared when a read of the pair is issued.
+
+At ``BANKS = 16`` each bank holds one macro, its summary bit covers two consecutive rows and two banks share the flush port of one tag pipe.
+Both values keep 16 macros and 1,024 summary bits in a partition.
+Four banks are not accepted, because two tag pipes would then compete for one macro write port and a single walker would miss the first-flush bound.
+
+
+Update pipeline
+---------------
+
+Cycle 0 is the clock edge at which the handshake completes at the partition's pin.
+The port register runs on the ungated clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+     - action
+   * - 0
+     - port register
+     - takes the update when ``upd_valid`` and ``upd_ready`` are both high
+   * - 1
+     - write register
+     - holds macro, row, mask and data, sets the summary bit (dirty) or the mark (clean), counts a drop
+   * - 2
+     - macro write
+     - the masked write reaches the macro
+   * - 3
+     - macro read
+     - the first read that returns the new contents
+   * - 4
+     - read data register
+     - the walker holds the updated row
+
+An update is therefore visible to the walker by cycle 4, which is the bound of the specification.
+The pipeline never stalls, and ``upd_ready`` is low only in reset and during the initialization pass, so a tag pipe can issue one update every cycle.
+
+
+Walker
+------
+
+Each bank's walker issues at most one pair read a cycle.
+It scrubs while the walk command is low and walks while it is high.
+A read passes through the following stages, where cycle ``r`` is the edge at which the search result is registered as the read row.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - ``r``
+     - read row register (the read is issued)
+   * - ``r+1``
+     - macro read of both rows
+   * - ``r+2``
+     - read data register, where the result is judged
+   * - ``r+3``
+     - way-search queue (a dirty result while walking)
+
+A result is clean when neither row has a dirty bit outside bit 15 of each field.
+
+Summary clear and the sticky flag
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every read in flight carries a sticky flag.
+The flag is set by any dirtying update to the same pair whose cycle 1 falls at or after cycle ``r`` of the read.
+A clean result without the sticky flag clears the summary bit, and any other result leaves it set.
+A set and a clear of one summary bit on the same edge leave it set.
+An update whose write reaches the macro on the edge of the read (update cycle 1 equal to ``r``) is thus caught, and so is one that arrives while a clean result waits to be judged.
+
+Scrub and the marked-pair register
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A summary bit stays set after evictions have cleaned its pair until a read finds the pair clean.
+Stale bits would delay the first flush of a walk, so the walker scrubs between walks.
+The scrub reads set pairs one a cycle, marked pairs first, and its results only clear summary bits.
+It never issues a flush.
+A mark set and cleared on the same edge stays set, because a read issued on the edge of the clean update's cycle 1 cannot see its write.
+
+A set pair without a mark has had no clean update since its last read was issued, so it holds a dirty line.
+The walk's search relies on this when it takes unmarked pairs first.
+
+Walk passes
+~~~~~~~~~~~
+
+When the bank's walk register rises, the walker freezes a copy of the marks (``walk_marks``) and starts a pass by loading ``pass_pending`` from the summary.
+The search then takes pending pairs that are not marked in ``walk_marks`` first and the marked ones after them.
+It never picks a pair whose read is in the read pipeline or in the way-search queue.
+Issuing a read clears the pair's pending bit.
+Marks that change after the walk started do not change the order of that walk.
+
+A clean result is dropped.
+A dirty result enters the way-search queue, which holds at least two pairs of 120 bits with their row.
+The way search emits one flush a cycle into the flush port's skid buffer, and the order of the flushes of a bank is free.
+The search issues a read only while the queue has room for it and for every read already in flight.
+A scrub read that is still in flight when the walk starts is either queued for flushing or dropped, and in the second case its pair stays pending and is read again in the same pass.
+
+A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
+The next pass starts over the summary bits still set once 64 cycles (the pass hold-off) have passed since the bank's last flush handshake.
+The hold-off must cover the tag pipe's round trip from a flush handshake to the clean update of that line at the update port.
+A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
+A slower round trip costs repeated flushes, never a lost line.
+
+A bank is done when it is walking, its summary is zero and its read pipeline, queue and skid buffer are empty.
+The partition is done when its eight banks are done.
+The walker keeps walking while the command is high, so a dirtying update that arrives later is flushed in a later pass.
+
+Walk command to first flush
+~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the edge at which the sequencer's walk register rises.
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - stage
+   * - 0
+     - sequencer walk register
+   * - 1
+     - spine repeater register of the partition
+   * - 2
+     - partition input register (``walk_q``)
+   * - 3
+     - bank walk register, ``walk_marks`` and ``pass_pending`` loaded
+   * - 4
+     - search result registered as read row
+   * - 5
+     - macro read
+   * - 6
+     - read data register
+   * - 7
+     - way search
+   * - 8
+     - flush port register (head of the skid buffer)
+
+The specification requires the first flush on every flush port of a bank with dirty lines by cycle 11, and the pipeline reaches it at cycle 8.
+The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the three spare cycles allow three clean marked pairs to be read first.
+Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked set pairs do not pile up.
+
+A fully dirty partition walks at one flush a cycle on every port.
+With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
+The confirming pass follows after the hold-off and clears the bits of lines whose clean updates have returned.
+
+Initialization pass
+-------------------
+
+Macro contents are undefined after power-up and after scan shift.
+When its reset pipeline releases, each bank therefore writes zero under a full mask into all 128 rows of both macros, one row a cycle (128 cycles), and only then raises ``upd_ready``.
+A core reset that arrives during the pass restarts it.
+Macro write enables are held off while ``scan_en`` is high, so a functional run after scan shift must begin with a core reset.
+``upd_ready`` rises within 140 clock cycles of the rise of ``rst_n`` at the top's pin.
+
+Hop word
+--------
+
+Each column of partitions forms one chain.
+The spine drives ``hop_in`` of the northmost partition (0 or 4) with the walk-done token set while the column's walk command is high and a zero count.
+Every partition registers ``hop_in`` and drives ``hop_out`` to its southern neighbour from a register, and ``hop_out`` of partition 3 or 7 returns to the spine.
+
+.. list-table::
+   :header-rows: 1
+
+   * - bits
+     - field
+     - value driven by a partition
+   * - 31
+     - token
+     - incoming token AND the partition's done
+   * - 30:0
+     - count
+     - incoming count plus the partition's own count, saturating
+
+The own count is the saturating number of flush handshakes of the partition since ``spine_walk`` rose, and it is cleared while ``spine_walk`` is low.
+A partition is never done while ``spine_walk`` is low.
+
+A column is done when its token has been high at the spine for 16 consecutive cycles (``TOKEN_HOLD``).
+The count runs while the walk command is high and is held at zero during CORE_FLUSH, so that no token seen before the cores have acknowledged can end the walk.
+The hold must exceed the delay from a partition's update pin to the token at the spine, which is 10 cycles (estimate): 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
+
+Sequencer
+---------
+
+The sequencer runs on ``clk`` and has five states.
+``pwr_fail_warn`` passes through a two-stage synchroniser, and the synchronised warning's rising edge starts a sequence.
+A warning that is high when reset ends also starts one.
+The sequence starts at most 4 cycles after the warning rises at the pin.
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - code
+     - drives
+     - next state
+   * - IDLE
+     - 0
+     - walk command from ``CTRL.sw_walk``
+     - CORE_FLUSH when the synchronised warning rises
+   * - CORE_FLUSH
+     - 1
+     - ``core_flush_req`` for every core in ``CORE_MASK``, walk command from ``CTRL.sw_walk``
+     - LLC_WALK when every masked core has acknowledged or ``CORE_LIMIT`` expires
+   * - LLC_WALK
+     - 2
+     - walk command
+     - DRAM_DRAIN when both columns are done or ``WALK_LIMIT`` expires
+   * - DRAM_DRAIN
+     - 3
+     - walk command, ``dram_drain_req`` on all eight channels during a request
+     - DONE when the drain completes or ``DRAIN_LIMIT`` expires, LLC_WALK after a token falls
+   * - DONE
+     - 4
+     - ``pf_done``
+     - IDLE when the synchronised warning and every acknowledge are low
+
+``pf_active`` is high in codes 1 to 3.
+
+Core flush
+~~~~~~~~~~
+
+Each masked core takes a four-phase handshake on ``core_flush_req`` and ``core_flush_ack``.
+A core has acknowledged when its ack is high while its request is high.
+Its ack means that every write-back of that core has reached the tracker's update ports.
+Each core's request falls once its ack has been seen, and any request still high falls when the sequencer leaves CORE_FLUSH.
+The return of the acks to zero completes in the background.
+At ``CORE_LIMIT`` the cores that have not acknowledged are recorded in ``CORE_MISS``.
+
+Walk and drain
+~~~~~~~~~~~~~~
+
+The walk command rises on entry to LLC_WALK and stays high until DONE, through every drain.
+At ``WALK_LIMIT`` the columns that are not done are recorded, and the drain that follows is final.
+
+On entry to DRAM_DRAIN all eight ``dram_drain_req`` rise.
+A channel's ack must mean that its write queue has written to DRAM every write-back whose clean update reached the tracker before ``dram_drain_req`` rose, including write-backs still in transit to the channel.
+A normal drain completes when all eight acks are high and both tokens have stayed high since the requests rose.
+If a token falls first, the sequencer drops the requests, waits in DRAM_DRAIN for every ack to fall and returns to LLC_WALK.
+A final drain ignores the tokens and completes on the acks alone.
+At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
+
+After the core flush, dirtying updates can come only from cores that missed ``CORE_LIMIT`` or are outside ``CORE_MASK``.
+The token check catches such an update when it reaches its port more than 10 cycles (estimate, see Hop word) before the drain completes.
+
+Limits, deadline and DONE
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each phase has a timer, loaded with its limit when the sequence starts, that counts the cycles spent in the phase.
+The timers are not reloaded when the sequencer returns to a phase, so the time in each phase is bounded by its limit and every sequence reaches DONE.
+The wait for the acks to fall after a token fall counts as drain time.
+A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
+
+The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
+``pf_miss`` rises when ``ELAPSED`` exceeds ``DEADLINE`` and stays high until the next sequence starts.
+The deadline does not change the course of the sequence.
+
+DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.
+A later warning then starts a full new sequence, which clears the status and miss registers.
+
+Software walk
+~~~~~~~~~~~~~
+
+``CTRL.sw_walk`` raises the walk command while the sequencer is in IDLE.
+A warning during a software walk starts the normal sequence, and the walk command stays high from the software walk through to DONE, so the partitions' flush counts include the flushes of the software walk.
+
+
+Clocks, modes and resets
+------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - source
+     - period
+     - modes
+   * - ``clk``
+     - port ``clk``
+     - 714 ps in func, 10 ns in shift
+     - func, shift
+   * - ``axi_clk``
+     - ``pst_clock_divider``, a clock gate on ``clk`` whose enable ``phase_q`` toggles every cycle
+     - 1,428 ps
+     - func
+   * - ``axi_clk_out``
+     - output port forwarding ``axi_clk`` to the AXI master
+     - 1,428 ps
+     - func
+
+The mode func has ``scan_en`` low.
+The mode shift has ``scan_en`` high, which opens every bank clock gate and the divider's gate and holds every macro write enable off.
+Every flop is a scan flop except the two kit stages of each reset synchroniser, and no scan chain ends on the first stage of a synchroniser.
+Every reset is synchronous behind the synchronisers.
+The AXI registers sit on ``clk`` and are written from the ``axi_clk`` domain, which is the same clock gated, so those paths are timed as synchronous.
+
+Resets
+~~~~~~
+
+``rst_n`` is the core reset and resets both domains.
+``pst_reset_sync`` on ``clk`` clears two kit flops at once (``rst_async_n``) and releases them after two edges.
+A third, ordinary flop gives ``rst_sync_n``, so every flop behind it sees the assertion on the same edge.
+Each partition receives ``rst_sync_n`` through one repeater register in the spine and passes it through a two-stage reset pipeline.
+``upd_ready`` is cleared from the first stage and the bank logic from the second, so the port refuses updates before the logic behind it is reset.
+The divider's ``phase_q`` is reset to 0 in the first cycle of reset and ``axi_clk`` keeps running, so the synchronous resets of the ``axi_clk`` domain act.
+A core reset clears the tracked state, returns the sequencer to IDLE, restores every register's reset value and starts the initialization pass.
+The LLC must be reset with it.
+
+``axi_rst_n`` resets the AXI slave's ``axi_clk`` logic alone.
+The ``axi_clk`` domain's synchroniser takes ``rst_n`` AND ``axi_rst_n`` and is built like the one on ``clk``.
+Every AXI ready and valid output is gated by ``axi_rst_async_n`` and falls as soon as either reset is asserted.
+An AXI reset alone aborts the transfer in progress without a response and keeps every register, the sequencer, the partitions and the initialization pass as they are.
+There is no reset of the ``clk`` domain alone.
+
+.. _reset-lengths:
+
+Reset lengths
+~~~~~~~~~~~~~
+
+``rst_n`` must stay low for at least 8 ``clk`` cycles, and ``axi_rst_n`` for at least 4 ``axi_clk`` cycles (8 ``clk`` cycles).
+Each length is the depth of the reset's longest path counted at one cycle a stage, plus the phase of its slowest clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - path element
+     - ``rst_n`` (``clk`` cycles)
+     - ``axi_rst_n`` (``axi_clk`` cycles)
+   * - two synchroniser stages
+     - 2
+     - 2
+   * - synchronised-assertion stage
+     - 1
+     - 1
+   * - spine repeater register
+     - 1
+     -
+   * - partition reset stages
+     - 2
+     -
+   * - clock phase (divider, or the pin against ``axi_clk``)
+     - 2
+     - 1
+   * - minimum length
+     - 8
+     - 4
+
+The two kit stages clear at once, so the count is pessimistic by two cycles.
+A reset of this length is still low at the pin when the last flop of both domains has been reset on an edge of its own clock.
+Every flop is therefore in reset at one time, and a flop that is released first never takes a transfer from one that still holds state from before the reset, such as an AXI write held in the ``axi_clk`` domain for a register on ``clk``.
+The pipelines, skid buffers and handshakes are cleared by the same synchronous reset and need no further length.
+The initialization pass starts when the partition's reset pipeline releases, whatever the length of the reset.
+
+
+Floorplan
+---------
+
+Partition
+~~~~~~~~~
+
+The data flow sets the plan.
+Tag-pipe pins on the outer edge feed the port registers and bank logic, the macros take the writes, and the flush requests return to the same edge.
+The spine interface and the clock pin are on the inner edge, and the hop pins on the top and bottom edges near the inner corner.
+The master has its outer edge on the west, and the right column uses it mirrored (MY).
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - macro area
+     - 16 macros of 8.36 by 33.6 um
+     - 4,494 um2
+   * - cell area (estimate)
+     - 35,000 cells with scan at about 0.13 um2 each
+     - 4,500 um2
+   * - core area (estimate)
+     - macros and cells at the starting utilization of 62%
+     - 14,500 um2
+   * - outline (estimate)
+     - 1:1.5 tall
+     - about 98 by 147 um
+   * - macro band
+     - MY, channel, R0, MY, channel, R0 with channels of 14 to 18 um (4 x 8.36 + 2 x 14 = 61.4 um)
+     - 62 to 70 um wide
+   * - outer-edge strip
+     - port registers and skid buffers within 20 um of their pins
+     - at least 15 um
+   * - inner strip (estimate)
+     - outline width less the band and the outer strip
+     - 13 to 21 um
+   * - bank pair quarter
+     - one row of four upright macros (33.6 um) and the rows between quarters
+     - a quarter of the height, about 37 um
+
+Each pair of banks owns a quarter of the height, with the pins of its two tag pipes (70 pins) in that quarter.
+Its four macros stand in one row, so that each bank's two macros face their own channel with their pins and the next bank's macros stand back to back with them.
+Stacking two macros instead would need 67.2 um in a 37 um quarter.
+The channels are at least 14 um wide because narrower rows beside a macro get no well taps.
+Each bank's write registers, read data register and way search sit in its channel, and its summary and walker beside them.
+The spine interface, hop registers and flush counting run along the inner edge.
+The outer strip is only lightly filled by the port registers and skid buffers, and the rest of it takes the hold padding of the tag-pipe inputs.
+The partition is wider than its area alone would give, and its width and height are set from the first synthesis with this band.
+
+Top
+~~~
+
+The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in the right from north to south, with the spine between the columns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - derivation
+     - value
+   * - row channels
+     - hop wiring and fill between partition rows
+     - at most 12 um
+   * - column height (estimate)
+     - 4 x 147 um + 3 x 12 um
+     - 624 um
+   * - spine (estimate)
+     - sequencer, registers, repeaters and the trunks of the clock tree along the column height
+     - about 20 um wide
+   * - west and east strips
+     - 1,120 tag-pipe port buffers a side (32 pipes of 35 signals), in rows wide enough for well taps
+     - 14 um
+   * - north and south margins (estimate)
+     - buffers of the spine's ports and the hop wiring to partitions 0, 3, 4 and 7
+     - about 20 um
+   * - die (estimate)
+     - 14 + 98 + 20 + 98 + 14 um by 20 + 624 + 20 um
+     - about 244 by 664 um
+
+Signals route up to M7, the clock tree's trunks use M6 and M7, and M8 and M9 carry power to the partitions' M6 pins.
+The tag-pipe pins on the die's west and east edges face the partitions' outer-edge pins.
+
+Clock tree
+----------
+
+The top's own script builds an H-tree.
+Its root is at the die centre, a trunk runs north and south to the centre of each half and then of each row, and branches run east and west to the eight partition clock pins, which sit on the inner edges at mid-height.
+The eight tap buffers have identical wiring, and their arrivals must lie within 20 ps of each other at SS.
+The tap spread is reported at SS and FF.
+The spine's registers hang on a separate branch from the root whose delay matches a tap plus a partition tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - quantity
+     - budget
+   * - clock port to partition tap (estimate)
+     - about 250 ps
+   * - partition pin to flop (estimate)
+     - about 350 ps
+   * - insertion, root to flop
+     - at most 646 ps (46 ps above the estimate)
+   * - skew over every flop of both levels
+     - at most 120 ps, split as 20 ps between taps, 80 ps in a partition and 20 ps for the spine branch (estimate)
+
+Timing is signed off at SS (0.63 V, 100 C) with 5% OCV, early and late, and hold also at FF.
+Setup uncertainty is 21 ps and hold uncertainty 10 ps.
+
+The macros need 50 ps of hold on every input (typical-only Liberty, estimate).
+Their clock pins therefore hang on a branch that arrives 50 to 60 ps before the bank's flops at FF, because hold padding on every macro input would break the hold-buffer budget.
+This offset is intended and the macros' clock pins are left out of the skew figure.
+
+The branches to the taps split near the root, so about 500 ps of each path's clock (estimate) is not shared between two partitions.
+A path between taps loses 25 ps of hold to 5% OCV on that unshared clock, and up to 20 ps to the tap spread.
+Inputs launched from another tap (``hop_in``, ``spine_walk`` and ``rst_n``) therefore get 45 ps of hold margin in their budgets and are padded in the receiving partition.
+Flat timing across both levels on extracted parasitics at SS and FF confirms it.
+
+Port budgets
+------------
+
+Each partition port has its own budget, derived from the top's worst case and counted from the partition's mean clock arrival.
+Port registers sit on ungated leaves within 30 ps of that mean.
+For a tag-pipe port the top allows 464 ps outside, the top's port buffer and wire take 30 ps (estimate), 5% OCV on the unshared clock takes 25 ps and the tap spread 20 ps, so the partition sees 539 ps outside and keeps 154 ps inside after the setup uncertainty.
+A path between partitions, or between the spine and a partition, gives its sender 193 ps from clock to pin and its receiver 433 ps from pin to register, so that with 20 ps of wire, 45 ps of OCV and spread and the setup uncertainty the two budgets fit in the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - group
+     - ports
+     - input max / min (ps)
+     - output max / min (ps)
+   * - update
+     - ``upd_valid``, ``upd_data``, ``upd_ready``
+     - 539 / -45
+     - 539 / -45
+   * - flush
+     - ``flush_ready``, ``flush_valid``, ``flush_data``
+     - 539 / -45
+     - 539 / -45
+   * - spine
+     - ``spine_walk``, ``rst_n``, ``spine_drops``
+     - 260 / -45
+     - 500 / 0
+   * - hop
+     - ``hop_in``, ``hop_out``
+     - 260 / -45
+     - 500 / 0
+   * - scan (shift, 10 ns)
+     - ``scan_en``, ``scan_in``, ``scan_out``
+     - 7,000 / 0
+     - 3,000 / 0
+
+A negative minimum asks the partition to hold its input or output that much beyond its own mean clock.
+The tag-pipe outputs carry the hold margin themselves because their receiver lies outside the design.
+Between taps the receiver pads, so outputs to the spine and the next partition keep a minimum of 0.
+Every scan segment ends in a lockup latch that launches half a period late, which gives the scan ports their wide windows.
+
+Power, threshold voltages and hold buffers
+------------------------------------------
+
+The static IR drop may reach 3% per rail across both levels, because the drops of the levels add.
+The partition takes 0.5%, since its drop from its M6 pins is small, and the top takes 2.5%.
+Sixteen macros at 1.2 mW each (estimate, abstract model) put about 1.3 W/mm2 on a partition.
+The top is therefore fed from pad-sized sources on M9 at a pitch of 50 um or less.
+In the partition, M1 and M2 carry the rails, M5 straps cross the macros to reach their M4 pins, and M6 straps are the partition's supply pins.
+
+SLVT cells may make up at most 35% of the cells, and LVT cells are free.
+Hold buffers must stay under 7% of the cell area at each level.
+Insertion, skew, tap spread, hold-buffer area, the SLVT share and utilization are measured by the project's own scripts after clock tree synthesis and after routing.
