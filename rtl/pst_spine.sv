@@ -76,13 +76,11 @@ module pst_spine (
 
   logic [7:0]   walk_repeat_q;
   logic [7:0]   reset_repeat_q;
-  logic         walk_seen_q;
   logic [31:0]  hop_left_q;
   logic [31:0]  hop_right_q;
   logic [30:0]  flush_left_q;
   logic [30:0]  flush_right_q;
   logic [127:0] drops_q;
-  logic         walk_rise;
 
   // resets
   pst_reset_sync u_core_reset (
@@ -185,26 +183,13 @@ module pst_spine (
     drops_q <= part_drops;
   end
 
-  // Flush counts keep their largest value since the walk command rose. The chains clear from the north
-  // when the walk ends and pass partial sums on the way, so the last word to arrive is not the total.
+  // flush counts follow the chains while the walk command is high
   always_ff @(posedge clk) begin
-    walk_seen_q <= walk;
-  end
-
-  assign walk_rise = walk & ~walk_seen_q;
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n || walk_rise) begin
+    if (!core_rst_n) begin
       flush_left_q <= 31'd0;
-    end else if (hop_left_q[30:0] > flush_left_q) begin
-      flush_left_q <= hop_left_q[30:0];
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!core_rst_n || walk_rise) begin
       flush_right_q <= 31'd0;
-    end else if (hop_right_q[30:0] > flush_right_q) begin
+    end else if (walk) begin
+      flush_left_q <= hop_left_q[30:0];
       flush_right_q <= hop_right_q[30:0];
     end
   end
