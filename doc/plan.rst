@@ -543,8 +543,10 @@ Port budgets
 
 Each partition port has its own budget, derived from the top's worst case and counted from the partition's mean clock arrival.
 Port registers sit on ungated leaves within 30 ps of that mean.
-For a tag-pipe port the top allows 464 ps outside, the top's port buffer and wire take 30 ps (estimate), 5% OCV on the unshared clock takes 25 ps and the tap spread 20 ps, so the partition sees 539 ps outside and keeps 154 ps inside after the setup uncertainty.
-A path between partitions, or between the spine and a partition, gives its sender 193 ps from clock to pin and its receiver 433 ps from pin to register, so that with 20 ps of wire, 45 ps of OCV and spread and the setup uncertainty the two budgets fit in the period.
+For a tag-pipe port the top allows 464 ps outside, the top's port buffer and wire take 36 ps (estimate), 5% OCV on the unshared clock takes 25 ps and the tap spread 20 ps.
+The partition therefore sees 545 ps outside and keeps 148 ps inside after the setup uncertainty.
+A path between partitions, or between the spine and a partition, gives each end 400 ps outside and 293 ps inside.
+The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread add up to 358 ps, so each budget keeps 42 ps in hand.
 
 .. list-table::
    :header-rows: 1
@@ -555,29 +557,29 @@ A path between partitions, or between the spine and a partition, gives its sende
      - output max / min (ps)
    * - update
      - ``upd_valid``, ``upd_data``, ``upd_ready``
-     - 539 / -45
-     - 539 / -45
+     - 545 / -45
+     - 545 / 0
    * - flush
      - ``flush_ready``, ``flush_valid``, ``flush_data``
-     - 539 / -45
-     - 539 / -45
+     - 545 / -45
+     - 545 / 0
    * - spine
      - ``spine_walk``, ``rst_n``, ``spine_drops``
-     - 260 / -45
-     - 500 / 0
+     - 400 / -45
+     - 400 / 0
    * - hop
      - ``hop_in``, ``hop_out``
-     - 260 / -45
-     - 500 / 0
-   * - scan (shift, 10 ns)
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 7,000 / 0
-     - 3,000 / 0
+     - 400 / -45
+     - 400 / 0
+   * - scan (shift, 10 ns period)
+     - ``scan_in``, ``scan_out``
+     - 2,500 / 0
+     - 2,500 / 0
 
-A negative minimum asks the partition to hold its input or output that much beyond its own mean clock.
-The tag-pipe outputs carry the hold margin themselves because their receiver lies outside the design.
-Between taps the receiver pads, so outputs to the spine and the next partition keep a minimum of 0.
-Every scan segment ends in a lockup latch that launches half a period late, which gives the scan ports their wide windows.
+A negative minimum makes the partition hold its input that much beyond its own mean clock.
+The receiving side pads, so the inputs carry the 45 ps hold margin and the outputs keep a minimum of 0.
+``scan_en`` is constant in each mode and has no budget.
+Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
 
 Power, threshold voltages and hold buffers
 ------------------------------------------
