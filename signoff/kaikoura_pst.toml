@@ -22,7 +22,7 @@ sdc = ["constraints/kaikoura_pst.sdc"]
 name = "pst_partition"
 lef = "$partition/pst_partition.lef"
 gds = "$partition/6_final.gds"
-lib = { slow = "$partition/pst_partition_slow.lib", typical = "$partition/pst_partition_typical.lib", fast = "$partition/pst_partition_fast.lib" }
+lib = { slow = "$partition/pst_partition_slow.lib", typical = "$partition/pst_partition_typ.lib", fast = "$partition/pst_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
