@@ -1,0 +1,102 @@
+Design review
+=============
+
+The plan was reviewed before design work, against the requirements and the plan alone.
+Each finding was shown with a concrete failing case, and the plan was changed before the RTL was written.
+The fixes are part of :doc:`plan`.
+Test runs are named as in the testbench, and layout checks by the script or sign-off check that covers them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-1
+     - serious
+     - Evictions clean pairs without clearing their summary bits. A bank with all 128 bits set and only pair 0x7F dirty reads 127 clean pairs first, so its first flush comes at cycle 135 or later instead of 11.
+     - A scrub between walks, a register of pairs marked by clean updates, marked pairs scrubbed first and unmarked set pairs walked first.
+     - directed run, pipeline model check
+   * - DR-2
+     - serious
+     - With four banks two tag pipes share a macro write port. Two dirtying updates for one macro in the same cycle leave one write without a slot, and that line is never flushed. One walker for two pipes also misses the first-flush bound and doubles the walk.
+     - Only 8 and 16 banks are accepted.
+     - the package's elaboration check, trial synthesis
+   * - DR-3
+     - serious
+     - An update accepted at ``t`` writes its macro at ``t+2``, the edge at which the walker's read of that row samples. The read returns the old, clean row and the summary bit clears at ``t+5`` over a dirty line. A clean result waiting in the read data register has the same gap.
+     - A sticky flag on every read in flight, set by a dirtying update to its pair from the edge its row is registered, which stops the clear.
+     - directed run, pipeline model check
+   * - DR-4
+     - serious
+     - Four macros facing 14 um channels with their pins need 61.4 um, which does not fit the middle third (33 um) of a 100 um partition. Stacking two needs 67.2 um of a 37.5 um quarter.
+     - A macro band MY, channel, R0, MY, channel, R0 of 62 to 70 um, with the partition's width set from the first synthesis.
+     - the floorplan check script, the first placed run
+   * - DR-5
+     - serious
+     - Every macro input needs 50 ps of hold at every corner. At about five buffers an input the padding takes 8 to 10% of the cell area, over the 7% budget.
+     - Macro clock pins on a branch that arrives 50 to 60 ps ahead of the bank's flops at FF.
+     - the hold-buffer area script after clock tree synthesis and after routing, at both levels
+   * - DR-6
+     - serious
+     - Sixteen macros at 1.2 mW on 0.015 mm2 give 1.28 W/mm2. A top grid fed from point sources would drop about 2.2% at that density, over a 2% share, while a partition's own drop is about 0.2%.
+     - IR split as 0.5% for the partition and 2.5% for the top, with pad-sized sources on M9 at 50 um pitch or less.
+     - signoff ir at both levels with the workload's power
+   * - DR-7
+     - serious
+     - At the top one mean clock arrival serves the port registers of eight partitions whose clocks split at the root. OCV on the unshared clock, the tap spread and the port-register window cut the 229 ps inside window to 150 to 180 ps, so a partition closed to its own budget fails at the top.
+     - Partition port budgets derived from the top's worst case, port registers on ungated leaves near the mean, and a hold budget on tag-pipe inputs.
+     - flat timing at SS and FF on every tag-pipe port, the budget table of the specification
+   * - DR-8
+     - serious
+     - Each die edge carries 1,120 tag-pipe ports that each need a buffer, and the column ends carry the hop wiring, but the die has no cell rows outside the partitions, spine and channels.
+     - Cell strips of at least 14 um on the west and east edges and margins at the north and south ends.
+     - the floorplan check script, the top's placement, the electrical check of sign-off
+   * - DR-9
+     - serious
+     - Macro contents are undefined after power-up and scan shift. In four-state simulation the first walk reads X and the sequencer goes unknown. In silicon random ones become flushes, and a one in bit 15 can never be cleaned, so the walk never ends.
+     - An initialization pass writes zero into every row after each reset with ``upd_ready`` low, bit 15 is masked, and macro writes are held off during shift.
+     - four-state reset simulation, random run, directed run (bit 15 preset), bad_update run (way 15)
+   * - DR-10
+     - serious
+     - Every flop resets at a clock edge. A master sees ``awready`` or ``rvalid`` still high at the edge at which the slave resets, or for the whole reset if ``axi_clk`` stops, and an update completing at the edge that resets its port register is lost.
+     - AXI ready and valid gated by the asynchronously asserted reset, ``axi_clk`` running through core reset, and ``upd_ready`` reset one stage ahead of the logic behind it.
+     - reset_alone run, reset_min run
+   * - DR-11
+     - serious
+     - A core that never acknowledges, or a flush port held not ready, keeps the sequencer in one phase forever. The deadline flags a miss, but the walk and the drain never run.
+     - A limit register for each phase. At expiry the sequencer records what did not finish and moves on.
+     - warning run
+   * - DR-12
+     - serious
+     - A write-back still crossing the mesh when its core acknowledges reaches the update port after both tokens were taken as done, and its line is never flushed.
+     - ``core_flush_ack`` means every write-back delivered, the walk command stays high until DONE, and the drain completes only with both tokens high throughout, otherwise the walk resumes.
+     - directed run (dirtying update during the drain), message model check
+   * - DR-13
+     - minor
+     - A fully dirty walk needs a confirming pass after its 15,360 flush cycles, and a sparse bank re-reads its one dirty pair every few cycles and floods its port with repeated flushes until the clean update returns.
+     - A pass hold-off of at least the tag pipe's round trip, the walk time stated with the confirming pass, and repeated flushes allowed at the interface.
+     - workload run (walk figure), directed run (repeated flushes in a sparse bank)
+
+A second review worked five more cases through the fixed plan.
+Each is now a rule of the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - case
+     - outcome
+   * - A drain acknowledge could be given for the write-backs already queued at the channel while others are still in transit to it.
+     - Handled in the specification as a rule for the memory controller (Walk and drain). The tracker cannot observe it at its ports, so no run covers it.
+   * - A warning that falls during a sequence, and a return to IDLE while acknowledges are still high.
+     - Handled in the specification (Limits, deadline and DONE). Covered by the warning run.
+   * - Flops behind one synchronous reset that see its assertion on different edges, and AXI outputs that stay high until an edge.
+     - Handled in the specification (Resets). Covered by the reset_alone and reset_min runs.
+   * - A drain after an expired walk limit that waits for tokens that will not rise, and phase timers restarted on every return.
+     - Handled in the specification (Walk and drain, Limits, deadline and DONE). Covered by the directed run.
+   * - A walk search that picks a pair whose read is in flight, or whose order changes as marks change during the walk.
+     - Handled in the specification (Walk passes). Covered by the directed run.
