@@ -25,7 +25,7 @@ package pst_pkg;
   localparam int FIELD_BITS = 16;
   localparam int PAIR_SETS = 8;
   localparam int PAIR_BITS = PAIR_SETS * WAYS;
-  localparam int QUEUE_DEPTH = 4;
+  localparam int QUEUE_DEPTH = 3;
   localparam int HOLDOFF = 64;
 
   // port words
