@@ -455,7 +455,7 @@ No port accepts a transfer while the logic behind it is in reset.
      - low at once
      - may rise once the ``axi_clk`` domain's synchroniser releases
    * - ``axi_clk_out``
-     - keeps running, one period may stretch by one ``clk`` cycle when the divider takes its phase
+     - keeps running, with one period stretched by a ``clk`` cycle where the divider takes its phase at the start and at the end of the reset
      - keeps running
      - keeps running
 

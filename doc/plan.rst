@@ -35,7 +35,7 @@ They are replaced by measured figures as the runs report them.
 Sets, ways and banks
 --------------------
 
-The partition's package sets the bank count ``BANKS`` to 8, and its elaboration check rejects every value other than 8 and 16.
+The partition's package sets the bank count ``BANKS`` to 8, the value that the RTL builds, and its elaboration check rejects every other value.
 At 8, bank ``p`` serves tag pipe ``p`` of the partition.
 Tag pipe ``n`` of the top is pipe ``p = n mod 8`` of partition ``k = n / 8``, which serves slice ``4k + p/2`` and the sets of that slice whose set bit 0 equals ``p mod 2``.
 A bank therefore tracks 1,024 sets of 15 ways (15,360 lines) in two ``fakeregfile_128x64`` macros of 128 rows by 64 bits.
@@ -67,7 +67,7 @@ Each bank keeps two 128-bit registers indexed by pair.
 The summary bit of a pair is set by every dirtying update to it and cleared only when a read finds both rows clean.
 The mark of a pair is set by every clean update to it and cleared when a read of the pair is issued.
 
-At ``BANKS = 16`` each bank holds one macro, its summary bit covers two consecutive rows and two banks share the flush port of one tag pipe.
+The plan also allows ``BANKS = 16``, should trial synthesis call for it. Each bank would then hold one macro, its summary bit would cover two consecutive rows and two banks would share the flush port of one tag pipe.
 Both values keep 16 macros and 1,024 summary bits in a partition.
 Four banks are not accepted, because two tag pipes would then compete for one macro write port and a single walker would miss the first-flush bound.
 
@@ -145,7 +145,7 @@ The scrub reads set pairs one a cycle, marked pairs first, and its results only 
 It never issues a flush.
 A mark set and cleared on the same edge stays set, because a read issued on the edge of the clean update's cycle 1 cannot see its write.
 
-A set pair without a mark has had no clean update since its last read was issued, so it holds a dirty line.
+A set pair that has no mark and no read in flight has had no clean update since its last read was issued, so it holds a dirty line.
 The walk's search relies on this when it takes unmarked pairs first.
 
 Walk passes
@@ -243,7 +243,7 @@ The own count is the saturating number of flush handshakes of the partition sinc
 A partition is never done while ``spine_walk`` is low.
 
 A column is done when its token has been high at the spine for 16 consecutive cycles (``TOKEN_HOLD``).
-The count runs while the walk command is high and is held at zero during CORE_FLUSH, so that no token seen before the cores have acknowledged can end the walk.
+The hold count runs while the walk command is high and is held at zero during CORE_FLUSH, so that no token seen before the cores have acknowledged can end the walk.
 The hold must exceed the delay from a partition's update pin to the token at the spine, which is 10 cycles (estimate): 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
 
 Sequencer
@@ -308,7 +308,7 @@ A final drain ignores the tokens and completes on the acks alone.
 At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
 
 After the core flush, dirtying updates can come only from cores that missed ``CORE_LIMIT`` or are outside ``CORE_MASK``.
-The token check catches such an update when it reaches its port more than 10 cycles (estimate, see Hop word) before the drain completes.
+The token check catches such an update when it reaches its port earlier than the hop delay (see Hop word) before the drain completes.
 
 Limits, deadline and DONE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -369,7 +369,8 @@ Resets
 A third, ordinary flop gives ``rst_sync_n``, so every flop behind it sees the assertion on the same edge.
 Each partition receives ``rst_sync_n`` through one repeater register in the spine and passes it through a two-stage reset pipeline.
 ``upd_ready`` is cleared from the first stage and the bank logic from the second, so the port refuses updates before the logic behind it is reset.
-The divider's ``phase_q`` is reset to 0 in the first cycle of reset and ``axi_clk`` keeps running, so the synchronous resets of the ``axi_clk`` domain act.
+The divider forces ``phase_q`` to 0 in the first cycle of reset and again in the first cycle after it, which gives a known phase even from an unknown power-up state.
+``axi_clk`` keeps running through the reset, so the synchronous resets of the ``axi_clk`` domain act.
 A core reset clears the tracked state, returns the sequencer to IDLE, restores every register's reset value and starts the initialization pass.
 The LLC must be reset with it.
 
