@@ -493,7 +493,7 @@ The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in
      - about 20 um wide
    * - west and east strips
      - 1,120 tag-pipe port buffers a side (32 pipes of 35 signals), in rows wide enough for well taps
-     - 14 um
+     - at least 14 um
    * - north and south margins (estimate)
      - buffers of the spine's ports and the hop wiring to partitions 0, 3, 4 and 7
      - about 20 um
