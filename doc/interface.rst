@@ -327,7 +327,7 @@ A read that is accepted after the response of a write has been given returns the
 
 Bits 3 to 6 and 9 of STATUS, CORE_MISS, DRAIN_MISS and ELAPSED clear when a sequence starts and otherwise keep their value until a core reset.
 Bits 7 and 8 are live and show whether the column's token has been high for ``TOKEN_HOLD`` cycles while the walk command was high outside CORE_FLUSH.
-FLUSH_LEFT and FLUSH_RIGHT clear when the walk command rises and then keep the largest count that has arrived from their column.
+FLUSH_LEFT and FLUSH_RIGHT follow the count arriving from their column while the walk command is high and keep the last such value while it is low.
 DROPS registers clear only on a core reset.
 ``CORE_MASK`` and the three limits are taken when a sequence starts, so a write during a sequence applies to the next one.
 A phase that reaches its limit ends after exactly that many cycles, and a limit of 0 acts as 1.

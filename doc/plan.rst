@@ -141,7 +141,8 @@ Scrub and the marked-pair register
 
 A summary bit stays set after evictions have cleaned its pair until a read finds the pair clean.
 Stale bits would delay the first flush of a walk, so the walker scrubs between walks.
-The scrub reads set pairs one a cycle, marked pairs first, and its results only clear summary bits.
+The scrub reads the marked pairs one a cycle, because a summary bit turns stale only through a clean update, which marks its pair.
+The scrub's results only clear summary bits.
 It never issues a flush.
 A mark set and cleared on the same edge stays set, because a read issued on the edge of the clean update's cycle 1 cannot see its write.
 
@@ -161,17 +162,18 @@ A clean result is dropped.
 A dirty result enters the way-search queue, which holds at least two pairs of 120 bits with their row.
 The way search emits one flush a cycle into the flush port's skid buffer, and the order of the flushes of a bank is free.
 The search issues a read only while the queue has room for it and for every read already in flight.
-A scrub read that is still in flight when the walk starts is either queued for flushing or dropped, and in the second case its pair stays pending and is read again in the same pass.
+A scrub read that is still in flight when the walk starts is left out of the first pass's pending bits and ends like a walk read, so a dirty result is queued for flushing.
+A dirtying update that reaches a pair during a pass makes the pair pending again, and so does a read that ends clean with its sticky flag set, so such a line is flushed in the same pass.
 
 A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
-The next pass starts over the summary bits still set once 64 cycles (the pass hold-off) have passed since the bank's last flush handshake.
+The next pass starts over the summary bits still set once the skid buffer is empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake.
 The hold-off must cover the tag pipe's round trip from a flush handshake to the clean update of that line at the update port.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
 
 A bank is done when it is walking, its summary is zero and its read pipeline, queue and skid buffer are empty.
 The partition is done when its eight banks are done.
-The walker keeps walking while the command is high, so a dirtying update that arrives later is flushed in a later pass.
+The walker keeps walking while the command is high, so a dirtying update that arrives between passes starts a new pass after the hold-off.
 
 Walk command to first flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -204,7 +206,7 @@ Cycle 0 is the edge at which the sequencer's walk register rises.
 
 The specification requires the first flush on every flush port of a bank with dirty lines by cycle 11, and the pipeline reaches it at cycle 8.
 The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the three spare cycles allow three clean marked pairs to be read first.
-Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked set pairs do not pile up.
+Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked pairs do not pile up.
 
 A fully dirty partition walks at one flush a cycle on every port.
 With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
