@@ -95,6 +95,8 @@ module pst_bank
   logic [ROWS-1:0]        pending_q;
   logic [ROWS-1:0]        pending_load;
   logic [ROWS-1:0]        pending_set;
+  logic [ROWS-1:0]        pending_next;
+  logic                   scrubbing;
   logic                   summary_any;
   logic                   pending_any;
 
@@ -102,7 +104,6 @@ module pst_bank
   logic [ROWS-1:0]        marks_d;
   logic                   search_found;
   logic [ROW_BITS-1:0]    search_row;
-  logic [ROWS-1:0]        search_pick;
   logic [2:0]             in_use;
   logic                   issue_allowed;
   logic                   issue;
@@ -302,16 +303,16 @@ module pst_bank
   pst_pair_search u_pair_search (
     .preferred (preferred),
     .eligible  (pending_q),
+    .enable    (issue_allowed),
     .found     (search_found),
     .row       (search_row),
-    .pick      (search_pick)
+    .pick      (issue_hot)
   );
 
   // every read in flight may still need a queue slot
   assign in_use = 3'(read_valid_q) + 3'(read2_valid_q) + 3'(count_q) + 3'(push) - 3'(pop);
   assign issue_allowed = ~init_q & ~walk_start & (in_use < 3'(QUEUE_DEPTH));
   assign issue = search_found & issue_allowed;
-  assign issue_hot = search_pick & {ROWS{issue_allowed}};
 
   // summary, marks and pass bits
   assign read3_clear = read3_valid_q & ~read3_dirty_q & ~read3_sticky_q;
@@ -330,6 +331,19 @@ module pst_bank
 
   assign marks_d = (marks_q & ~issue_hot) | (port_hot & {ROWS{port_sets_mark}});
 
+  // no read issues on a load edge, so the late pick clears the bits last
+  assign scrubbing = ~walk_start & ~restart_q & ~(walk_q & walk);
+
+  always_comb begin
+    if (walk_start | restart_q) begin
+      pending_next = pending_load;
+    end else if (walk_q & walk) begin
+      pending_next = pending_q | pending_set;
+    end else begin
+      pending_next = marks_q;
+    end
+  end
+
   // while scrubbing, the pairs to read are the marked ones
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
@@ -339,13 +353,7 @@ module pst_bank
     end else begin
       summary_q <= summary_d;
       marks_q <= marks_d;
-      if (walk_start | restart_q) begin
-        pending_q <= pending_load;
-      end else if (walk_q & walk) begin
-        pending_q <= (pending_q | pending_set) & ~issue_hot;
-      end else begin
-        pending_q <= marks_d;
-      end
+      pending_q <= (pending_next & ~issue_hot) | (port_hot & {ROWS{scrubbing & port_sets_mark}});
     end
   end
 

@@ -1,6 +1,7 @@
 module pst_pair_search (
   input  logic [127:0] preferred,
   input  logic [127:0] eligible,
+  input  logic         enable,
   output logic         found,
   output logic [6:0]   row,
   output logic [127:0] pick
@@ -35,6 +36,7 @@ module pst_pair_search (
   logic [255:0]         candidates;
   logic [2*GROUPS-1:0]  group_any;
   logic [2*GROUPS-1:0]  group_pick;
+  logic [2*GROUPS-1:0]  group_issue;
   logic [MEMBERS-1:0]   member_pick [2*GROUPS];
   logic [2:0]           member_index [2*GROUPS];
   logic [3:0]           group_index;
@@ -57,8 +59,9 @@ module pst_pair_search (
 
   assign found = |group_any;
   assign group_pick = first_group(group_any);
+  assign group_issue = group_pick & {2*GROUPS{enable}};
 
-  // one-hot pick and encoded row
+  // one-hot pick of an issued read, and the encoded row
   always_comb begin
     group_index = '0;
     index_in_group = '0;
@@ -70,7 +73,7 @@ module pst_pair_search (
     end
     for (int g = 0; g < GROUPS; g++) begin
       for (int i = 0; i < MEMBERS; i++) begin
-        pick[g*MEMBERS + i] = (group_pick[g] & member_pick[g][i]) | (group_pick[g + GROUPS] & member_pick[g + GROUPS][i]);
+        pick[g*MEMBERS + i] = (group_issue[g] & member_pick[g][i]) | (group_issue[g + GROUPS] & member_pick[g + GROUPS][i]);
       end
     end
   end
