@@ -8,21 +8,34 @@ module pst_deadline_timer (
   output logic        miss
 );
 
-  logic [31:0] elapsed_q;
+  logic [15:0] low_q;
+  logic [15:0] high_q;
   logic        miss_q;
+  logic        low_full;
   logic        saturated;
   logic        advance;
   logic        reached;
 
-  assign saturated = &elapsed_q;
+  // the carry into the upper half is the all-ones test of the lower half, to keep the carry chain at 16 bits
+  assign low_full = &low_q;
+  assign saturated = low_full & (&high_q);
   assign advance = run & ~saturated;
-  assign reached = elapsed_q >= deadline;
+  assign elapsed = {high_q, low_q};
+  assign reached = elapsed >= deadline;
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
-      elapsed_q <= 32'd0;
+      low_q <= 16'd0;
     end else if (advance) begin
-      elapsed_q <= elapsed_q + 32'd1;
+      low_q <= low_q + 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      high_q <= 16'd0;
+    end else if (advance && low_full) begin
+      high_q <= high_q + 16'd1;
     end
   end
 
@@ -35,7 +48,6 @@ module pst_deadline_timer (
     end
   end
 
-  assign elapsed = elapsed_q;
   assign miss = miss_q;
 
 endmodule

@@ -6,17 +6,32 @@ module pst_phase_timer (
   output logic        expired
 );
 
-  logic [31:0] remaining_q;
+  logic [15:0] low_q;
+  logic [15:0] high_q;
+  logic        low_zero;
+  logic        step;
 
   // A phase that reaches its limit leaves on the edge at which it has lasted limit cycles, so the count
   // stops at one; a limit of 0 or 1 ends the phase after one cycle.
-  assign expired = remaining_q[31:1] == 31'd0;
+  assign expired = (high_q == 16'd0) & (low_q[15:1] == 15'd0);
+  assign step = count & ~expired;
+
+  // the borrow into the upper half is the zero test of the lower half, to keep the carry chain at 16 bits
+  assign low_zero = low_q == 16'd0;
 
   always_ff @(posedge clk) begin
     if (load) begin
-      remaining_q <= limit;
-    end else if (count && !expired) begin
-      remaining_q <= remaining_q - 32'd1;
+      low_q <= limit[15:0];
+    end else if (step) begin
+      low_q <= low_q - 16'd1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (load) begin
+      high_q <= limit[31:16];
+    end else if (step && low_zero) begin
+      high_q <= high_q - 16'd1;
     end
   end
 
