@@ -66,7 +66,8 @@ module pst_axi_regs (
   logic [3:0]  w_strb_q;
   logic        bvalid_q;
   logic        ar_held_q;
-  logic [9:0]  ar_word_q;
+  logic [20:0] read_select_d;
+  logic [20:0] read_select_q;
   logic        rvalid_q;
   logic [31:0] rdata_q;
   logic        awready;
@@ -199,35 +200,55 @@ module pst_axi_regs (
     end
   end
 
+  // The address is decoded as it is accepted, so that the clk side of the read is a single AND-OR level.
+  always_comb begin
+    read_select_d = '0;
+    case (s_axi_araddr[11:2])
+      ID_WORD: read_select_d[0] = 1'b1;
+      CTRL_WORD: read_select_d[1] = 1'b1;
+      STATUS_WORD: read_select_d[2] = 1'b1;
+      CORE_MASK_WORD: read_select_d[3] = 1'b1;
+      CORE_LIMIT_WORD: read_select_d[4] = 1'b1;
+      WALK_LIMIT_WORD: read_select_d[5] = 1'b1;
+      DRAIN_LIMIT_WORD: read_select_d[6] = 1'b1;
+      DEADLINE_WORD: read_select_d[7] = 1'b1;
+      ELAPSED_WORD: read_select_d[8] = 1'b1;
+      CORE_MISS_WORD: read_select_d[9] = 1'b1;
+      DRAIN_MISS_WORD: read_select_d[10] = 1'b1;
+      FLUSH_LEFT_WORD: read_select_d[11] = 1'b1;
+      FLUSH_RIGHT_WORD: read_select_d[12] = 1'b1;
+      default: begin
+        if (s_axi_araddr[11:5] == DROPS_BLOCK) begin
+          read_select_d[13 + s_axi_araddr[4:2]] = 1'b1;
+        end
+      end
+    endcase
+  end
+
   always_ff @(posedge axi_clk) begin
     if (s_axi_arvalid && arready) begin
-      ar_word_q <= s_axi_araddr[11:2];
+      read_select_q <= read_select_d;
     end
   end
 
   // read mux
   always_comb begin
-    read_value = 32'd0;
-    case (ar_word_q)
-      ID_WORD: read_value = ID_VALUE;
-      CTRL_WORD: read_value = {31'd0, ctrl_q};
-      STATUS_WORD: read_value = {22'd0, status};
-      CORE_MASK_WORD: read_value = core_mask_q;
-      CORE_LIMIT_WORD: read_value = core_limit_q;
-      WALK_LIMIT_WORD: read_value = walk_limit_q;
-      DRAIN_LIMIT_WORD: read_value = drain_limit_q;
-      DEADLINE_WORD: read_value = deadline_q;
-      ELAPSED_WORD: read_value = elapsed;
-      CORE_MISS_WORD: read_value = core_miss;
-      DRAIN_MISS_WORD: read_value = {22'd0, drain_miss};
-      FLUSH_LEFT_WORD: read_value = {1'b0, flush_left};
-      FLUSH_RIGHT_WORD: read_value = {1'b0, flush_right};
-      default: begin
-        if (ar_word_q[9:3] == DROPS_BLOCK) begin
-          read_value = {16'd0, drops[ar_word_q[2:0] * 16 +: 16]};
-        end
-      end
-    endcase
+    read_value = {32{read_select_q[0]}} & ID_VALUE;
+    read_value = read_value | {31'd0, read_select_q[1] & ctrl_q};
+    read_value = read_value | ({32{read_select_q[2]}} & {22'd0, status});
+    read_value = read_value | ({32{read_select_q[3]}} & core_mask_q);
+    read_value = read_value | ({32{read_select_q[4]}} & core_limit_q);
+    read_value = read_value | ({32{read_select_q[5]}} & walk_limit_q);
+    read_value = read_value | ({32{read_select_q[6]}} & drain_limit_q);
+    read_value = read_value | ({32{read_select_q[7]}} & deadline_q);
+    read_value = read_value | ({32{read_select_q[8]}} & elapsed);
+    read_value = read_value | ({32{read_select_q[9]}} & core_miss);
+    read_value = read_value | ({32{read_select_q[10]}} & {22'd0, drain_miss});
+    read_value = read_value | ({32{read_select_q[11]}} & {1'b0, flush_left});
+    read_value = read_value | ({32{read_select_q[12]}} & {1'b0, flush_right});
+    for (int k = 0; k < 8; k++) begin
+      read_value = read_value | ({32{read_select_q[13 + k]}} & {16'd0, drops[16 * k +: 16]});
+    end
   end
 
   // The read is sampled on clk between two axi_clk edges and handed to axi_clk at the next one. This keeps
