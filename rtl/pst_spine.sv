@@ -41,7 +41,6 @@ module pst_spine (
   input  logic [31:0]  hop_right_in
 );
 
-  logic         core_rst_async_n;
   logic         core_rst_n;
   logic         axi_reset_in_n;
   logic         axi_rst_async_n;
@@ -86,7 +85,7 @@ module pst_spine (
   pst_reset_sync u_core_reset (
     .clk(clk),
     .reset_in_n(rst_n),
-    .rst_async_n(core_rst_async_n),
+    .rst_async_n(),
     .rst_sync_n(core_rst_n)
   );
 
@@ -147,9 +146,8 @@ module pst_spine (
     .pf_done(pf_done)
   );
 
-  // requests fall as soon as a core reset is asserted
-  assign core_flush_req = core_req & {32{core_rst_async_n}};
-  assign dram_drain_req = {8{drain_req & core_rst_async_n}};
+  assign core_flush_req = core_req;
+  assign dram_drain_req = {8{drain_req}};
   assign pf_active = running;
 
   pst_deadline_timer u_deadline (
