@@ -100,6 +100,10 @@ $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final
 	$$($(1)_ORFS) do-finish
 
+# DEF copies of the databases for the floorplan check and the sign-off command
+$$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
+	ODB_FILE=$$< DEF_FILE=$$@ $$(LAYOUT_EXE) -exit $$(FLOW_HOME)/scripts/write_def.tcl > $$($(1)_LOGS)/$$*_def.log 2>&1
+
 # block views, one corner a session, from constraints without driving cells
 $$($(1)_STAMPS)/views: $$($(1)_RESULTS)/$$(VIEW_SOURCE).odb FORCE
 	$$(call content_stamp,$$@,$$($(1)_RESULTS)/$$(VIEW_SOURCE).odb $(4) flow/scripts/write_views.tcl,$$(VIEW_SOURCE))
