@@ -1,0 +1,5 @@
+source $::env(PARTITION_CONSTRAINTS)
+
+# The scan enable stays free in layout, so that the shift paths along the
+# chain get hold repair too; sign-off holds it in each mode.
+unset_case_analysis [get_ports scan_en]

@@ -1,0 +1,101 @@
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set site [[lindex [$block getRows] 0] getSite]
+set site_width [expr {[$site getWidth] / double($dbu)}]
+set row_height [expr {[$site getHeight] / double($dbu)}]
+
+# cell and macro area
+# Every flop is counted at the area of its scan twin, because the swap
+# follows this step and the outline must hold the scan netlist.
+set cell_area 0.0
+set macros {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
+    lappend macros $inst
+    continue
+  }
+  set name [$master getName]
+  if {[regsub {^DFFHQN(x[0-9]+)_} $name {SDFH\1_} twin_name]} {
+    set twin [$db findMaster $twin_name]
+    if {$twin ne "NULL"} {
+      set master $twin
+    }
+  }
+  set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+}
+if {[llength $macros] != 16} {
+  utl::error FLW 901 "expected 16 macros, found [llength $macros]"
+}
+set macro_master [[lindex $macros 0] getMaster]
+set macro_width [expr {[$macro_master getWidth] / double($dbu)}]
+set macro_height [expr {[$macro_master getHeight] / double($dbu)}]
+set macro_area [expr {16 * $macro_width * $macro_height}]
+
+# outline
+set utilization $::env(PARTITION_UTILIZATION)
+set aspect $::env(PARTITION_ASPECT)
+set outer_strip $::env(PARTITION_OUTER_STRIP)
+set channel $::env(PARTITION_CHANNEL)
+set inner_strip $::env(PARTITION_INNER_STRIP)
+set halo_x $::env(MACRO_ROWS_HALO_X)
+set halo_y $::env(MACRO_ROWS_HALO_Y)
+
+set core_area [expr {($cell_area + $macro_area) / $utilization}]
+set width [expr {sqrt($core_area / $aspect)}]
+set band_width [expr {4 * $macro_width + 2 * $channel}]
+set least_width [expr {$outer_strip + $band_width + $inner_strip}]
+if {$width < $least_width} {
+  set width $least_width
+}
+set height [expr {$aspect * $width}]
+set least_height [expr {4 * ($macro_height + 2 * $halo_y + 2 * $row_height)}]
+if {$height < $least_height} {
+  set height $least_height
+}
+set width [expr {ceil($width / $site_width) * $site_width}]
+set rows [expr {4 * int(ceil($height / $row_height / 4.0))}]
+set height [expr {$rows * $row_height}]
+
+utl::info FLW 902 [format "cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
+  $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
+
+initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+  -site $::env(PLACE_SITE)
+source $::env(MAKE_TRACKS)
+
+# macro band
+# Each pair of banks owns a quarter of the height, north to south. Across
+# a quarter the macros stand MY, channel, R0, MY, channel, R0, so that a
+# bank's two macros face their own channel with their pins, and the next
+# bank's macros stand back to back with them.
+proc macro_key {inst} {
+  set numbers [regexp -all -inline {[0-9]+} [$inst getName]]
+  if {[llength $numbers] < 2} {
+    utl::error FLW 903 "macro [$inst getName] names no bank and no macro index"
+  }
+  return [list [lindex $numbers 0] [lindex $numbers end]]
+}
+
+set placed {}
+foreach inst $macros {
+  lassign [macro_key $inst] bank index
+  if {$bank > 7 || $index > 1 || [dict exists $placed "$bank $index"]} {
+    utl::error FLW 904 "macro [$inst getName] does not fit bank $bank macro $index"
+  }
+  dict set placed "$bank $index" 1
+
+  set quarter [expr {$bank / 2}]
+  set quarter_height [expr {$height / 4.0}]
+  set y [expr {$height - ($quarter + 1) * $quarter_height + ($quarter_height - $macro_height) / 2.0}]
+  set y [expr {round($y / $row_height) * $row_height}]
+
+  set column [expr {2 * ($bank % 2) + $index}]
+  set x [expr {$outer_strip + $column * $macro_width + ($bank % 2 + $index) * $channel}]
+  set x [expr {round($x / $site_width) * $site_width}]
+  set orientation [expr {$index == 0 ? "MY" : "R0"}]
+
+  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
+  $inst setPlacementStatus FIRM
+}
