@@ -1,0 +1,5 @@
+# setup repair before legalisation
+# The stock placement stage mends only slew and load, and the spine's long
+# wires to the north and south ports need sized repeaters from the start.
+estimate_parasitics -placement
+repair_timing -setup
