@@ -1,0 +1,63 @@
+export DESIGN_NAME     = kaikoura_pst
+export DESIGN_NICKNAME = kaikoura_pst
+export PLATFORM        = asap7
+
+PROJECT_ROOT := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+FLOW_SCRIPTS := $(PROJECT_ROOT)/flow/scripts
+
+# netlist and constraints
+export SYNTH_NETLIST_FILES ?= $(RESULTS_DIR)/1_2_yosys.v
+export VERILOG_FILES       ?= $(SYNTH_NETLIST_FILES)
+export TOP_CONSTRAINTS      = $(PROJECT_ROOT)/constraints/kaikoura_pst.sdc
+export SDC_FILE            ?= $(PROJECT_ROOT)/flow/kaikoura_pst/layout.sdc
+export TOP_SDC              = $(PROJECT_ROOT)/flow/kaikoura_pst/layout.sdc
+
+# libraries
+# The partition enters as its abstract, one timing view a corner.
+PARTITION_VIEWS    ?= $(PROJECT_ROOT)/build/flow/pst_partition/views
+export PARTITION_LEF      ?= $(PARTITION_VIEWS)/pst_partition.lef
+export PARTITION_LIB_SLOW ?= $(PARTITION_VIEWS)/pst_partition_slow.lib
+export PARTITION_LIB_FAST ?= $(PARTITION_VIEWS)/pst_partition_fast.lib
+export ASAP7_USE_VT    = LVT RVT SLVT
+export CORNER          = WC
+export CORNERS         = slow fast
+export ADDITIONAL_LEFS = $(PARTITION_LEF)
+export ADDITIONAL_LIBS = $(PARTITION_LIB_SLOW)
+export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB_SLOW)
+export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_LIB_FAST)
+export GDS_ALLOW_EMPTY = fake.*
+
+export NUM_CORES = 4
+export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
+
+# floorplan
+# The die is set by the footprint script from the partition's size; the
+# utilization given here only seeds the first, discarded outline.
+export CORE_UTILIZATION  = 30
+export CORE_ASPECT_RATIO = 2.5
+export CORE_MARGIN       = 1.08
+export TOP_EDGE_STRIP    = 15
+export TOP_CHANNEL       = 10.8
+export TOP_SPINE         = 20
+export TOP_END_MARGIN    = 20
+export MACRO_ROWS_HALO_X = 1
+export MACRO_ROWS_HALO_Y = 1
+export FOOTPRINT_TCL     = $(FLOW_SCRIPTS)/top_floorplan.tcl
+export IO_CONSTRAINTS    = $(FLOW_SCRIPTS)/top_pins.tcl
+export PDN_TCL           = $(FLOW_SCRIPTS)/top_pdn.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_SCRIPTS)/scan_swap.tcl
+
+# routing layers
+export MIN_ROUTING_LAYER     = M2
+export MAX_ROUTING_LAYER     = M7
+export MIN_CLK_ROUTING_LAYER = M4
+
+# placement
+export PLACE_DENSITY_LB_ADDON = 0.10
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
+
+# clock tree
+# The partitions' own tree, from clock pin to flops, in ps; the H-tree
+# places the spine's registers this far behind the partition taps.
+export TOP_PARTITION_INSERTION = 350

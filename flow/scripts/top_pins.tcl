@@ -1,0 +1,102 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set die [$block getDieArea]
+set die_west [expr {[$die xMin] / double($dbu)}]
+set die_east [expr {[$die xMax] / double($dbu)}]
+set die_south [expr {[$die yMin] / double($dbu)}]
+set die_north [expr {[$die yMax] / double($dbu)}]
+set centre [expr {($die_west + $die_east) / 2}]
+
+# partition pin behind a port, through at most one buffer
+proc partition_pin {bterm} {
+  set net [$bterm getNet]
+  if {$net eq "NULL"} { return "" }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] getName] eq "pst_partition"} { return $iterm }
+  }
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![[$inst getMaster] isCore]} continue
+    foreach other [$inst getITerms] {
+      if {$other eq $iterm || [$other isInputSignal] == [$iterm isInputSignal]} continue
+      set next [$other getNet]
+      if {$next eq "NULL"} continue
+      foreach far [$next getITerms] {
+        if {[[[$far getInst] getMaster] getName] eq "pst_partition"} { return $far }
+      }
+    }
+  }
+  return ""
+}
+
+# tag-pipe ports
+# Each port sits at the height of the partition pin that it feeds, on that
+# pin's layer, so that its buffer and wire run straight along the row.
+set unplaced {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {![string match tp_* $name]} continue
+  set iterm [partition_pin $bterm]
+  if {$iterm eq ""} {
+    lappend unplaced $name
+    continue
+  }
+  set shape [lindex [[lindex [[$iterm getMTerm] getMPins] 0] getGeometry] 0]
+  set layer [[$shape getTechLayer] getName]
+  lassign [$iterm getAvgXY] found x y
+  set x [expr {$x / double($dbu) < $centre ? $die_west : $die_east}]
+  place_pin -pin_name $name -layer $layer -location [list $x [expr {$y / double($dbu)}]] -force_to_die_boundary
+}
+if {[llength $unplaced]} {
+  error "tag-pipe ports that reach no partition pin: [lrange $unplaced 0 9]"
+}
+
+# spine ports
+# North and south ports stand in rows at a pitch of ten tracks, on either side
+# of the die's centre line, with the clock on it.
+set pitch 0.48
+proc bits {pattern} {
+  set names {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {[string match $pattern [$bterm getName]]} { lappend names [$bterm getName] }
+  }
+  lsort -dictionary $names
+}
+proc place_row {names y x pitch} {
+  foreach name $names {
+    place_pin -pin_name $name -layer M5 -location [list $x $y] -force_to_die_boundary
+    set x [expr {$x + $pitch}]
+  }
+}
+
+set north_west {}
+for {set core 0} {$core < 32} {incr core} {
+  lappend north_west core_flush_req\[$core\] core_flush_ack\[$core\]
+}
+lappend north_west rst_n axi_rst_n pwr_fail_warn
+set north_east {pf_active pf_done pf_miss axi_clk_out}
+foreach channel {aw w b ar r} {
+  lappend north_east {*}[bits s_axi_${channel}*]
+}
+place_row $north_west $die_north [expr {$centre - [llength $north_west] * $pitch}] $pitch
+place_pin -pin_name clk -layer M5 -location [list $centre $die_north] -force_to_die_boundary
+place_row $north_east $die_north [expr {$centre + $pitch}] $pitch
+
+set south_west {}
+for {set channel 0} {$channel < 8} {incr channel} {
+  lappend south_west dram_drain_req\[$channel\] dram_drain_ack\[$channel\]
+}
+set south_east {scan_en scan_in[0] scan_out[0] scan_in[1] scan_out[1]}
+place_row $south_west $die_south [expr {$centre - [llength $south_west] * $pitch}] $pitch
+place_row $south_east $die_south [expr {$centre + $pitch}] $pitch
+
+# every port placed
+set loose {}
+foreach bterm [$block getBTerms] {
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  if {[$bterm getFirstPinPlacementStatus] in {NONE UNPLACED}} { lappend loose [$bterm getName] }
+}
+if {[llength $loose]} {
+  error "ports left without a place: [lrange $loose 0 9]"
+}
