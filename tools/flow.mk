@@ -46,8 +46,8 @@ $(1)_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $$(MAKE) --no-print-director
 $(1)-synth: $$($(1)_RESULTS)/1_2_yosys.v
 $(1)-floorplan: $$($(1)_RESULTS)/2_floorplan.odb
 $(1)-place: $$($(1)_RESULTS)/3_place.odb $$($(1)_WORK)/reports/3_place_timing.rpt
-$(1)-cts: $$($(1)_RESULTS)/4_cts.odb
-$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb
+$(1)-cts: $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/reports/4_cts_timing.rpt
+$(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_WORK)/reports/5_1_grt_timing.rpt
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-final: $$($(1)_RESULTS)/6_final.odb
 $(1)-views: $$($(1)_WORK)/views/$(2)_slow.lib $$($(1)_WORK)/views/$(2)_fast.lib $$($(1)_WORK)/views/$(2).lef
@@ -74,10 +74,10 @@ $$($(1)_STAMPS)/place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place
 	$$($(1)_ORFS) do-place
 
-$$($(1)_WORK)/reports/3_place_timing.rpt: $$($(1)_RESULTS)/3_place.odb $(4) $(5) flow/scripts/report_timing.tcl
+$$($(1)_WORK)/reports/%_timing.rpt: $$($(1)_RESULTS)/%.odb $(4) $(5) flow/scripts/report_timing.tcl
 	@mkdir -p $$(dir $$@)
-	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath flow/scripts/report_timing.tcl) RUN_LOG_NAME_STEM=3_place_timing \
-		TIMING_STAGE=3_place TIMING_SDC=$$(abspath $(5)) TIMING_REPORT=$$(abspath $$@) > /dev/null
+	$$($(1)_ORFS) run RUN_SCRIPT=$$(abspath flow/scripts/report_timing.tcl) RUN_LOG_NAME_STEM=$$*_timing \
+		TIMING_STAGE=$$* TIMING_SDC=$$(abspath $(5)) TIMING_REPORT=$$(abspath $$@) > /dev/null
 	@grep -E '^(stage|wns|tns|worst)' $$@
 
 $$($(1)_STAMPS)/cts: $$($(1)_RESULTS)/3_place.odb FORCE
