@@ -63,6 +63,8 @@ export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 10
 export MACRO_CLOCK_ADVANCE    = 90
 export MACRO_CLOCK_REACH      = 25
+export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_L
+export MACRO_CLOCK_CLEARANCE  = 2.5
 export SETUP_SLACK_MARGIN     = 0
 
 # parasitics

@@ -15,8 +15,7 @@ while {[llength $frontier] > 0} {
       if {![$iterm isInputSignal]} {
         continue
       }
-      set cell [get_lib_cells -of_objects [get_cells [[$iterm getInst] getName]]]
-      if {![get_property $cell is_buffer] && ![get_property $cell is_inverter]} {
+      if {![regexp {^(BUF|INV|CLKBUF)} [[[$iterm getInst] getMaster] getName]]} {
         continue
       }
       foreach output [[$iterm getInst] getITerms] {
@@ -31,23 +30,32 @@ while {[llength $frontier] > 0} {
 }
 
 proc pin_arrival {name} {
-  return [get_property [get_pins $name] arrival_max_rise]
+  return [get_property [sta::find_pin $name] arrival_max_rise]
 }
 
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
-# macro clock pins on the branch
-# Each macro joins the branch point within reach whose arrival is closest to
-# the mean of the registers around it less MACRO_CLOCK_ADVANCE (slow
-# corner), so that the macros' 50 ps of hold need no padding on their
-# inputs.
+# macro clock buffers
+# A macro's two clock pins load 50 fF, which would slow any branch of the
+# tree, so each macro gets a buffer of its own beside its pins. The buffer
+# joins the branch point within reach whose arrival leaves the macro about
+# MACRO_CLOCK_ADVANCE (slow corner) ahead of the registers around it, so
+# that the macros' 50 ps of hold need no padding on their inputs.
 set advance $::env(MACRO_CLOCK_ADVANCE)
 set reach [expr {round($::env(MACRO_CLOCK_REACH) * $dbu)}]
-set joined {}
+set clearance [expr {round($::env(MACRO_CLOCK_CLEARANCE) * $dbu)}]
+set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst pin
+  dict lappend macros $inst $pin
+}
+
+set buffer_delay 0.0
+set joined {}
+dict for {inst pins} $macros {
   set box [$inst getBBox]
   set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -72,12 +80,11 @@ foreach entry $::macro_clock_pins {
   set best ""
   set best_error 1e30
   foreach branch $branches {
-    set driver [$branch getInst]
-    lassign [$driver getLocation] x y
+    lassign [[$branch getInst] getLocation] x y
     if {abs($x - $center_x) > $reach || abs($y - $center_y) > $reach} {
       continue
     }
-    set error [expr {abs([pin_arrival [iterm_name $branch]] - $target)}]
+    set error [expr {abs([pin_arrival [iterm_name $branch]] + $buffer_delay - $target)}]
     if {$error < $best_error} {
       set best $branch
       set best_error $error
@@ -86,13 +93,34 @@ foreach entry $::macro_clock_pins {
   if {$best eq ""} {
     utl::error FLW 932 "no clock branch within reach of [$inst getName]"
   }
-  [$inst findITerm $pin] connect [$best getNet]
-  lappend joined [list [$inst getName] $pin [iterm_name $best] $target]
+
+  set name "[$inst getName]_clock_buffer"
+  set buffer [odb::dbInst_create $block $buffer_master $name]
+  set net [odb::dbNet_create $block "[$inst getName]_clock"]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [$best getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$inst findITerm $pin] connect $net
+  }
+  set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set x [expr {$pin_x < $center_x ? $pin_x - $clearance - [$buffer_master getWidth] : $pin_x + $clearance}]
+  $buffer setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $buffer setPlacementStatus PLACED
+
+  if {[llength $joined] == 0} {
+    estimate_parasitics -placement
+    set buffer_delay [expr {[pin_arrival "[$inst getName]/[lindex $pins 0]"] - [pin_arrival [iterm_name $best]]}]
+  }
+  lappend joined [list [$inst getName] [lindex $pins 0] [iterm_name $best] $target]
 }
+global_connect
+detailed_placement
 estimate_parasitics -placement
 foreach item $joined {
   lassign $item name pin branch target
-  utl::info FLW 933 [format "%s/%s on %s: arrival %.1f, aim %.1f" $name $pin $branch \
+  utl::info FLW 933 [format "%s/%s from %s: arrival %.1f, aim %.1f" $name $pin $branch \
     [pin_arrival $name/$pin] $target]
 }
 

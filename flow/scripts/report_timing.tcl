@@ -2,6 +2,9 @@ source $::env(SCRIPTS_DIR)/util.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage $::env(TIMING_STAGE)
 read_db $::env(RESULTS_DIR)/$stage.odb
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(TIMING_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 if {[string index $stage 0] >= 4} {
