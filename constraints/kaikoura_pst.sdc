@@ -14,7 +14,11 @@ create_clock -name clk -period $period [get_ports clk]
 
 # axi clock
 if {$mode eq "func"} {
-    set divider_gate [get_pins u_spine/u_divider/u_gate/u_icg/GCLK]
+    # a flat netlist keeps the hierarchy in the instance name
+    set divider_gate [get_pins -quiet u_spine.u_divider.u_gate.u_icg/GCLK]
+    if {![llength $divider_gate]} {
+        set divider_gate [get_pins u_spine/u_divider/u_gate/u_icg/GCLK]
+    }
     # the divider's clock gate passes every second pulse of clk, so axi_clk takes edges 1, 2 and 5 of clk.
     # shift mode holds the gate open, and the same registers then run on clk itself.
     create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $divider_gate

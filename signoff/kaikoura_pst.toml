@@ -3,7 +3,7 @@ design = "design.json"
 
 [vars]
 results = "build/flow/kaikoura_pst/results/asap7/kaikoura_pst/base"
-partition = "build/flow/pst_partition/results/asap7/pst_partition/base"
+partition = "build/flow/pst_partition"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -20,13 +20,52 @@ sdc = ["constraints/kaikoura_pst.sdc"]
 
 [[macro]]
 name = "pst_partition"
-lef = "$partition/pst_partition.lef"
-gds = "$partition/6_final.gds"
-lib = { slow = "$partition/pst_partition_slow.lib", typical = "$partition/pst_partition_typ.lib", fast = "$partition/pst_partition_fast.lib" }
+lef = "$partition/views/pst_partition.lef"
+gds = "$partition/results/asap7/pst_partition/base/6_final.gds"
+lib = { slow = "$partition/views/pst_partition_slow.lib", fast = "$partition/views/pst_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
 model = ["rtl/fakeregfile_128x64.sv"]
+
+# drivers, loads and the budgets of the other ports and modes
+[[timing.port]]
+name = ["*"]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4
+
+[[timing.port]]
+name = ["tp_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.4641]
+output_ns = [0.0, 0.4641]
+
+[[timing.port]]
+name = ["core_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.3927]
+output_ns = [0.0, 0.3927]
+
+[[timing.port]]
+name = ["dram_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.357]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = ["s_axi_*"]
+modes = ["shift"]
+input_ns = [0.0, 0.5712]
+output_ns = [0.0, 0.5712]
+
+[[timing.port]]
+name = ["pf_*"]
+output_ns = [0.0, 0.357]
+
+[[timing.port]]
+name = ["scan_in", "scan_out"]
+input_pct = [0, 25]
+output_pct = [0, 25]
 
 [[crossing]]
 scheme = "synchroniser"

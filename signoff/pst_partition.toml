@@ -23,28 +23,24 @@ model = ["rtl/fakeregfile_128x64.sv"]
 
 # port budgets
 [[timing.port]]
-name = ["upd_*", "flush_*"]
-modes = ["func"]
-input_ns = [-0.045, 0.545]
-output_ns = [0.0, 0.545]
+name = ["*"]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4
+
+[[timing.port]]
+name = ["upd_*", "flush_*"]
+input_ns = [-0.045, 0.545]
+output_ns = [0.0, 0.545]
 
 [[timing.port]]
 name = ["spine_*", "rst_n", "hop_*"]
-modes = ["func"]
 input_ns = [-0.045, 0.400]
 output_ns = [0.0, 0.400]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-modes = ["shift"]
-input_ns = [0.0, 2.5]
-output_ns = [0.0, 2.5]
-driver = "BUFx4_ASAP7_75t_R"
-load_ff = 4
+input_pct = [0, 25]
+output_pct = [0, 25]
 
 [[inserted]]
 hold = { scan_en = 0 }
