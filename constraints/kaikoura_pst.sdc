@@ -24,6 +24,9 @@ if {$mode eq "func"} {
     create_generated_clock -name axi_clk -source [get_ports clk] -edges {1 2 5} $divider_gate
     # the bus master receives axi_clk on axi_clk_out, and the s_axi ports are timed against that pin
     create_generated_clock -name axi_clk_out -source $divider_gate -master_clock axi_clk -divide_by 1 [get_ports axi_clk_out]
+} else {
+    # the open gate forwards clk itself to the bus master in shift mode
+    create_generated_clock -name axi_clk_out -source [get_ports clk] -divide_by 1 [get_ports axi_clk_out]
 }
 
 set_clock_uncertainty -setup 21 [all_clocks]

@@ -4,6 +4,7 @@ design = "design.json"
 [vars]
 results = "build/flow/kaikoura_pst/results/asap7/kaikoura_pst/base"
 partition = "build/flow/pst_partition"
+views = "build/flow/pst_partition/views"
 
 [files]
 synth = "$results/1_2_yosys.v"
@@ -20,9 +21,9 @@ sdc = ["constraints/kaikoura_pst.sdc"]
 
 [[macro]]
 name = "pst_partition"
-lef = "$partition/views/pst_partition.lef"
+lef = "$views/pst_partition.lef"
 gds = "$partition/results/asap7/pst_partition/base/6_final.gds"
-lib = { slow = "$partition/views/pst_partition_slow.lib", fast = "$partition/views/pst_partition_fast.lib" }
+lib = { slow = "$views/pst_partition_slow.lib", typical = "$views/pst_partition_typical.lib", fast = "$views/pst_partition_fast.lib" }
 
 [[macro]]
 name = "fakeregfile_128x64"
