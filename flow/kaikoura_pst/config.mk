@@ -55,9 +55,19 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
+export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_port_registers.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
 
 # clock tree
-# The partitions' own tree, from clock pin to flops, in ps; the H-tree
-# places the spine's registers this far behind the partition taps.
+# The partition's own tree, from clock pin to flops, in ps: the H-tree sets
+# the spine's registers this far behind the partition taps.
 export TOP_PARTITION_INSERTION = 350
+export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_L
+export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_L
+export HTREE_SINK_SLEW         = 50
+export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_L
+export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/htree.tcl
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0

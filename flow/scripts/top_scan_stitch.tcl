@@ -86,7 +86,7 @@ set last [lindex $chain end]
 regexp {_ASAP7_75t_[A-Z]+$} [[$last getMaster] getName] suffix
 set latch [odb::dbInst_create $block [$db findMaster "DLLx1$suffix"] scan_lockup_latch]
 [$latch findITerm D] connect $previous
-[$latch findITerm CLK] connect [[$last findITerm CLK] getNet]
+[$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
 set link [odb::dbNet_create $block scan_lockup_q]
 [$latch findITerm Q] connect $link
 $first_partition connect $link
