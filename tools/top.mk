@@ -6,21 +6,31 @@ TOP_SDC         ?= constraints/kaikoura_pst.sdc
 TOP_LAYOUT_SDC  ?= flow/kaikoura_pst/layout.sdc
 PARTITION_VIEWS ?= build/flow/pst_partition/views
 top_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl top_rc.tcl)
-top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_scan_stitch.tcl top_place_repair.tcl top_rc.tcl)
-top_CTS_HOOKS       := flow/scripts/top_rc.tcl
+top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_scan_stitch.tcl top_port_registers.tcl top_place_repair.tcl top_rc.tcl)
+top_CTS_HOOKS       := $(addprefix flow/scripts/,htree.tcl top_post_cts.tcl top_rc.tcl)
 top_ROUTE_HOOKS     := flow/scripts/top_rc.tcl
 
 $(eval $(call flow_level,top,kaikoura_pst,flow/kaikoura_pst/config.mk,$(TOP_SDC),$(TOP_LAYOUT_SDC),$(TOP_SOURCES)))
 
 # the partition's slow view stands in for its RTL in synthesis
 PARTITION_VIEW_FILES := $(addprefix $(PARTITION_VIEWS)/,pst_partition.lef pst_partition_slow.lib pst_partition_fast.lib)
-$(top_STAMPS)/synth: MACRO_LIBS = $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib
-$(top_RESULTS)/1_2_yosys.v: MACRO_LIBS = $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib
+$(top_STAMPS)/synth: private MACRO_LIBS = $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib
+$(top_RESULTS)/1_2_yosys.v: private MACRO_LIBS = $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib
 $(top_RESULTS)/1_2_yosys.v: $(PARTITION_VIEWS)/pst_partition_slow.lib
 $(top_RESULTS)/2_floorplan.odb: $(PARTITION_VIEW_FILES)
 top_ORFS += PARTITION_VIEWS=$(abspath $(PARTITION_VIEWS))
 
-.PHONY: top-ci top-early
+# tap arrivals and spread of the H-tree at both corners
+TAP_STAGE ?= 4_cts
+$(top_WORK)/reports/$(TAP_STAGE)_taps.rpt: $(top_RESULTS)/$(TAP_STAGE).odb flow/scripts/htree_report.tcl
+	@mkdir -p $(dir $@)
+	$(top_ORFS) run RUN_SCRIPT=$(abspath flow/scripts/htree_report.tcl) RUN_LOG_NAME_STEM=$(TAP_STAGE)_taps \
+		TAP_STAGE=$(TAP_STAGE) TAP_REPORT=$(abspath $@) > /dev/null
+	@cat $@
+
+.PHONY: top-ci top-early top-taps
+top-taps: $(top_WORK)/reports/$(TAP_STAGE)_taps.rpt
+
 top-ci: top-place
 
 top-early: $(top_RESULTS)/3_place.def
