@@ -47,6 +47,10 @@ class Def:
             if name:
                 self.nets[name.group(1).replace("\\", "")] = [
                     (inst.replace("\\", ""), pin) for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", block)]
+        self.rows = [(int(x) / self.dbu, int(y) / self.dbu, int(count) * int(step) / self.dbu, site)
+                     for site, x, y, count, step in re.findall(
+                         r"^ROW\s+\S+\s+(\S+)\s+(-?\d+)\s+(-?\d+)\s+\w+\s+DO\s+(\d+)\s+BY\s+1\s+STEP\s+(\d+)",
+                         text, re.M)]
         self.special_layers = set(re.findall(r"(?:ROUTED|NEW|SHIELD)\s+(M\d+)", self.section(text, "SPECIALNETS")))
         self.route_layers = set(re.findall(r"(?:ROUTED|NEW)\s+(M\d+)", self.section(text, "NETS")))
 
@@ -60,8 +64,11 @@ def read_sizes(lef_files):
     sizes = {}
     for path in lef_files:
         with open(path) as handle:
-            for name, width, height in re.findall(r"MACRO\s+(\S+).*?SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", handle.read(), re.S):
-                sizes[name] = (float(width), float(height))
+            text = handle.read()
+        for name, body in re.findall(r"^\s*(?:MACRO|SITE)\s+(\S+)\s*\n(.*?)^\s*END\s+\1\s*$", text, re.S | re.M):
+            size = re.search(r"SIZE\s+([\d.]+)\s+BY\s+([\d.]+)", body)
+            if size:
+                sizes.setdefault(name, (float(size.group(1)), float(size.group(2))))
     return sizes
 
 
@@ -112,7 +119,12 @@ def main():
         check(not above, f"wires or pins above M6: {above}")
 
     # utilization at the floorplan
-    core = (floorplan.die[2] - floorplan.die[0]) * (floorplan.die[3] - floorplan.die[1])
+    if not floorplan.rows:
+        sys.exit("check_floorplan: the floorplan has no rows")
+    row_height = sizes[floorplan.rows[0][3]][1]
+    core_box = (min(row[0] for row in floorplan.rows), min(row[1] for row in floorplan.rows),
+                max(row[0] + row[2] for row in floorplan.rows), max(row[1] for row in floorplan.rows) + row_height)
+    core = (core_box[2] - core_box[0]) * (core_box[3] - core_box[1])
     used = 0.0
     for name, (master, *_rest) in floorplan.components.items():
         if master not in sizes:
@@ -124,7 +136,8 @@ def main():
     check(abs(utilization - args.utilization) <= args.utilization_tolerance,
           f"floorplan utilization {100 * utilization:.1f}% is not within "
           f"{100 * args.utilization_tolerance:.0f} points of {100 * args.utilization:.0f}%")
-    print(f"floorplan utilization {100 * utilization:.1f}% of {floorplan.die[2]:.2f} x {floorplan.die[3]:.2f} um")
+    print(f"floorplan utilization {100 * utilization:.1f}% of a core of "
+          f"{core_box[2] - core_box[0]:.2f} x {core_box[3] - core_box[1]:.2f} um")
 
     # macro band
     macros = {name: entry for name, entry in placed.components.items() if entry[0] == "fakeregfile_128x64"}

@@ -60,11 +60,12 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/partition_place_repair.tcl
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/macro_clock_detach.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
-export HOLD_SLACK_MARGIN      = 10
+export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_ADVANCE    = 90
 export MACRO_CLOCK_REACH      = 25
 export MACRO_CLOCK_BUFFER     = BUFx6f_ASAP7_75t_L
 export MACRO_CLOCK_CLEARANCE  = 2.5
+export PARTITION_MARGIN       = 1.08
 export SETUP_SLACK_MARGIN     = 0
 
 # parasitics

@@ -61,7 +61,11 @@ set height [expr {$rows * $row_height}]
 utl::info FLW 902 [format "cells %.1f um2, macros %.1f um2, outline %.3f x %.3f um, utilization %.1f%%" \
   $cell_area $macro_area $width $height [expr {100 * ($cell_area + $macro_area) / ($width * $height)}]]
 
-initialize_floorplan -die_area [list 0 0 $width $height] -core_area [list 0 0 $width $height] \
+# The core stands a few rows inside the die, so that the rails of its
+# outer rows stay inside the abstract.
+set margin $::env(PARTITION_MARGIN)
+initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$height + 2 * $margin}]] \
+  -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
 
@@ -89,11 +93,11 @@ foreach inst $macros {
   set quarter [expr {$bank / 2}]
   set quarter_height [expr {$height / 4.0}]
   set y [expr {$height - ($quarter + 1) * $quarter_height + ($quarter_height - $macro_height) / 2.0}]
-  set y [expr {round($y / $row_height) * $row_height}]
+  set y [expr {$margin + round($y / $row_height) * $row_height}]
 
   set column [expr {2 * ($bank % 2) + $index}]
   set x [expr {$outer_strip + $column * $macro_width + ($bank % 2 + $index) * $channel}]
-  set x [expr {round($x / $site_width) * $site_width}]
+  set x [expr {$margin + round($x / $site_width) * $site_width}]
   set orientation [expr {$index == 0 ? "MY" : "R0"}]
 
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
