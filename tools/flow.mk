@@ -50,7 +50,7 @@ $(1)-cts: $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/reports/4_cts_timing.rpt
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_WORK)/reports/5_1_grt_timing.rpt
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
 $(1)-final: $$($(1)_RESULTS)/6_final.odb
-$(1)-views: $$($(1)_WORK)/views/$(2)_slow.lib $$($(1)_WORK)/views/$(2)_fast.lib $$($(1)_WORK)/views/$(2).lef
+$(1)-views: $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_WORK)/views/$(2)_$$(corner).lib) $$($(1)_WORK)/views/$(2).lef
 
 $$($(1)_STAMPS)/synth: FORCE
 	$$(call content_stamp,$$@,$(6) $(4) tools/synth.tcl,$$(SYNTH_CELL_LIBS) $$(MACRO_LIBS) $$(SYNTH_DONT_USE))
@@ -104,14 +104,16 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
 	ODB_FILE=$$< DEF_FILE=$$@ $$(LAYOUT_EXE) -exit $$(FLOW_HOME)/scripts/write_def.tcl > $$($(1)_LOGS)/$$*_def.log 2>&1
 
-# block views, one corner a session, from constraints without driving cells
-$$($(1)_STAMPS)/views: $$($(1)_RESULTS)/$$(VIEW_SOURCE).odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/$$(VIEW_SOURCE).odb $(4) flow/scripts/write_views.tcl,$$(VIEW_SOURCE))
+# block views, one corner a session, from constraints without driving cells,
+# taken from the latest stage with a built tree (VIEW_SOURCE overrides)
+$(1)_VIEW_SOURCE = $$(or $$(VIEW_SOURCE),$$(lastword 4_cts $$(foreach stage,5_1_grt 6_final,$$(if $$(wildcard $$($(1)_RESULTS)/$$(stage).odb),$$(stage)))))
+$$($(1)_STAMPS)/views: $$($(1)_RESULTS)/$$($(1)_VIEW_SOURCE).odb FORCE
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/$$($(1)_VIEW_SOURCE).odb $(4) flow/scripts/write_views.tcl,$$($(1)_VIEW_SOURCE))
 $$($(1)_WORK)/views/$(2)_%.lib: $$($(1)_STAMPS)/views
 	@mkdir -p $$(dir $$@)
 	$$($(1)_ORFS) run CORNERS=$$* RUN_SCRIPT=$$(abspath flow/scripts/write_views.tcl) RUN_LOG_NAME_STEM=views_$$* \
-		VIEW_SOURCE=$$(VIEW_SOURCE) VIEW_SDC=$$(abspath $(4)) VIEW_DIR=$$(abspath $$($(1)_WORK))/views > /dev/null
+		VIEW_SOURCE=$$($(1)_VIEW_SOURCE) VIEW_SDC=$$(abspath $(4)) VIEW_DIR=$$(abspath $$($(1)_WORK))/views > /dev/null
 $$($(1)_WORK)/views/$(2).lef: $$($(1)_WORK)/views/$(2)_slow.lib
 endef
 
-VIEW_SOURCE ?= 3_place
+VIEW_CORNERS := slow typical fast
