@@ -22,6 +22,7 @@ export ADDITIONAL_LEFS = $(MACRO_LEF)
 export ADDITIONAL_LIBS = $(MACRO_LIB)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(MACRO_LIB)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(MACRO_LIB)
+export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIB)
 export GDS_ALLOW_EMPTY = fake.*
 
 export NUM_CORES = 4
@@ -70,6 +71,3 @@ export SETUP_SLACK_MARGIN     = 0
 
 # parasitics
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
-
-# views
-export ABSTRACT_SOURCE = 3_place
