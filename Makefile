@@ -6,7 +6,7 @@ PART_SOURCES ?= $(RTL_PACKAGES) $(filter-out $(RTL_PACKAGES) rtl/fakeregfile_128
 PART_SDC     ?= constraints/pst_partition.sdc
 PART_LAYOUT_SDC ?= flow/pst_partition/layout.sdc
 part_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,partition_floorplan.tcl partition_pins.tcl partition_pdn.tcl scan_swap.tcl partition_rc.tcl)
-part_PLACE_HOOKS     := $(addprefix flow/scripts/,scan_stitch.tcl partition_place_repair.tcl partition_rc.tcl)
+part_PLACE_HOOKS     := $(addprefix flow/scripts/,partition_port_fence.tcl scan_stitch.tcl partition_place_repair.tcl partition_rc.tcl)
 part_CTS_HOOKS       := flow/scripts/macro_clock_detach.tcl flow/scripts/partition_post_cts.tcl flow/scripts/partition_rc.tcl
 part_ROUTE_HOOKS     := flow/scripts/partition_rc.tcl
 
@@ -15,6 +15,7 @@ all: place
 
 include tools/flow.mk
 $(eval $(call flow_level,part,pst_partition,flow/pst_partition/config.mk,$(PART_SDC),$(PART_LAYOUT_SDC),$(PART_SOURCES)))
+include tools/top.mk
 
 synth: part-synth
 floorplan: part-floorplan
@@ -37,7 +38,9 @@ check-floorplan-refuses: $(part_RESULTS)/2_floorplan.def $(part_RESULTS)/3_place
 	grep -q 'FAIL: MAX_ROUTING_LAYER is M7' $(part_WORK)/reports/floorplan_refused.txt
 	grep -q "cells inside a macro's halo" $(part_WORK)/reports/floorplan_refused.txt
 
-ci: check-floorplan check-floorplan-refuses
+# the continuous-integration steps, one log each in build/ci
+ci:
+	bash scripts/ci.sh
 
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk

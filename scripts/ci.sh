@@ -1,0 +1,51 @@
+#!/usr/bin/env bash
+# the continuous-integration steps; each step's log lands in build/ci/
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+step() {
+    local name=$1
+    shift
+    local log=build/ci/$name.log
+    local start=$SECONDS
+    if "$@" >"$log" 2>&1; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($((SECONDS - start)) s)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+# lock, design and bench at both levels
+step top_bench signoff run signoff/kaikoura_pst.toml --only lock,design,bench -j 4 --out build/ci/signoff_top_bench
+step partition_bench signoff run signoff/pst_partition.toml --only lock,design,bench -j 4 --out build/ci/signoff_partition_bench
+
+# partition at full size, as far as the flow goes
+step partition_flow make part-place part-cts part-grt
+step partition_floorplan make check-floorplan check-floorplan-refuses
+step partition_checks make part-check
+step partition_views make part-views
+step partition_early signoff run signoff/pst_partition.toml --early build/flow/pst_partition/results/asap7/pst_partition/base/3_place.def -j 4 --out build/ci/signoff_partition_early
+
+# top with the partition's views
+step top_flow make top-place top-cts top-grt
+step top_taps make top-taps TAP_STAGE=5_1_grt
+step top_checks make top-check
+step top_early signoff run signoff/kaikoura_pst.toml --early build/flow/kaikoura_pst/results/asap7/kaikoura_pst/base/3_place.def -j 4 --out build/ci/signoff_top_early
+
+# the last netlists of both levels against the RTL
+step equivalence make equiv
+
+echo
+for name in "${failures[@]}"; do
+    echo "failed: $name"
+done
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
