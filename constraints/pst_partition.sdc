@@ -39,7 +39,9 @@ set outside [at_mean_arrival clk]
 set tag_inputs [get_ports {upd_valid upd_data flush_ready}]
 set tag_outputs [get_ports {upd_ready flush_valid flush_data}]
 set_input_delay {*}$outside -max 545 $tag_inputs
-set_input_delay {*}$outside -min -45 $tag_inputs
+# The tag pipes' data crosses the top's port buffer and wire before the pin,
+# which offsets 30 of the 45 ps of clock spread that a tap-launched input gets.
+set_input_delay {*}$outside -min -15 $tag_inputs
 set_output_delay {*}$outside -max 545 $tag_outputs
 set_output_delay {*}$outside -min 0 $tag_outputs
 

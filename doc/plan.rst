@@ -548,6 +548,10 @@ Each partition port has its own budget, derived from the top's worst case and co
 Port registers sit on ungated leaves within 30 ps of that mean.
 For a tag-pipe port the top allows 464 ps outside, the top's port buffer and wire take 36 ps (estimate), 5% OCV on the unshared clock takes 25 ps and the tap spread 20 ps.
 The partition therefore sees 545 ps outside and keeps 148 ps inside after the setup uncertainty.
+The hold side follows the same way.
+The top's minimum is 0 ps, and the data then crosses the top's port buffer and wire, at least 30 ps at SS with the early derate (estimate).
+Against 25 ps of OCV and 20 ps of tap spread this gives -15 ps, so the top must keep that much delay ahead of every tag-pipe pin.
+A tag-pipe input given the full 45 ps of a tap-launched input would leave the port register a window of 124 ps, which its setup, hold, uncertainty and the OCV inside the partition do not fit into.
 A path between partitions, or between the spine and a partition, gives each end 400 ps outside and 293 ps inside.
 The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread add up to 358 ps, so each budget keeps 42 ps in hand.
 
@@ -560,11 +564,11 @@ The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread ad
      - output max / min (ps)
    * - update
      - ``upd_valid``, ``upd_data``, ``upd_ready``
-     - 545 / -45
+     - 545 / -15
      - 545 / 0
    * - flush
      - ``flush_ready``, ``flush_valid``, ``flush_data``
-     - 545 / -45
+     - 545 / -15
      - 545 / 0
    * - spine
      - ``spine_walk``, ``rst_n``, ``spine_drops``
@@ -580,7 +584,7 @@ The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread ad
      - 2,500 / 0
 
 A negative minimum makes the partition hold its input that much beyond its own mean clock.
-The receiving side pads, so the inputs carry the 45 ps hold margin and the outputs keep a minimum of 0.
+The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0.
 ``scan_en`` is constant in each mode and has no budget.
 Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
 

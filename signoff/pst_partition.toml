@@ -29,7 +29,7 @@ load_ff = 4
 
 [[timing.port]]
 name = ["upd_*", "flush_*"]
-input_ns = [-0.045, 0.545]
+input_ns = [-0.015, 0.545]
 output_ns = [0.0, 0.545]
 
 [[timing.port]]
