@@ -53,6 +53,8 @@ export MIN_CLK_ROUTING_LAYER = M4
 # placement
 export PLACE_DENSITY_LB_ADDON = 0.10
 export DONT_BUFFER_PORTS      = 1
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/partition_port_fence.tcl
+export PORT_REGISTER_REACH    = 16
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/scan_stitch.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/partition_place_repair.tcl
 
