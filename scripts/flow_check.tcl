@@ -1,0 +1,180 @@
+source $::env(SCRIPTS_DIR)/util.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+set stage $::env(CHECK_STAGE)
+set key $::env(CHECK_KEY)
+set routed [expr {[string index $stage 0] >= 5}]
+read_db $::env(RESULTS_DIR)/$stage.odb
+set block [ord::get_db_block]
+if {[string index $stage 0] >= 4} {
+  set ::clock_tree_built 1
+}
+
+set failures 0
+set listed 0
+proc item {name pass figure} {
+  if {$pass} {
+    puts [format "PASS %-22s %s" $name $figure]
+  } else {
+    puts [format "FAIL %-22s %s" $name $figure]
+    incr ::failures
+  }
+}
+
+# pending rows of the project, keys without a colon
+set pending {}
+set file [open $::env(CHECK_PENDING)]
+foreach line [split [read $file] \n] {
+  set row [lindex [regexp -inline {^\S+} $line] 0]
+  if {$row ne "" && [string first : $row] < 0} {
+    dict set pending $row [string trim [string range $line [string length $row] end]]
+  }
+}
+close $file
+
+# constraints
+# Every warning while the SDC is read counts, because an object that is not
+# found only warns and the constraint is then dropped.
+with_output_to_variable sdc_text {
+  if {[catch {read_sdc $::env(CHECK_SDC)} message]} {
+    puts "ERROR read_sdc: $message"
+  }
+}
+set sdc_faults [regexp -all -inline -line {^.*(?:not found|\.sdc line|ERROR).*$} $sdc_text]
+foreach line $sdc_faults {
+  puts "  $line"
+}
+item constraints [expr {[llength $sdc_faults] == 0}] "[llength $sdc_faults] objects not found or lines refused in [file tail $::env(CHECK_SDC)]"
+
+if {[string index $stage 0] >= 4} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(LAYER_PARASITICS_FILE)
+if {$routed} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+} else {
+  estimate_parasitics -placement
+}
+
+# unconstrained endpoints
+with_output_to_variable setup_text {
+  check_setup -verbose -unconstrained_endpoints
+}
+set unconstrained 0
+if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_text -> count]} {
+  set unconstrained $count
+  puts [join [lrange [split [string trim $setup_text] \n] 0 10] \n]
+}
+item unconstrained [expr {$unconstrained == 0}] "$unconstrained endpoints without a constraint"
+
+# macros
+set core [$block getCoreArea]
+set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? $inst : [continue]}}]
+set outside 0
+set overlaps 0
+set unplaced 0
+foreach macro $macros {
+  set box [$macro getBBox]
+  if {![$macro isPlaced]} {
+    incr unplaced
+  }
+  if {[$box xMin] < [$core xMin] || [$box yMin] < [$core yMin] || [$box xMax] > [$core xMax] || [$box yMax] > [$core yMax]} {
+    incr outside
+  }
+}
+for {set i 0} {$i < [llength $macros]} {incr i} {
+  set a [[lindex $macros $i] getBBox]
+  for {set j [expr {$i + 1}]} {$j < [llength $macros]} {incr j} {
+    set b [[lindex $macros $j] getBBox]
+    if {[$a xMin] < [$b xMax] && [$b xMin] < [$a xMax] && [$a yMin] < [$b yMax] && [$b yMin] < [$a yMax]} {
+      incr overlaps
+    }
+  }
+}
+item macros [expr {[llength $macros] > 0 && $outside + $overlaps + $unplaced == 0}] \
+  "[llength $macros] macros, $outside outside the core, $overlaps overlapping, $unplaced unplaced"
+
+set placement_ok [expr {![catch {check_placement -verbose} message]}]
+item placement $placement_ok [expr {$placement_ok ? "legal" : $message}]
+
+# supplies
+foreach net {VDD VSS} {
+  set grid_ok [expr {![catch {check_power_grid -net $net} message]}]
+  item "grid $net" $grid_ok [expr {$grid_ok ? "connected" : $message}]
+}
+set loose 0
+set supply_pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] in {POWER GROUND}} {
+      incr supply_pins
+      if {[$iterm getNet] eq "NULL"} {
+        if {[incr loose] <= 5} {
+          puts "  [$inst getName]/[[$iterm getMTerm] getName] ([[$inst getMaster] getName])"
+        }
+      }
+    }
+  }
+}
+item "supply pins" [expr {$supply_pins > 0 && $loose == 0}] "$loose of $supply_pins unconnected"
+
+# routing
+if {$routed} {
+  set unrouted 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[$net getWire] eq "NULL" && [incr unrouted] <= 5} {
+      puts "  [$net getName]"
+    }
+  }
+  item unrouted [expr {$unrouted == 0}] "$unrouted nets without wires"
+
+  set drc_report $::env(REPORTS_DIR)/5_route_drc.rpt
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [regexp -all -line {^\s*violation type:} [read $file]]
+    close $file
+    item "router drc" [expr {$violations == 0}] "$violations violations in [file tail $drc_report]"
+  } else {
+    item "router drc" 0 "no report [file tail $drc_report]"
+  }
+} else {
+  puts [format "NA   %-22s %s" unrouted "$stage is not routed"]
+  puts [format "NA   %-22s %s" "router drc" "$stage is not routed"]
+}
+
+# slack at both corners
+proc worst_slack {delay corner} {
+  set path [lindex [find_timing_paths -path_delay $delay -scenes $corner -sort_by_slack] 0]
+  if {$path eq ""} {
+    return ""
+  }
+  return [sta::time_sta_ui [$path slack]]
+}
+foreach {check delay} {setup max hold min} {
+  set figures {}
+  set worst 1e30
+  foreach corner $::env(CORNERS) {
+    set slack [worst_slack $delay $corner]
+    if {$slack eq ""} {
+      item "$check $corner" 0 "no timed path"
+      continue
+    }
+    lappend figures [format "%s %.1f ps" $corner $slack]
+    set worst [expr {min($worst, $slack)}]
+  }
+  set row ${key}_$check
+  if {$worst >= 0} {
+    item $check 1 [join $figures ", "]
+  } elseif {[dict exists $pending $row]} {
+    puts [format "FAIL %-22s %s (listed as %s: %s)" $check [join $figures ", "] $row [dict get $pending $row]]
+    incr listed
+  } else {
+    item $check 0 "[join $figures ", "], not listed as $row"
+  }
+}
+
+puts "$stage: $failures failed, $listed listed in the pending list"
+if {$failures > 0} {
+  exit 1
+}
