@@ -5,7 +5,8 @@ estimate_parasitics -placement
 
 # register tree branch points
 # Every buffer or inverter output reached from the clock port without a
-# clock gate is a place where a macro can join the tree.
+# clock gate is a place where a macro or a leaf of port registers can join
+# the tree.
 set branches {}
 set frontier [list [[$block findBTerm clk] getNet]]
 while {[llength $frontier] > 0} {
@@ -29,99 +30,214 @@ while {[llength $frontier] > 0} {
   set frontier $next
 }
 
-proc pin_arrival {name} {
-  return [get_property [sta::find_pin $name] arrival_max_rise]
-}
-
 proc iterm_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# mean clock arrival at a list of pins in one corner, midway between early and late
+proc mean_arrival {pins scene} {
+  set sum 0.0
+  set count 0
+  foreach pin $pins {
+    with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+    if {[regexp {\(clk \^\) [rf] ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+      set sum [expr {$sum + ($early + $late) / 2.0}]
+      incr count
+    }
+  }
+  if {$count == 0} {
+    utl::error FLW 934 "no clock arrival at [lindex $pins 0] in $scene"
+  }
+  return [expr {$sum / $count}]
+}
+
+proc distance {iterm x y} {
+  lassign [[$iterm getInst] getLocation] branch_x branch_y
+  return [expr {abs($branch_x - $x) + abs($branch_y - $y)}]
+}
+
+# own clock buffer for a group of sinks
+# The buffer is placed at (x, y) and fed from the branch point within
+# reach whose arrival, with the buffer's own delay, comes nearest the
+# target at the sinks. Each candidate is tried with every buffer size, so that the
+# added wire and load are measured rather than guessed.
+proc hang_on_branch {name sinks x y reach target scene branches masters} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [lindex $masters 0] ${name}_clock_buffer]
+  set net [odb::dbNet_create $block ${name}_clock]
+  $net setSigType CLOCK
+  foreach sink $sinks {
+    $sink disconnect
+    $sink connect $net
+  }
+  [$buffer findITerm Y] connect $net
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set pins [lmap sink $sinks { iterm_name $sink }]
+
+  set sample {}
+  set step [expr {max(1, [llength $pins] / 6)}]
+  for {set index 0} {$index < [llength $pins]} {incr index $step} {
+    lappend sample [lindex $pins $index]
+  }
+
+  # the latest branch points ahead of the target, the far ones only where
+  # none within reach is early enough
+  set near {}
+  set far {}
+  foreach branch $branches {
+    set arrival [mean_arrival [list [iterm_name $branch]] $scene]
+    if {$arrival >= $target} {
+      continue
+    }
+    if {[distance $branch $x $y] <= $reach} {
+      lappend near [list $arrival $branch]
+    } else {
+      lappend far [list [distance $branch $x $y] $branch]
+    }
+  }
+  set ranked [lsort -real -decreasing -index 0 $near]
+  if {[llength $ranked] == 0} {
+    set ranked [lsort -real -index 0 $far]
+  }
+  if {[llength $ranked] == 0} {
+    utl::error FLW 932 [format "no clock branch of %s arrives before %.1f" $name $target]
+  }
+
+  set best {}
+  set best_error 1e30
+  foreach entry [lrange $ranked 0 7] {
+    set branch [lindex $entry 1]
+    [$buffer findITerm A] connect [$branch getNet]
+    foreach master $masters {
+      $buffer swapMaster $master
+      estimate_parasitics -placement
+      set error [expr {abs([mean_arrival $sample $scene] - $target)}]
+      if {$error < $best_error} {
+        set best [list $branch $master]
+        set best_error $error
+      }
+    }
+    [$buffer findITerm A] disconnect
+  }
+  lassign $best branch master
+  [$buffer findITerm A] connect [$branch getNet]
+  $buffer swapMaster $master
+  estimate_parasitics -placement
+  utl::info FLW 933 [format "%s: %d sinks from %s by %s, arrival %.1f, aim %.1f (%s)" $name [llength $sinks] \
+    [iterm_name $branch] [$master getName] [mean_arrival $pins $scene] $target $scene]
+}
+
+set masters [lmap name $::env(CLOCK_BRANCH_BUFFERS) { [ord::get_db] findMaster $name }]
+set branch_reach [expr {round($::env(CLOCK_BRANCH_REACH) * $dbu)}]
+set emptied {}
+
 # macro clock buffers
-# A macro's two clock pins load 50 fF, which would slow any branch of the
-# tree, so each macro gets a buffer of its own beside its pins. The buffer
-# joins the branch point within reach whose arrival leaves the macro about
-# MACRO_CLOCK_ADVANCE (slow corner) ahead of the registers around it, so
-# that the macros' 50 ps of hold need no padding on their inputs.
+# Each macro gets a buffer beside its clock pins that arrives
+# MACRO_CLOCK_ADVANCE ahead of the bank registers around it at the fast
+# corner, so that the macros' 50 ps of hold need no padding on their inputs.
 set advance $::env(MACRO_CLOCK_ADVANCE)
 set reach [expr {round($::env(MACRO_CLOCK_REACH) * $dbu)}]
 set clearance [expr {round($::env(MACRO_CLOCK_CLEARANCE) * $dbu)}]
-set buffer_master [[ord::get_db] findMaster $::env(MACRO_CLOCK_BUFFER)]
+set buffer_width [[lindex $masters end] getWidth]
 set macros {}
 foreach entry $::macro_clock_pins {
   lassign $entry inst pin
   dict lappend macros $inst $pin
 }
 
-set buffer_delay 0.0
-set joined {}
 dict for {inst pins} $macros {
   set box [$inst getBBox]
   set center_x [expr {([$box xMin] + [$box xMax]) / 2}]
   set center_y [expr {([$box yMin] + [$box yMax]) / 2}]
 
-  set sum 0.0
-  set count 0
+  set neighbours {}
   foreach other [$block getInsts] {
     if {![string match SDFH* [[$other getMaster] getName]]} {
       continue
     }
     lassign [$other getLocation] x y
     if {abs($x - $center_x) < $reach && abs($y - $center_y) < $reach} {
-      set sum [expr {$sum + [pin_arrival "[$other getName]/CLK"]}]
-      incr count
+      lappend neighbours "[$other getName]/CLK"
     }
   }
-  if {$count == 0} {
+  if {[llength $neighbours] == 0} {
     utl::error FLW 931 "no registers within reach of [$inst getName]"
   }
-  set target [expr {$sum / $count - $advance}]
+  set target [expr {[mean_arrival $neighbours fast] - $advance}]
 
-  set best ""
-  set best_error 1e30
-  foreach branch $branches {
-    lassign [[$branch getInst] getLocation] x y
-    if {abs($x - $center_x) > $reach || abs($y - $center_y) > $reach} {
-      continue
-    }
-    set error [expr {abs([pin_arrival [iterm_name $branch]] + $buffer_delay - $target)}]
-    if {$error < $best_error} {
-      set best $branch
-      set best_error $error
-    }
-  }
-  if {$best eq ""} {
-    utl::error FLW 932 "no clock branch within reach of [$inst getName]"
-  }
-
-  set name "[$inst getName]_clock_buffer"
-  set buffer [odb::dbInst_create $block $buffer_master $name]
-  set net [odb::dbNet_create $block "[$inst getName]_clock"]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [$best getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$inst findITerm $pin] connect $net
-  }
   set pin_box [[$inst findITerm [lindex $pins 0]] getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set x [expr {$pin_x < $center_x ? $pin_x - $clearance - [$buffer_master getWidth] : $pin_x + $clearance}]
-  $buffer setLocation $x [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-  $buffer setPlacementStatus PLACED
-
-  if {[llength $joined] == 0} {
-    estimate_parasitics -placement
-    set buffer_delay [expr {[pin_arrival "[$inst getName]/[lindex $pins 0]"] - [pin_arrival [iterm_name $best]]}]
-  }
-  lappend joined [list [$inst getName] [lindex $pins 0] [iterm_name $best] $target]
+  set x [expr {$pin_x < $center_x ? $pin_x - $clearance - $buffer_width : $pin_x + $clearance}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set sinks [lmap pin $pins { $inst findITerm $pin }]
+  hang_on_branch [$inst getName] $sinks $x $y $branch_reach $target fast $branches $masters
 }
+# port registers on their own leaves
+# Each fence of port registers gets a leaf buffer at its centre that
+# arrives at the mean of the tree at the slow corner, where the port
+# budgets count from. The macros join first, because their wires on the
+# trunk move that mean. The leaves that the port registers left are
+# removed if empty.
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDFH* [[$inst getMaster] getName]]} {
+    lappend registers "[$inst getName]/CLK"
+  }
+}
+set mean_slow [mean_arrival $registers slow]
+foreach group [$block getGroups] {
+  set sinks {}
+  set sum_x 0
+  set sum_y 0
+  foreach inst [$group getInsts] {
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin eq "NULL" || [$clock_pin getNet] eq "NULL"} {
+      continue
+    }
+    dict set emptied [[$clock_pin getNet] getName] 1
+    lappend sinks $clock_pin
+    lassign [$inst getLocation] x y
+    incr sum_x $x
+    incr sum_y $y
+  }
+  if {[llength $sinks] == 0} {
+    continue
+  }
+  set x [expr {$sum_x / [llength $sinks]}]
+  set y [expr {$sum_y / [llength $sinks]}]
+  hang_on_branch [$group getName] $sinks $x $y $branch_reach $mean_slow slow $branches $masters
+}
+foreach name [dict keys $emptied] {
+  set net [$block findNet $name]
+  set loads 0
+  set driver ""
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      incr loads
+    } else {
+      set driver [$iterm getInst]
+    }
+  }
+  if {$loads == 0 && $driver ne ""} {
+    utl::info FLW 935 "removed the empty leaf [$driver getName]"
+    set branches [lmap branch $branches {
+      if {[$branch getInst] eq $driver} {
+        continue
+      }
+      set branch
+    }]
+    odb::dbInst_destroy $driver
+    odb::dbNet_destroy $net
+  }
+}
+
 global_connect
 detailed_placement
 estimate_parasitics -placement
-foreach item $joined {
-  lassign $item name pin branch target
-  utl::info FLW 933 [format "%s/%s from %s: arrival %.1f, aim %.1f" $name $pin $branch \
-    [pin_arrival $name/$pin] $target]
+dict for {inst pins} $macros {
+  utl::info FLW 936 [format "%s: clock at the fast corner %.1f" [$inst getName] \
+    [mean_arrival [list "[$inst getName]/[lindex $pins 0]"] fast]]
 }
 
 # timing repair against the tree
