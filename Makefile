@@ -16,6 +16,8 @@ all: place
 include tools/flow.mk
 $(eval $(call flow_level,part,pst_partition,flow/pst_partition/config.mk,$(PART_SDC),$(PART_LAYOUT_SDC),$(PART_SOURCES)))
 include tools/top.mk
+include tools/equiv.mk
+include scripts/checks.mk
 
 synth: part-synth
 floorplan: part-floorplan
