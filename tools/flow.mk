@@ -49,7 +49,7 @@ $(1)-place: $$($(1)_RESULTS)/3_place.odb $$($(1)_WORK)/reports/3_place_timing.rp
 $(1)-cts: $$($(1)_RESULTS)/4_cts.odb $$($(1)_WORK)/reports/4_cts_timing.rpt
 $(1)-grt: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_WORK)/reports/5_1_grt_timing.rpt
 $(1)-route: $$($(1)_RESULTS)/5_route.odb
-$(1)-final: $$($(1)_RESULTS)/6_final.odb
+$(1)-final: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/6_final.gds
 $(1)-views: $$(foreach corner,$$(VIEW_CORNERS),$$($(1)_WORK)/views/$(2)_$$(corner).lib) $$($(1)_WORK)/views/$(2).lef
 
 $$($(1)_STAMPS)/synth: FORCE
@@ -99,6 +99,8 @@ $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_route.odb $(3) $$($(1)_ROUTE_HOOKS),)
 $$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final
 	$$($(1)_ORFS) do-finish
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
+	$$($(1)_ORFS) do-gds
 
 # DEF copies of the databases for the floorplan check and the sign-off command
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb
