@@ -59,11 +59,15 @@ export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_port_registers.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
 
 # clock tree
-# The partition's own tree, from clock pin to flops, in ps: the H-tree sets
-# the spine's registers this far behind the partition taps.
-export TOP_PARTITION_INSERTION = 350
+# The partition's mean register arrival behind its clock pin at SS, in ps,
+# as its clock-tree stage gives it: the spine's registers are set this far
+# behind the taps, so that the top's port budgets and the partition's count
+# from the same mean.
+export TOP_PARTITION_INSERTION = 295
 export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_L
 export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_L
+export HTREE_FEED_SPACING      = 210
+export HTREE_FEED_OFFSET       = 4
 export HTREE_SINK_SLEW         = 50
 export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_L
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/htree.tcl

@@ -61,15 +61,21 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # feed from the port to the root
-# Repeaters every 120 um or less carry the clock down the spine from the
-# north port to the die centre.
-set port_box [[lindex [$clock_port getBPins] 0] getBBox]
-set port_y [microns [$port_box yMin]]
-set segments [expr {int(ceil(($port_y - $centre_y) / 120.0))}]
-set feed $clock_net
+# The first repeater stands just inside the north port, so that the port's
+# driver sees a short wire, and repeaters at most HTREE_FEED_SPACING apart
+# carry the clock down to the die centre on wide wires. The feed runs a few
+# microns east of the trunk, in routing cells of its own: in the trunk's
+# column the spine's signals pushed it into detours.
+set core_top [microns [[$block getCoreArea] yMax]]
+set feed_x [expr {$centre_x + $::env(HTREE_FEED_OFFSET)}]
+set entry_y [expr {$core_top - 2.0}]
+set feed [add_buffer htree_feed_1 $trunk_master $feed_x $entry_y $clock_net]
+set feed_nets [list $feed]
+set segments [expr {int(ceil(($entry_y - $centre_y) / $::env(HTREE_FEED_SPACING)))}]
 for {set step 1} {$step < $segments} {incr step} {
-  set y [expr {$port_y - ($port_y - $centre_y) * $step / $segments}]
-  set feed [add_buffer htree_feed_$step $trunk_master $centre_x $y $feed]
+  set y [expr {$entry_y - ($entry_y - $centre_y) * $step / $segments}]
+  set feed [add_buffer htree_feed_[expr {$step + 1}] $trunk_master $feed_x $y $feed]
+  lappend feed_nets $feed
 }
 foreach iterm [concat $spine_sinks [lmap entry [dict values $pins] {lindex $entry 0}]] {
   $iterm disconnect
@@ -109,8 +115,14 @@ foreach iterm $spine_sinks {
 }
 
 # routing
-# Trunks run on M6 and M7, and wires of one level are held to one length.
-set_net_routing -layers M6-M7 [get_nets [concat [lmap net [concat [list $clock_net $root] $half_nets $row_nets] {$net getName}] htree_feed_*]]
+# Trunks run on M6 and M7 at twice the width and spacing, which halves their
+# resistance, and wires of one level are held to one length.
+set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets] {$net getName}]
+create_ndr -name htree_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
+foreach name $trunk_names {
+  assign_ndr -ndr htree_trunk -net $name
+}
+set_net_routing -layers M6-M7 [get_nets $trunk_names]
 set_net_routing -match_length 1 [get_nets [lmap net $half_nets {$net getName}]]
 set_net_routing -match_length 1 [get_nets [lmap net $row_nets {$net getName}]]
 set_net_routing -match_length 1 [get_nets [lmap net $tap_nets {$net getName}]]
@@ -127,4 +139,4 @@ foreach iterm $spine_sinks {
 set ::env(CTS_ARGS) [list -clk_nets [lmap net [concat [list $spine_net] $gated] {$net getName}] \
   -repair_clock_nets -max_sink_slew $::env(HTREE_SINK_SLEW)]
 puts [format "H-tree: root at %.2f %.2f, %d feed repeaters, %d spine sinks, trees below %s" \
-  $centre_x $centre_y [expr {$segments - 1}] [llength $spine_sinks] [lindex $::env(CTS_ARGS) 1]]
+  $centre_x $centre_y [llength $feed_nets] [llength $spine_sinks] [lindex $::env(CTS_ARGS) 1]]
