@@ -1,0 +1,1566 @@
+`timescale 1ns/1ps
+
+module kaikoura_pst_tb;
+
+  import pst_tb_pkg::*;
+  import pst_ref_model::*;
+
+  // first flush on every port with dirty lines, in cycles after the walk command
+  localparam int FIRST_FLUSH_BOUND = 11;
+
+  // design ports
+  logic          clk;
+  logic          rst_n;
+  logic          axi_rst_n;
+  logic          pwr_fail_warn;
+  logic [63:0]   tp_upd_valid;
+  logic [63:0]   tp_upd_ready;
+  logic [1023:0] tp_upd_data;
+  logic [63:0]   tp_flush_valid;
+  logic [63:0]   tp_flush_ready;
+  logic [959:0]  tp_flush_data;
+  logic [31:0]   core_flush_req;
+  logic [31:0]   core_flush_ack;
+  logic [7:0]    dram_drain_req;
+  logic [7:0]    dram_drain_ack;
+  logic          s_axi_awvalid;
+  logic          s_axi_awready;
+  logic [11:0]   s_axi_awaddr;
+  logic          s_axi_wvalid;
+  logic          s_axi_wready;
+  logic [31:0]   s_axi_wdata;
+  logic [3:0]    s_axi_wstrb;
+  logic          s_axi_bvalid;
+  logic          s_axi_bready;
+  logic [1:0]    s_axi_bresp;
+  logic          s_axi_arvalid;
+  logic          s_axi_arready;
+  logic [11:0]   s_axi_araddr;
+  logic          s_axi_rvalid;
+  logic          s_axi_rready;
+  logic [31:0]   s_axi_rdata;
+  logic [1:0]    s_axi_rresp;
+  logic          axi_clk_out;
+  logic          pf_active;
+  logic          pf_done;
+  logic          pf_miss;
+  logic          scan_en;
+  logic [1:0]    scan_in;
+  logic [1:0]    scan_out;
+
+  kaikoura_pst dut (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .axi_rst_n      (axi_rst_n),
+    .pwr_fail_warn  (pwr_fail_warn),
+    .tp_upd_valid   (tp_upd_valid),
+    .tp_upd_ready   (tp_upd_ready),
+    .tp_upd_data    (tp_upd_data),
+    .tp_flush_valid (tp_flush_valid),
+    .tp_flush_ready (tp_flush_ready),
+    .tp_flush_data  (tp_flush_data),
+    .core_flush_req (core_flush_req),
+    .core_flush_ack (core_flush_ack),
+    .dram_drain_req (dram_drain_req),
+    .dram_drain_ack (dram_drain_ack),
+    .s_axi_awvalid  (s_axi_awvalid),
+    .s_axi_awready  (s_axi_awready),
+    .s_axi_awaddr   (s_axi_awaddr),
+    .s_axi_wvalid   (s_axi_wvalid),
+    .s_axi_wready   (s_axi_wready),
+    .s_axi_wdata    (s_axi_wdata),
+    .s_axi_wstrb    (s_axi_wstrb),
+    .s_axi_bvalid   (s_axi_bvalid),
+    .s_axi_bready   (s_axi_bready),
+    .s_axi_bresp    (s_axi_bresp),
+    .s_axi_arvalid  (s_axi_arvalid),
+    .s_axi_arready  (s_axi_arready),
+    .s_axi_araddr   (s_axi_araddr),
+    .s_axi_rvalid   (s_axi_rvalid),
+    .s_axi_rready   (s_axi_rready),
+    .s_axi_rdata    (s_axi_rdata),
+    .s_axi_rresp    (s_axi_rresp),
+    .axi_clk_out    (axi_clk_out),
+    .pf_active      (pf_active),
+    .pf_done        (pf_done),
+    .pf_miss        (pf_miss),
+    .scan_en        (scan_en),
+    .scan_in        (scan_in),
+    .scan_out       (scan_out)
+  );
+
+  pst_tb_tag_pipes tag_pipes (
+    .clk         (clk),
+    .upd_ready   (tp_upd_ready),
+    .upd_valid   (tp_upd_valid),
+    .upd_data    (tp_upd_data),
+    .flush_valid (tp_flush_valid),
+    .flush_ready (tp_flush_ready),
+    .flush_data  (tp_flush_data)
+  );
+
+  pst_tb_cores cores (
+    .clk       (clk),
+    .flush_req (core_flush_req),
+    .flush_ack (core_flush_ack)
+  );
+
+  pst_tb_dram dram (
+    .clk       (clk),
+    .drain_req (dram_drain_req),
+    .drain_ack (dram_drain_ack),
+    .flushed   (tp_flush_valid & tp_flush_ready)
+  );
+
+  pst_tb_axi_master axi (
+    .axi_clk (axi_clk_out),
+    .reset_n (rst_n && axi_rst_n),
+    .awvalid (s_axi_awvalid),
+    .awready (s_axi_awready),
+    .awaddr  (s_axi_awaddr),
+    .wvalid  (s_axi_wvalid),
+    .wready  (s_axi_wready),
+    .wdata   (s_axi_wdata),
+    .wstrb   (s_axi_wstrb),
+    .bvalid  (s_axi_bvalid),
+    .bready  (s_axi_bready),
+    .bresp   (s_axi_bresp),
+    .arvalid (s_axi_arvalid),
+    .arready (s_axi_arready),
+    .araddr  (s_axi_araddr),
+    .rvalid  (s_axi_rvalid),
+    .rready  (s_axi_rready),
+    .rdata   (s_axi_rdata),
+    .rresp   (s_axi_rresp)
+  );
+
+  pst_tb_port_checker port_checker (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .axi_rst_n   (axi_rst_n),
+    .upd_valid   (tp_upd_valid),
+    .upd_ready   (tp_upd_ready),
+    .flush_valid (tp_flush_valid),
+    .flush_ready (tp_flush_ready),
+    .flush_data  (tp_flush_data),
+    .core_req    (core_flush_req),
+    .core_ack    (core_flush_ack),
+    .drain_req   (dram_drain_req),
+    .drain_ack   (dram_drain_ack),
+    .axi_clk     (axi_clk_out),
+    .awvalid     (s_axi_awvalid),
+    .awready     (s_axi_awready),
+    .wvalid      (s_axi_wvalid),
+    .wready      (s_axi_wready),
+    .bvalid      (s_axi_bvalid),
+    .bready      (s_axi_bready),
+    .bresp       (s_axi_bresp),
+    .arvalid     (s_axi_arvalid),
+    .arready     (s_axi_arready),
+    .rvalid      (s_axi_rvalid),
+    .rready      (s_axi_rready),
+    .rdata       (s_axi_rdata),
+    .rresp       (s_axi_rresp),
+    .pf_active   (pf_active),
+    .pf_done     (pf_done),
+    .pf_miss     (pf_miss)
+  );
+
+  pst_tracker tracker;
+  pst_registers registers;
+
+  string test_name;
+  longint watchdog_cycles;
+
+  // clock
+  initial begin
+    if (!$value$plusargs("period_ns=%f", period_ns)) period_ns = 0.714;
+    drive_delay_ns = period_ns / 5.0;
+    cycle = 0;
+    clk = 0;
+    forever begin
+      #(period_ns / 2.0);
+      cycle++;
+      clk = 1;
+      #(period_ns / 2.0);
+      clk = 0;
+    end
+  end
+
+  // sequence as the ports show it
+  //
+  // Cycle 0 of a walk is the edge at which the sequencer leaves CORE_FLUSH. The walk command register
+  // and the request registers change on that edge, so cycle 0 is the edge after which core_flush_req is
+  // all low. The monitor samples before each edge, so walk_edge (the first sample with the requests
+  // low) is cycle 1, and a flush_valid first sampled at edge s was registered at s - 1: its latency
+  // from the walk command is s - walk_edge.
+  bit seq_running;
+  bit walk_seen;
+  longint seq_count;
+  longint done_count;
+  longint seq_start_edge;
+  longint walk_edge;
+  longint drain_edge;
+  longint last_drain_edge;
+  longint done_edge;
+  longint done_fall_edge;
+  longint miss_edge;
+  longint warn_edge;
+  bit warn_raised;
+  longint walk_quiet_edge;
+  int drain_attempts;
+  longint flushes_left;
+  longint flushes_right;
+  bit [31:0] core_req_seen;
+  bit [63:0] first_flush_due;
+  bit [63:0] late_flush;
+  bit [63:0] missed_first_flush;
+  bit [63:0] leftover;
+  int first_flush_worst;
+  bit first_flush_check;
+  bit expect_complete;
+  longint first_flush_edge;
+  longint last_flush_edge;
+  realtime first_flush_time;
+  realtime last_flush_time;
+  longint reset_release_edge;
+  bit in_core_reset;
+
+  logic [31:0] last_core_req;
+  logic last_pf_active;
+  logic last_pf_done;
+  logic last_pf_miss;
+  logic [7:0] last_drain_req;
+  logic [63:0] last_flush_valid;
+  logic [63:0] last_flushed;
+
+  initial begin
+    seq_running = 0;
+    walk_seen = 0;
+    seq_count = 0;
+    done_count = 0;
+    seq_start_edge = 0;
+    walk_edge = 0;
+    drain_edge = 0;
+    last_drain_edge = 0;
+    done_edge = 0;
+    done_fall_edge = -1000;
+    miss_edge = 0;
+    warn_edge = 0;
+    warn_raised = 0;
+    walk_quiet_edge = -1000;
+    drain_attempts = 0;
+    flushes_left = 0;
+    flushes_right = 0;
+    core_req_seen = 0;
+    first_flush_due = 0;
+    late_flush = 0;
+    missed_first_flush = 0;
+    leftover = 0;
+    first_flush_worst = 0;
+    first_flush_check = 1;
+    expect_complete = 1;
+    first_flush_edge = -1;
+    last_flush_edge = -1;
+    first_flush_time = 0;
+    last_flush_time = 0;
+    reset_release_edge = 0;
+    in_core_reset = 1;
+    last_core_req = 0;
+    last_pf_active = 0;
+    last_pf_done = 0;
+    last_pf_miss = 0;
+    last_drain_req = 0;
+    last_flush_valid = 0;
+    last_flushed = 0;
+  end
+
+  always @(posedge clk) begin : monitor
+    bit [63:0] accepted;
+    bit [63:0] flushed;
+    bit [63:0] fresh;
+    bit walk_possible;
+    accepted = tp_upd_valid & tp_upd_ready;
+    flushed = tp_flush_valid & tp_flush_ready;
+
+    // the tracker forgets everything in a core reset
+    if (!rst_n) begin
+      in_core_reset = 1;
+      seq_running = 0;
+      walk_seen = 0;
+      first_flush_due = 0;
+    end else if (in_core_reset) begin
+      in_core_reset = 0;
+      reset_release_edge = cycle;
+      if (tracker != null) tracker.reset();
+      leftover = 0;
+    end
+
+    if (rst_n && tracker != null) begin
+      // sequence start
+      if (pf_active === 1'b1 && last_pf_active !== 1'b1) begin
+        seq_running = 1;
+        walk_seen = 0;
+        seq_count++;
+        seq_start_edge = cycle;
+        if (warn_raised && cycle - warn_edge > 6)
+          fail($sformatf("sequence started %0d cycles after the warning rose", cycle - warn_edge));
+        warn_raised = 0;
+        drain_attempts = 0;
+        core_req_seen = 0;
+        flushes_left = 0;
+        flushes_right = 0;
+      end
+      if (pf_active === 1'b1 && !walk_seen) core_req_seen |= core_flush_req;
+      if ((core_flush_req & ~registers.core_mask) != 0)
+        fail($sformatf("core_flush_req 0x%08h outside CORE_MASK 0x%08h", core_flush_req, registers.core_mask));
+
+      // walk command
+      if (pf_active === 1'b1 && !walk_seen && last_core_req != 0 && core_flush_req == 0) begin
+        walk_seen = 1;
+        walk_edge = cycle;
+        flushes_left = 0;
+        flushes_right = 0;
+        if (core_req_seen != registers.core_mask)
+          fail($sformatf("core requests 0x%08h in CORE_FLUSH, CORE_MASK 0x%08h", core_req_seen, registers.core_mask));
+        if (first_flush_check && !registers.sw_walk && cycle - walk_quiet_edge > 24) begin
+          for (int p = 0; p < 64; p++) first_flush_due[p] = tracker.dirty_count[p] > 0;
+        end
+      end
+
+      // drain and done
+      if (dram_drain_req == 8'hFF && last_drain_req != 8'hFF) begin
+        drain_attempts++;
+        if (drain_attempts == 1) drain_edge = cycle;
+        last_drain_edge = cycle;
+      end
+      if (pf_miss === 1'b1 && last_pf_miss !== 1'b1) miss_edge = cycle;
+      if (pf_done === 1'b1 && last_pf_done !== 1'b1) begin
+        seq_running = 0;
+        done_count++;
+        done_edge = cycle;
+        leftover |= tp_flush_valid;
+        if (expect_complete && tracker.owed_total != 0) begin
+          int lines[$];
+          tracker.owed_lines(lines, 4);
+          fail($sformatf("DONE with %0d dirty lines never flushed after their last dirtying update", tracker.owed_total));
+          foreach (lines[i]) $display("  not flushed: %s", line_name(lines[i]));
+        end
+      end
+      if (pf_done !== 1'b1 && last_pf_done === 1'b1) done_fall_edge = cycle;
+    end
+
+    // updates count before the flushes of the same edge; handshakes in reset are lost with the state
+    if (tracker != null && rst_n && !in_core_reset) begin
+      for (int p = 0; p < 64; p++)
+        if (accepted[p]) void'(tracker.update(p, tp_upd_data[16*p +: 16], cycle));
+      for (int p = 0; p < 64; p++) begin
+        if (flushed[p]) begin
+          string message;
+          message = tracker.flush(p, tp_flush_data[15*p +: 15], cycle);
+          if (message != "") fail(message);
+          if (p < 32) flushes_left++;
+          else flushes_right++;
+          if (first_flush_edge < 0) begin
+            first_flush_edge = cycle;
+            first_flush_time = $realtime;
+          end
+          last_flush_edge = cycle;
+          last_flush_time = $realtime;
+        end
+      end
+    end
+
+    // first flush bound; a port whose lines are all cleaned by cycle 2 has none when the walk reads
+    if (first_flush_due != 0 && cycle == walk_edge + 1 && tracker != null)
+      for (int p = 0; p < 64; p++) if (tracker.dirty_count[p] == 0) first_flush_due[p] = 0;
+    if (late_flush != 0) begin
+      for (int p = 0; p < 64; p++) begin
+        if (late_flush[p] && tp_flush_valid[p] === 1'b1) begin
+          $display("  pipe %0d: first flush at cycle %0d of the walk", p, cycle - walk_edge);
+          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+          late_flush[p] = 0;
+        end
+      end
+    end
+    if (first_flush_due != 0) begin
+      for (int p = 0; p < 64; p++) begin
+        if (first_flush_due[p] && tp_flush_valid[p] === 1'b1) begin
+          first_flush_due[p] = 0;
+          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+        end
+      end
+      if (cycle - walk_edge >= FIRST_FLUSH_BOUND && first_flush_due != 0) begin
+        fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold dirty lines",
+                       FIRST_FLUSH_BOUND, first_flush_due));
+        late_flush = first_flush_due;
+        missed_first_flush |= first_flush_due;
+        first_flush_due = 0;
+      end
+    end
+
+    // new flushes only while a walk can run
+    leftover &= tp_flush_valid;
+    fresh = tp_flush_valid & (~last_flush_valid | last_flushed) & ~leftover;
+    walk_possible = registers != null && registers.sw_walk || cycle - walk_quiet_edge <= 24
+                    || pf_active === 1'b1 && core_flush_req == 0 || pf_done === 1'b1 || cycle - done_fall_edge <= 24;
+    if (rst_n && !in_core_reset && cycle - reset_release_edge > 4 && fresh != 0 && !walk_possible)
+      fail($sformatf("flush_valid rose outside a walk on pipes 0x%016h", fresh));
+
+    last_core_req = core_flush_req;
+    last_pf_active = pf_active;
+    last_pf_done = pf_done;
+    last_pf_miss = pf_miss;
+    last_drain_req = dram_drain_req;
+    last_flush_valid = tp_flush_valid;
+    last_flushed = flushed;
+
+    if (cycle > watchdog_cycles) begin
+      fail($sformatf("watchdog: %s still running after %0d cycles", test_name, watchdog_cycles));
+      finish_run();
+    end
+    if (error_count >= error_limit) finish_run();
+  end
+
+  // test steps run at mid-cycle
+  task automatic tick(int cycles = 1);
+    repeat (cycles) @(posedge clk);
+    #(period_ns / 2.0);
+  endtask
+
+  typedef enum {UNTIL_ACTIVE, UNTIL_DONE, UNTIL_IDLE, UNTIL_WALK, UNTIL_DRAIN, UNTIL_NO_DRAIN, UNTIL_OPEN,
+                UNTIL_TRAFFIC_SENT, UNTIL_SETTLED, UNTIL_CORE_REQUESTS} condition_t;
+
+  function automatic bit holds(condition_t condition);
+    case (condition)
+      UNTIL_ACTIVE: return pf_active === 1'b1;
+      UNTIL_DONE: return pf_done === 1'b1;
+      UNTIL_IDLE: return pf_active === 1'b0 && pf_done === 1'b0;
+      UNTIL_WALK: return walk_seen;
+      UNTIL_DRAIN: return dram_drain_req === 8'hFF;
+      UNTIL_NO_DRAIN: return dram_drain_req === 8'h00;
+      UNTIL_OPEN: return tp_upd_ready === '1;
+      UNTIL_TRAFFIC_SENT: return tag_pipes.traffic_idle();
+      UNTIL_SETTLED: return tag_pipes.idle() && tp_flush_valid === '0;
+      UNTIL_CORE_REQUESTS: return core_flush_req === registers.core_mask;
+      default: return 0;
+    endcase
+  endfunction
+
+  task automatic wait_until(condition_t condition, int limit, string step);
+    int waited = 0;
+    while (!holds(condition)) begin
+      tick();
+      waited++;
+      if (waited > limit) begin
+        fail($sformatf("%s: %s not reached in %0d cycles", step, condition.name(), limit));
+        return;
+      end
+    end
+    tick();
+  endtask
+
+  task automatic finish_run();
+    if (error_count == 0) begin
+      $display("%s finished at cycle %0d", test_name, cycle);
+      $display("BENCH PASS");
+    end else begin
+      $display("%s: %0d errors", test_name, error_count);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  // resets
+  task automatic power_up();
+    rst_n = 0;
+    axi_rst_n = 0;
+    tick(16);
+    rst_n = 1;
+    axi_rst_n = 1;
+    wait_until(UNTIL_OPEN, 300, "power-up init pass");
+  endtask
+
+  // asserts at the current time, for a length in clk cycles
+  task automatic pulse_reset(bit core, bit bus, real cycles);
+    if (core) begin
+      rst_n = 0;
+      registers.reset();
+      tag_pipes.clear_answers();
+    end
+    if (bus) axi_rst_n = 0;
+    #(period_ns * cycles);
+    rst_n = 1;
+    axi_rst_n = 1;
+  endtask
+
+  // registers
+  task automatic write_register(bit [11:0] addr, bit [31:0] data);
+    bit done;
+    if (addr == ADDR_CTRL && data[0]) registers.write(addr, data);
+    axi.write(addr, data, done);
+    if (!done) fail($sformatf("AXI write to 0x%03h did not complete", addr));
+    if (addr == ADDR_CTRL && !data[0] && registers.sw_walk) begin
+      leftover |= tp_flush_valid;
+      walk_quiet_edge = cycle;
+    end
+    registers.write(addr, data);
+  endtask
+
+  task automatic read_register(bit [11:0] addr, output bit [31:0] data);
+    bit done;
+    axi.read(addr, data, done);
+    if (!done) fail($sformatf("AXI read of 0x%03h did not complete", addr));
+  endtask
+
+  task automatic expect_register(bit [11:0] addr, bit [31:0] expected, string step);
+    bit [31:0] data;
+    read_register(addr, data);
+    if (data !== expected) fail($sformatf("%s: register 0x%03h reads 0x%08h, expected 0x%08h", step, addr, data, expected));
+  endtask
+
+  task automatic check_static_registers(string step);
+    bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT,
+                         ADDR_DEADLINE, 12'h034, 12'h03C, 12'h060, 12'h7F0, 12'hFFC};
+    foreach (map[i]) expect_register(map[i], registers.expected(map[i]), step);
+  endtask
+
+  task automatic check_drops(string step);
+    for (int k = 0; k < PARTITIONS; k++)
+      expect_register(ADDR_DROPS + 12'(4 * k), tracker.drops[k], step);
+  endtask
+
+  // sequences
+  task automatic raise_warning();
+    pwr_fail_warn = 1;
+    warn_edge = cycle;
+    warn_raised = pf_active !== 1'b1 && pf_done !== 1'b1;
+  endtask
+
+  typedef struct {
+    bit miss;
+    bit core_timeout;
+    bit walk_timeout;
+    bit drain_timeout;
+    bit [31:0] core_miss;
+    bit [9:0] drain_miss;
+    bit counts;
+  } outcome_t;
+
+  function automatic outcome_t normal_outcome();
+    outcome_t outcome;
+    outcome.miss = 0;
+    outcome.core_timeout = 0;
+    outcome.walk_timeout = 0;
+    outcome.drain_timeout = 0;
+    outcome.core_miss = 0;
+    outcome.drain_miss = 0;
+    outcome.counts = 1;
+    return outcome;
+  endfunction
+
+  // read while the sequencer holds DONE
+  task automatic check_done(outcome_t outcome, string step);
+    bit [31:0] elapsed;
+    if (pf_done !== 1'b1) fail($sformatf("%s: not in DONE when its registers are read", step));
+    expect_register(ADDR_STATUS, done_status(outcome.miss, outcome.core_timeout, outcome.walk_timeout, outcome.drain_timeout),
+                    step);
+    expect_register(ADDR_CORE_MISS, outcome.core_miss, step);
+    expect_register(ADDR_DRAIN_MISS, {22'b0, outcome.drain_miss}, step);
+    if (outcome.counts) begin
+      expect_register(ADDR_FLUSH_LEFT, 32'(flushes_left), step);
+      expect_register(ADDR_FLUSH_RIGHT, 32'(flushes_right), step);
+    end
+    read_register(ADDR_ELAPSED, elapsed);
+    if (longint'(elapsed) < done_edge - seq_start_edge - 2 || longint'(elapsed) > done_edge - seq_start_edge + 2)
+      fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
+                     done_edge - seq_start_edge));
+    if (!outcome.miss && elapsed > registers.deadline)
+      fail($sformatf("%s: ELAPSED %0d beyond DEADLINE %0d without a miss", step, elapsed, registers.deadline));
+    expect_register(ADDR_ELAPSED, elapsed, $sformatf("%s, ELAPSED held in DONE", step));
+    if (pf_miss !== outcome.miss) fail($sformatf("%s: pf_miss %b at DONE", step, pf_miss));
+  endtask
+
+  // column done bits are live, so they are read while the drain runs
+  task automatic check_drain_status(bit left_done, bit right_done, bit final_drain, string step);
+    bit [31:0] status;
+    read_register(ADDR_STATUS, status);
+    if (dram_drain_req !== 8'hFF) fail($sformatf("%s: the drain ended before STATUS was read", step));
+    if (status[2:0] !== STATE_DRAM_DRAIN || status[STATUS_LEFT_DONE] !== left_done || status[STATUS_RIGHT_DONE] !== right_done
+        || status[STATUS_FINAL_DRAIN] !== final_drain)
+      fail($sformatf("%s: STATUS 0x%08h in the drain, expected state 3, column done %b%b (left, right), final drain %b",
+                     step, status, left_done, right_done, final_drain));
+  endtask
+
+  task automatic end_sequence(string step);
+    pwr_fail_warn = 0;
+    wait_until(UNTIL_IDLE, 400, step);
+  endtask
+
+  task automatic run_sequence(int limit, string step);
+    raise_warning();
+    wait_until(UNTIL_DONE, limit, step);
+    check_done(normal_outcome(), step);
+    end_sequence(step);
+  endtask
+
+  task automatic set_sw_walk(bit on);
+    write_register(ADDR_CTRL, {31'b0, on});
+  endtask
+
+  // traffic helpers
+  function automatic void dirty_line(int pipe, int row, int macro, int field, int way, longint accept_edge = 0);
+    tag_pipes.push(pipe, update_word(set_of(pipe, row, macro, field), way, 1), accept_edge);
+  endfunction
+
+  function automatic void clean_line(int pipe, int row, int macro, int field, int way, longint accept_edge = 0);
+    tag_pipes.push(pipe, update_word(set_of(pipe, row, macro, field), way, 0), accept_edge);
+  endfunction
+
+  // loops run over a flat index so that the simulator does not unroll them per pipe
+  function automatic void random_traffic(int cycles, int percent, int dirty_percent, int rows, longint start);
+    for (int i = 0; i < cycles * PIPES; i++) begin
+      int p = i % PIPES;
+      if (random_percent(percent)) begin
+        int row = random_below(rows);
+        tag_pipes.push(p, update_word(set_of(p, row, random_below(2), random_below(4)), random_below(15),
+                                      random_percent(dirty_percent)), start + i / PIPES);
+      end
+    end
+  endfunction
+
+  // a few dirty lines on every pipe
+  function automatic void sparse_dirty(int lines_per_pipe);
+    for (int i = 0; i < lines_per_pipe * PIPES; i++)
+      dirty_line(i % PIPES, random_below(ROWS), random_below(2), random_below(4), random_below(15));
+  endfunction
+
+  task automatic settle(int limit, string step);
+    wait_until(UNTIL_TRAFFIC_SENT, limit, step);
+    tick(8);
+  endtask
+
+  // workload: every line dirty, then one full power-fail sequence
+  task automatic test_workload();
+    int lines[$];
+    int never;
+    longint fill_start;
+    longint walk_cycles;
+    watchdog_cycles = 60000;
+    power_up();
+    check_static_registers("register defaults");
+    check_drops("drop counters after reset");
+    tag_pipes.answer_flushes = 1;
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 40;
+
+    fill_start = cycle;
+    for (int p = 0; p < 64; p++)
+      for (int s = 0; s < SETS_PER_PIPE; s++)
+        for (int w = 0; w < WAYS; w++)
+          tag_pipes.push(p, update_word(set_by_index(p, s), w, 1));
+    wait_until(UNTIL_TRAFFIC_SENT, 16000, "fill");
+    $display("fill: %0d updates in %0d cycles", tag_pipes.accepted_total, cycle - fill_start);
+    if (tracker.dirty_lines() != LINES) fail($sformatf("%0d of %0d lines dirty after the fill", tracker.dirty_lines(), LINES));
+    tick(8);
+
+    tracker.begin_walk();
+    first_flush_edge = -1;
+    last_flush_edge = -1;
+    raise_warning();
+    wait_until(UNTIL_DONE, 40000, "workload walk");
+    walk_cycles = last_flush_edge - first_flush_edge + 1;
+    $display("FIGURE walk_cycles %0d", walk_cycles);
+    $display("FIGURE walk_start_ns %0d", longint'(first_flush_time));
+    $display("FIGURE walk_end_ns %0d", longint'(last_flush_time));
+    $display("FIGURE repeated_flushes %0d", tracker.repeated_flushes);
+    $display("FIGURE first_flush_cycles %0d", first_flush_worst);
+    $display("walk: first flush at edge %0d, last at %0d, %0d cycles from the walk command to DONE",
+             first_flush_edge, last_flush_edge, done_edge - walk_edge);
+    never = tracker.never_flushed(lines, 4);
+    if (never != 0) begin
+      fail($sformatf("%0d dirty lines were never flushed in the walk", never));
+      foreach (lines[i]) $display("  never flushed: %s", line_name(lines[i]));
+    end
+    check_done(normal_outcome(), "workload DONE");
+    end_sequence("workload return to IDLE");
+  endtask
+
+  // random traffic, backpressure and answers against the model
+  task automatic test_random();
+    int rounds = 2;
+    watchdog_cycles = 40000;
+    power_up();
+    axi.max_delay = 3;
+    cores.ack_max = 60;
+    dram.ack_max = 40;
+    dram.writeback_max = 150;
+    for (int round = 0; round < rounds; round++) begin
+      string step = $sformatf("random round %0d", round);
+      longint start = cycle + 2;
+      tag_pipes.answer_flushes = 1;
+      tag_pipes.answer_min = 1;
+      tag_pipes.answer_max = round == 1 ? 150 : 60;
+      tag_pipes.gap_percent = 20;
+      for (int p = 0; p < 64; p++) tag_pipes.ready_percent[p] = random_percent(25) ? 100 : random_range(30, 95);
+      random_traffic(800, 40, 65, 8 + 60 * round, start);
+
+      // software walk part of the way
+      tick(200);
+      set_sw_walk(1);
+      tick(200);
+      set_sw_walk(0);
+      tick(random_range(50, 200));
+
+      // warning while traffic still runs; cores answer once it is sent
+      cores.allow_ack = 0;
+      raise_warning();
+      wait_until(UNTIL_TRAFFIC_SENT, 2000, step);
+      cores.allow_ack = 1;
+      random_traffic(300, 10, 0, 128, cycle + 2);
+      wait_until(UNTIL_DONE, 12000, step);
+      check_done(normal_outcome(), step);
+      check_drops(step);
+      end_sequence(step);
+      tick(random_range(1, 200));
+    end
+    $display("random: %0d flushes, %0d repeated", tracker.flush_count.sum(), tracker.repeated_flushes);
+  endtask
+
+  // each reset alone in mid-traffic, and an access in the first cycle after it
+  task automatic test_reset_traffic();
+    bit [31:0] data;
+    bit done;
+    watchdog_cycles = 30000;
+    power_up();
+    tag_pipes.answer_flushes = 1;
+
+    // core reset with traffic and an AXI transfer in flight
+    write_register(ADDR_CORE_LIMIT, 32'h0000_1234);
+    write_register(ADDR_DRAIN_LIMIT, 32'h0000_0777);
+    random_traffic(400, 60, 100, 128, cycle + 2);
+    tick(150);
+    fork
+      begin
+        bit [31:0] value;
+        bit finished;
+        axi.read(ADDR_CORE_LIMIT, value, finished);
+      end
+    join_none
+    tick(1);
+    pulse_reset(1, 0, 20.3);
+    tag_pipes.clear();
+    for (int p = 0; p < 64; p++) dirty_line(p, p, p % 2, p % 4, p % 15);
+
+    // first AXI cycle after reset
+    @(posedge axi_clk_out);
+    #(drive_delay_ns);
+    axi.read(ADDR_CORE_LIMIT, data, done);
+    if (!done || data !== CORE_LIMIT_RESET) fail($sformatf("CORE_LIMIT 0x%08h after core reset", data));
+    wait_until(UNTIL_OPEN, 300, "init pass after core reset");
+    tick(1);
+    if (tracker.dirty_lines() != 64) fail($sformatf("%0d lines tracked in the first cycle after the init pass, expected 64",
+                                                    tracker.dirty_lines()));
+    check_static_registers("registers after core reset");
+    check_drops("drops after core reset");
+    expect_register(ADDR_STATUS, 0, "STATUS after core reset");
+    random_traffic(300, 30, 70, 128, cycle + 2);
+    settle(1000, "traffic after core reset");
+    run_sequence(8000, "walk after core reset");
+
+    // AXI reset alone in the middle of a write, with traffic running
+    write_register(ADDR_CORE_MASK, 32'h0F0F_F0F0);
+    write_register(ADDR_WALK_LIMIT, 32'h0002_0000);
+    for (int k = 0; k < 6; k++) begin
+      bit [31:0] old_value = registers.deadline;
+      bit [31:0] new_value = 32'h0001_0000 + 32'(random_below(65536));
+      bit finished = 0;
+      random_traffic(60, 50, 70, 128, cycle + 2);
+      fork
+        axi.write(ADDR_DEADLINE, new_value, finished);
+      join_none
+      tick(k);
+      pulse_reset(0, 1, 8.0 + k);
+      wait (!axi.write_busy);
+      if (finished) fail("an AXI write finished across an AXI reset");
+      axi.write(ADDR_CORE_LIMIT, 32'h0000_2000 + k, done);
+      if (!done) fail("AXI write right after AXI reset did not complete");
+      registers.write(ADDR_CORE_LIMIT, 32'h0000_2000 + k);
+      read_register(ADDR_DEADLINE, data);
+      if (data !== old_value && data !== new_value) fail($sformatf("DEADLINE 0x%08h after an AXI reset in its write", data));
+      registers.deadline = data;
+      check_static_registers("registers kept through AXI reset");
+    end
+
+    // AXI reset in the middle of a sequence
+    sparse_dirty(6);
+    settle(200, "traffic before the sequence");
+    raise_warning();
+    wait_until(UNTIL_WALK, 2000, "walk before AXI reset");
+    pulse_reset(0, 1, 11.5);
+    wait_until(UNTIL_DONE, 8000, "sequence across AXI reset");
+    check_done(normal_outcome(), "sequence across AXI reset");
+    check_static_registers("registers after the sequence");
+    end_sequence("sequence across AXI reset");
+
+    // core reset in the middle of a walk
+    sparse_dirty(20);
+    settle(400, "traffic before the interrupted walk");
+    tag_pipes.set_ready(50);
+    raise_warning();
+    wait_until(UNTIL_WALK, 2000, "walk before core reset");
+    tick(12);
+    pwr_fail_warn = 0;
+    pulse_reset(1, 0, 9.7);
+    tag_pipes.clear();
+    tag_pipes.set_ready(100);
+    wait_until(UNTIL_OPEN, 300, "init pass after reset in a walk");
+    sparse_dirty(3);
+    settle(200, "traffic after reset in a walk");
+    run_sequence(8000, "walk after reset in a walk");
+  endtask
+
+  // minimum reset lengths from random states and in every cycle of an AXI write
+  task automatic test_reset_length();
+    int length;
+    longint start;
+    bit done;
+    watchdog_cycles = 40000;
+    power_up();
+    tag_pipes.answer_flushes = 1;
+
+    start = cycle;
+    axi.write(ADDR_DEADLINE, 32'h0003_0000, done);
+    registers.write(ADDR_DEADLINE, 32'h0003_0000);
+    length = int'(cycle - start) + 2;
+    $display("an AXI write takes %0d clk cycles", length - 2);
+
+    for (int kind = 0; kind < 3; kind++) begin
+      bit core = kind != 1;
+      bit bus = kind != 0;
+      for (int offset = 0; offset <= length; offset++) begin
+        string step = $sformatf("%s reset at cycle %0d of a write", kind == 0 ? "core" : kind == 1 ? "AXI" : "both", offset);
+        bit [31:0] old_value;
+        bit [31:0] new_value = random_below(32'hFFFF_FFFF);
+        bit [31:0] data;
+        bit finished = 0;
+        longint reset_edge;
+
+        // random start state
+        if (random_percent(50)) write_register(ADDR_CORE_LIMIT, 32'(random_range(200, 5000)));
+        if (random_percent(50)) write_register(ADDR_DRAIN_MISS, random_below(32'hFFFF_FFFF));
+        tag_pipes.set_ready(random_range(40, 100));
+        random_traffic(length + 40, 70, 70, 128, cycle + 2);
+        tick(random_range(2, 20));
+        if (random_percent(15)) begin
+          raise_warning();
+          tick(random_range(5, 60));
+        end
+        old_value = registers.deadline;
+
+        // reset somewhere in the write
+        fork
+          axi.write(ADDR_DEADLINE, new_value, finished);
+        join_none
+        @(posedge clk);
+        #(drive_delay_ns);
+        repeat (offset) @(posedge clk);
+        #(period_ns * random_range(20, 80) / 100.0);
+        if (core) pwr_fail_warn = 0;
+        reset_edge = cycle;
+        pulse_reset(core, bus, 8.0);
+        if (core) tag_pipes.clear();
+
+        // first access after the reset
+        axi.read(ADDR_DEADLINE, data, done);
+        wait (!axi.write_busy);
+        if (!done) fail($sformatf("%s: read right after reset did not complete", step));
+        if (core) begin
+          if (data !== DEADLINE_RESET) fail($sformatf("%s: DEADLINE 0x%08h, not its reset value", step, data));
+        end else begin
+          if (data !== old_value && data !== new_value) fail($sformatf("%s: DEADLINE 0x%08h, neither old nor new", step, data));
+          if (finished && data !== new_value) fail($sformatf("%s: a finished write was lost", step));
+          registers.deadline = data;
+        end
+        if (finished && bus && axi.write_response_edge > reset_edge) fail($sformatf("%s: write answered across its reset", step));
+
+        if (core) begin
+          for (int p = 0; p < 64; p++) dirty_line(p, random_below(ROWS), 0, 0, 1);
+          wait_until(UNTIL_OPEN, 300, step);
+          expect_register(ADDR_STATUS, 0, step);
+          check_drops(step);
+        end
+        expect_register(ADDR_CORE_LIMIT, registers.core_limit, step);
+        if (pwr_fail_warn) begin
+          wait_until(UNTIL_DONE, 8000, step);
+          end_sequence(step);
+        end
+      end
+    end
+
+    // the tracker still works after all of them
+    check_static_registers("registers after the reset sweep");
+    tag_pipes.set_ready(100);
+    settle(500, "traffic after the resets");
+    sparse_dirty(4);
+    settle(200, "traffic after the resets");
+    run_sequence(8000, "walk after the reset sweep");
+  endtask
+
+  // power-fail warning at awkward times, limits and misses
+  task automatic test_warning();
+    outcome_t outcome;
+    bit [31:0] data;
+    longint span;
+    watchdog_cycles = 40000;
+
+    // warning already high when reset ends
+    pwr_fail_warn = 1;
+    rst_n = 0;
+    axi_rst_n = 0;
+    tick(12);
+    rst_n = 1;
+    axi_rst_n = 1;
+    warn_edge = cycle;
+    wait_until(UNTIL_ACTIVE, 12, "warning held through reset");
+    wait_until(UNTIL_DONE, 4000, "warning held through reset");
+    outcome = normal_outcome();
+    check_done(outcome, "warning held through reset");
+    end_sequence("warning held through reset");
+    tag_pipes.answer_flushes = 1;
+
+    // warning during a software walk
+    sparse_dirty(10);
+    settle(200, "traffic before the software walk");
+    set_sw_walk(1);
+    tick(40);
+    sparse_dirty(5);
+    raise_warning();
+    wait_until(UNTIL_WALK, 2000, "warning in a software walk");
+    set_sw_walk(0);
+    wait_until(UNTIL_DONE, 4000, "warning in a software walk");
+    outcome.counts = 0;
+    check_done(outcome, "warning in a software walk");
+    end_sequence("warning in a software walk");
+    tick(60);
+
+    // a warning that falls long before DONE
+    sparse_dirty(5);
+    settle(200, "traffic before the short warning");
+    raise_warning();
+    tick(6);
+    pwr_fail_warn = 0;
+    wait_until(UNTIL_ACTIVE, 10, "short warning");
+    span = done_count;
+    tick(20);
+    pwr_fail_warn = 1;
+    tick(6);
+    pwr_fail_warn = 0;
+    wait_until(UNTIL_IDLE, 4000, "short warning");
+    tick(20);
+    if (done_count != span + 1 || pf_active !== 1'b0) fail("a short warning, raised again in its sequence, did not run exactly one sequence");
+
+    // silent core, then a second warning clears the status
+    write_register(ADDR_CORE_LIMIT, 300);
+    cores.silent = 32'h0000_0020;
+    sparse_dirty(4);
+    settle(200, "traffic before the silent core");
+    raise_warning();
+    wait_until(UNTIL_DONE, 4000, "silent core");
+    span = walk_edge - seq_start_edge;
+    if (span < 299 || span > 302) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 300", span));
+    outcome = normal_outcome();
+    outcome.core_timeout = 1;
+    outcome.core_miss = 32'h0000_0020;
+    check_done(outcome, "silent core");
+    end_sequence("silent core");
+    expect_register(ADDR_CORE_MISS, 32'h0000_0020, "CORE_MISS kept in IDLE");
+    expect_register(ADDR_STATUS, 32'h0000_0010, "STATUS kept in IDLE");
+    cores.silent = 0;
+    run_sequence(4000, "second warning after the silent core");
+
+    // masked cores only
+    write_register(ADDR_CORE_MASK, 32'h8000_00F0);
+    sparse_dirty(2);
+    settle(200, "traffic before the masked sequence");
+    run_sequence(4000, "masked cores");
+    write_register(ADDR_CORE_MASK, 32'hFFFF_FFFF);
+
+    // deadline miss with a slow core
+    write_register(ADDR_DEADLINE, 150);
+    write_register(ADDR_CORE_LIMIT, 32'h0000_4000);
+    cores.ack_min = 400;
+    cores.ack_max = 420;
+    raise_warning();
+    wait_until(UNTIL_DONE, 4000, "deadline miss");
+    span = miss_edge - seq_start_edge;
+    if (span < 150 || span > 153) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 150", span));
+    outcome = normal_outcome();
+    outcome.miss = 1;
+    check_done(outcome, "deadline miss");
+    end_sequence("deadline miss");
+    if (pf_miss !== 1'b1) fail("pf_miss cleared before the next sequence");
+    cores.ack_min = 2;
+    cores.ack_max = 20;
+
+    // in time, then held in DONE past the deadline
+    write_register(ADDR_DEADLINE, 600);
+    raise_warning();
+    wait_until(UNTIL_ACTIVE, 10, "deadline met");
+    if (pf_miss !== 1'b0) fail("pf_miss not cleared by a new sequence");
+    wait_until(UNTIL_DONE, 560, "deadline met");
+    check_done(normal_outcome(), "deadline met");
+    tick(700);
+    if (pf_miss !== 1'b0 || pf_done !== 1'b1) fail("pf_miss rose, or DONE was left, while the warning held DONE");
+    end_sequence("deadline met");
+    write_register(ADDR_DEADLINE, DEADLINE_RESET);
+
+    // DONE waits for every ack to fall
+    dram.release_min = 60;
+    dram.release_max = 60;
+    raise_warning();
+    wait_until(UNTIL_DONE, 4000, "slow ack release");
+    pwr_fail_warn = 0;
+    tick(20);
+    if (pf_done !== 1'b1) fail("DONE left while drain acks were still high");
+    wait_until(UNTIL_IDLE, 100, "slow ack release");
+    dram.release_min = 1;
+    dram.release_max = 4;
+
+    // drain limit with a silent channel
+    write_register(ADDR_DRAIN_LIMIT, 200);
+    dram.silent = 8'h08;
+    raise_warning();
+    wait_until(UNTIL_DONE, 4000, "silent channel");
+    span = done_edge - drain_edge;
+    if (span < 199 || span > 202) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 200", span));
+    outcome = normal_outcome();
+    outcome.drain_timeout = 1;
+    outcome.drain_miss = 10'h008;
+    check_done(outcome, "silent channel");
+    end_sequence("silent channel");
+    dram.silent = 0;
+
+    // stuck flush port in the left column
+    write_register(ADDR_WALK_LIMIT, 700);
+    sparse_dirty(4);
+    settle(200, "traffic before the stuck port");
+    tag_pipes.ready_percent[9] = 0;
+    expect_complete = 0;
+    dram.ack_min = 60;
+    dram.ack_max = 80;
+    raise_warning();
+    wait_until(UNTIL_DRAIN, 6000, "stuck flush port");
+    check_drain_status(0, 1, 1, "stuck flush port");
+    wait_until(UNTIL_DONE, 400, "stuck flush port");
+    dram.ack_min = 4;
+    dram.ack_max = 30;
+    span = drain_edge - walk_edge;
+    if (span < 699 || span > 702) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 700", span));
+    if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
+    outcome = normal_outcome();
+    outcome.walk_timeout = 1;
+    outcome.drain_miss = 10'h100;
+    check_done(outcome, "stuck flush port");
+    end_sequence("stuck flush port");
+    tag_pipes.ready_percent[9] = 100;
+    expect_complete = 1;
+    tick(40);
+    write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
+    run_sequence(4000, "walk after the stuck port");
+  endtask
+
+  // dropped updates and the register map
+  task automatic test_drops();
+    bit [31:0] data;
+    bit [11:0] read_only[] = '{ADDR_ID, ADDR_STATUS, ADDR_ELAPSED, ADDR_CORE_MISS, ADDR_DRAIN_MISS, ADDR_FLUSH_LEFT,
+                               ADDR_FLUSH_RIGHT, ADDR_DROPS, ADDR_DROPS + 12'h1C};
+    bit [11:0] writable[] = '{ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT, ADDR_DEADLINE};
+    watchdog_cycles = 30000;
+    power_up();
+    axi.max_delay = 2;
+    tag_pipes.answer_flushes = 1;
+
+    // register map
+    check_static_registers("register defaults");
+    foreach (read_only[i]) write_register(read_only[i], 32'hFFFF_FFFF);
+    write_register(12'h034, 32'hFFFF_FFFF);
+    write_register(12'h800, 32'hFFFF_FFFF);
+    check_static_registers("writes to read-only registers");
+    expect_register(ADDR_STATUS, 0, "STATUS after writes");
+    expect_register(ADDR_FLUSH_LEFT, 0, "FLUSH_LEFT after writes");
+    check_drops("drops after writes");
+    foreach (writable[i]) begin
+      write_register(writable[i], 32'hFFFF_FFFF);
+      write_register(writable[(i + 1) % writable.size()], 32'h0000_0000);
+      check_static_registers("write patterns");
+      write_register(writable[i], 32'hA5C3_5A3C ^ 32'(i));
+      check_static_registers("write patterns");
+    end
+    foreach (writable[i]) write_register(writable[i], random_below(32'hFFFF_FFFF));
+    check_static_registers("random values");
+    write_register(ADDR_CTRL, 1);
+    check_static_registers("software walk on");
+    write_register(ADDR_CTRL, 0);
+    check_static_registers("software walk off");
+    write_register(ADDR_CORE_MASK, CORE_MASK_RESET);
+    write_register(ADDR_CORE_LIMIT, CORE_LIMIT_RESET);
+    write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
+    write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
+    write_register(ADDR_DEADLINE, DEADLINE_RESET);
+
+    // bad way and wrong set bit 0, mixed with good lines
+    for (int p = 0; p < 64; p++) begin
+      int extra = (p / 8) * 3 + p % 8;
+      for (int i = 0; i < 4; i++) dirty_line(p, 2 * i + 1, 0, i, i);
+      for (int i = 0; i < 2 + extra; i++) begin
+        bit [10:0] set = set_of(p, 64 + i, i % 2, i % 4);
+        case (i % 4)
+          0: tag_pipes.push(p, update_word(set, 15, 1));
+          1: tag_pipes.push(p, update_word(set ^ 11'h1, random_below(15), 1));
+          2: tag_pipes.push(p, update_word(set ^ 11'h1, 15, 0));
+          default: tag_pipes.push(p, update_word(set, 15, 0));
+        endcase
+      end
+    end
+    settle(400, "dropped updates");
+    tick(20);
+    check_drops("drop counts");
+    run_sequence(4000, "walk after dropped updates");
+    check_drops("drop counts after the walk");
+
+    // AXI reset keeps them; a burst on every pipe at once
+    pulse_reset(0, 1, 8.0);
+    tick(4);
+    check_drops("drop counts after AXI reset");
+    for (int i = 0; i < 300 * PIPES; i++) begin
+      int p = i % PIPES;
+      int n = i / PIPES;
+      tag_pipes.push(p, update_word(set_of(p, n % ROWS, 0, 0) ^ 11'(n % 2), n % 2 ? random_below(15) : 15, n % 3 == 0));
+    end
+    settle(400, "drop burst");
+    tick(20);
+    check_drops("drop counts after a burst");
+
+    // core reset clears them
+    pulse_reset(1, 0, 8.0);
+    wait_until(UNTIL_OPEN, 300, "init pass after drops");
+    check_drops("drop counts after core reset");
+  endtask
+
+  // review cases on the walk: random macro contents, first flush bound, update around the read
+  task automatic test_review_walk();
+    int lines[$];
+    int calibration;
+    longint release_edge;
+    watchdog_cycles = 40000;
+    power_up();
+    tag_pipes.answer_flushes = 1;
+
+    // the first walk from random macro contents flushes nothing
+    tracker.begin_walk();
+    run_sequence(4000, "walk from random macro contents");
+    if (tracker.flush_count.sum() != 0) fail($sformatf("%0d flushes from cleared macros", tracker.flush_count.sum()));
+
+    // and again after a reset with dirty macros
+    random_traffic(300, 80, 90, 128, cycle + 2);
+    settle(600, "traffic before the reset");
+    pulse_reset(1, 1, 8.0);
+    tag_pipes.clear();
+    wait_until(UNTIL_OPEN, 300, "init pass over dirty macros");
+    tracker.begin_walk();
+    run_sequence(4000, "walk after a reset over dirty macros");
+    if (tracker.flush_count.sum() != 0) fail($sformatf("%0d flushes after a reset", tracker.flush_count.sum()));
+
+    // walk command timing from the last core ack
+    cores.ack_min = 4;
+    cores.ack_max = 4;
+    cores.allow_ack = 0;
+    raise_warning();
+    wait_until(UNTIL_CORE_REQUESTS, 20, "calibration");
+    tick(10);
+    cores.allow_ack = 1;
+    wait_until(UNTIL_WALK, 40, "calibration");
+    calibration = int'(walk_edge - cores.last_ack_edge);
+    $display("walk command seen %0d cycles after the last core ack", calibration);
+    wait_until(UNTIL_DONE, 2000, "calibration");
+    end_sequence("calibration");
+
+    // DR-1: one pair left dirty behind many set summary bits
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++) dirty_line(p, row, row % 2, row % 4, p % 15);
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++)
+        if (p >= 56 || row != (p * 37 + 5) % ROWS) clean_line(p, row, row % 2, row % 4, p % 15);
+    settle(400, "dirty and clean pairs");
+    tracker.stale_limit = 24;
+    tracker.begin_walk();
+    run_sequence(4000, "one dirty pair behind clean ones");
+
+    // the same with every pair marked, after time to scrub
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++) begin
+        dirty_line(p, row, 0, 1, 3);
+        dirty_line(p, row, 1, 2, 4);
+      end
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++) begin
+        clean_line(p, row, 0, 1, 3);
+        if (row != (p * 53 + 9) % ROWS) clean_line(p, row, 1, 2, 4);
+      end
+    settle(800, "marked pairs");
+    tick(400);
+    run_sequence(4000, "one dirty marked pair after a scrub");
+    tracker.stale_limit = 0;
+
+    // DR-3 and the visibility bound: clean L1 and dirty L2 of one pair around the walk's read of it
+    for (int sweep = 0; sweep < 4; sweep++) begin
+      int offset_clean[64];
+      int offset_dirty[64];
+      int row[64];
+      longint cycle0;
+      for (int p = 0; p < 64; p++) begin
+        int combination = sweep * 64 + p;
+        offset_clean[p] = combination % 13 - 8;
+        offset_dirty[p] = (combination / 13) % 17 - 8;
+        row[p] = random_below(ROWS);
+        dirty_line(p, row[p], 0, 0, 0);
+      end
+      settle(100, "DR-3 setup");
+      tick(150);
+      cores.allow_ack = 0;
+      raise_warning();
+      wait_until(UNTIL_CORE_REQUESTS, 20, "DR-3 warning");
+      tick(10);
+      release_edge = cycle + 12;
+      cycle0 = release_edge + 1 + calibration;
+      for (int p = 0; p < 64; p++) begin
+        longint clean_edge = cycle0 + offset_clean[p];
+        longint dirty_edge = cycle0 + offset_dirty[p];
+        if (dirty_edge == clean_edge) dirty_edge++;
+        if (clean_edge < dirty_edge) begin
+          clean_line(p, row[p], 0, 0, 0, clean_edge);
+          dirty_line(p, row[p], 1, 2, 7, dirty_edge);
+        end else begin
+          dirty_line(p, row[p], 1, 2, 7, dirty_edge);
+          clean_line(p, row[p], 0, 0, 0, clean_edge);
+        end
+      end
+      tracker.begin_walk();
+      missed_first_flush = 0;
+      tick(12);
+      cores.allow_ack = 1;
+      wait_until(UNTIL_WALK, 40, "DR-3 walk");
+      if (walk_edge != cycle0 + 1) fail($sformatf("DR-3: walk command at %0d, predicted %0d", walk_edge - 1, cycle0));
+      tick(14);
+      for (int p = 0; p < 64; p++) begin
+        int late = line_of(p, set_of(p, row[p], 1, 2), 7);
+        int early = line_of(p, set_of(p, row[p], 0, 0), 0);
+        if (offset_dirty[p] <= 0 && tracker.flushes[late] == 0)
+          fail($sformatf("pipe %0d: line dirtied at cycle %0d not flushed by the walk's read of its pair",
+                         p, offset_dirty[p]));
+        if (offset_clean[p] <= 0 && tracker.flushes[early] != 0)
+          fail($sformatf("pipe %0d: line cleaned at cycle %0d flushed by the walk", p, offset_clean[p]));
+      end
+      wait_until(UNTIL_DONE, 4000, "DR-3 walk");
+      for (int p = 0; p < 64; p++)
+        if (missed_first_flush[p])
+          $display("  pipe %0d: only dirty pair's line 1 cleaned at cycle %0d, line 2 dirtied at cycle %0d", p,
+                   offset_clean[p], offset_dirty[p]);
+      check_done(normal_outcome(), "DR-3 walk");
+      end_sequence("DR-3 walk");
+    end
+
+    // second review, case 5: four pairs and one line of a fifth cleaned at cycles 0 to 4, shifted by -2 to 2.
+    // The monitor's first flush bound covers it: where the cleans land before their reads, the fifth pair's
+    // first flush is the port's first flush.
+    begin
+      int rows[64][5];
+      longint cycle0;
+      for (int p = 0; p < 64; p++) begin
+        for (int i = 0; i < 5; i++) begin
+          rows[p][i] = (p * 11 + i * 29 + 3) % ROWS;
+          dirty_line(p, rows[p][i], 0, 3, 2);
+        end
+        dirty_line(p, rows[p][3], 1, 1, 9);
+      end
+      settle(100, "case 5 setup");
+      tracker.begin_walk();
+      tick(150);
+      cores.allow_ack = 0;
+      raise_warning();
+      wait_until(UNTIL_CORE_REQUESTS, 20, "case 5 warning");
+      tick(10);
+      release_edge = cycle + 12;
+      cycle0 = release_edge + 1 + calibration;
+      for (int p = 0; p < 64; p++) begin
+        int shift = (p / 5) % 5 - 2;
+        for (int slot = 0; slot < 5; slot++) begin
+          int pair = (slot + p) % 5;
+          clean_line(p, rows[p][pair], 0, 3, 2, cycle0 + shift + slot);
+        end
+      end
+      tick(12);
+      cores.allow_ack = 1;
+      wait_until(UNTIL_DONE, 4000, "case 5 walk");
+      check_done(normal_outcome(), "case 5 walk");
+      end_sequence("case 5 walk");
+    end
+    cores.ack_min = 2;
+    cores.ack_max = 20;
+
+    // DR-13: repeated flushes in a sparse bank
+    for (int pass = 0; pass < 2; pass++) begin
+      int delay = pass == 0 ? 40 : 150;
+      int most = 0;
+      tag_pipes.answer_min = delay;
+      tag_pipes.answer_max = delay;
+      for (int p = 0; p < 64; p++) dirty_line(p, (p * 7) % ROWS, p % 2, 1, p % 15);
+      settle(100, "sparse bank");
+      tracker.begin_walk();
+      run_sequence(4000, "sparse bank");
+      for (int p = 0; p < 64; p++) begin
+        int line = line_of(p, set_of(p, (p * 7) % ROWS, p % 2, 1), p % 15);
+        if (tracker.flushes[line] > most) most = tracker.flushes[line];
+      end
+      $display("FIGURE sparse_repeated_flushes_%0d %0d", delay, tracker.repeated_flushes);
+      if (pass == 0 && tracker.repeated_flushes != 0)
+        fail($sformatf("%0d repeated flushes with answers inside the hold-off", tracker.repeated_flushes));
+      if (most > delay / 64 + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
+    end
+    $display("FIGURE first_flush_cycles %0d", first_flush_worst);
+  endtask
+
+  // review cases on the sequence: dirtying update in the drain, final drain, limits across returns
+  task automatic test_review_sequence();
+    outcome_t outcome;
+    longint span;
+    watchdog_cycles = 40000;
+    power_up();
+    tag_pipes.answer_flushes = 1;
+    dram.ack_min = 60;
+    dram.ack_max = 80;
+
+    // DR-12: a dirtying update during the drain sends the sequencer back to the walk
+    for (int k = 0; k < 3; k++) begin
+      int delay = k == 0 ? 1 : k == 1 ? 20 : 45;
+      string step = $sformatf("dirtying update %0d cycles into the drain", delay);
+      sparse_dirty(3);
+      settle(200, step);
+      raise_warning();
+      wait_until(UNTIL_DRAIN, 4000, step);
+      tick(delay);
+      dirty_line(20 + k, 100, 1, 3, 14);
+      dirty_line(50 - k, 101, 0, 2, 13);
+      wait_until(UNTIL_DONE, 4000, step);
+      if (drain_attempts < 2) fail($sformatf("%s: the drain completed without returning to the walk", step));
+      check_done(normal_outcome(), step);
+      end_sequence(step);
+    end
+
+    // a clean update during the drain changes nothing
+    sparse_dirty(2);
+    settle(200, "clean update in the drain");
+    raise_warning();
+    wait_until(UNTIL_DRAIN, 4000, "clean update in the drain");
+    clean_line(7, 5, 0, 0, 0);
+    check_drain_status(1, 1, 0, "clean update in the drain");
+    wait_until(UNTIL_DONE, 4000, "clean update in the drain");
+    if (drain_attempts != 1) fail($sformatf("a clean update caused %0d drain attempts", drain_attempts));
+    check_done(normal_outcome(), "clean update in the drain");
+    end_sequence("clean update in the drain");
+
+    // second review, case 4: walk limit with the right column's token low, final drain on acks alone
+    write_register(ADDR_WALK_LIMIT, 600);
+    sparse_dirty(3);
+    settle(200, "final drain");
+    tag_pipes.ready_percent[40] = 0;
+    expect_complete = 0;
+    raise_warning();
+    wait_until(UNTIL_DRAIN, 4000, "final drain");
+    check_drain_status(1, 0, 1, "final drain");
+    wait_until(UNTIL_DONE, 400, "final drain");
+    if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
+    outcome = normal_outcome();
+    outcome.walk_timeout = 1;
+    outcome.drain_miss = 10'h200;
+    check_done(outcome, "final drain");
+    end_sequence("final drain");
+    tag_pipes.ready_percent[40] = 100;
+    expect_complete = 1;
+    tick(40);
+    run_sequence(4000, "walk after the final drain");
+
+    // DR-11: silent core and stuck port together
+    write_register(ADDR_CORE_LIMIT, 200);
+    cores.silent = 32'h0002_0000;
+    sparse_dirty(3);
+    settle(200, "silent core and stuck port");
+    tag_pipes.ready_percent[3] = 0;
+    expect_complete = 0;
+    raise_warning();
+    wait_until(UNTIL_DRAIN, 4000, "silent core and stuck port");
+    check_drain_status(0, 1, 1, "silent core and stuck port");
+    wait_until(UNTIL_DONE, 400, "silent core and stuck port");
+    outcome = normal_outcome();
+    outcome.core_timeout = 1;
+    outcome.core_miss = 32'h0002_0000;
+    outcome.walk_timeout = 1;
+    outcome.drain_miss = 10'h100;
+    check_done(outcome, "silent core and stuck port");
+    end_sequence("silent core and stuck port");
+    tag_pipes.ready_percent[3] = 100;
+    cores.silent = 0;
+    expect_complete = 1;
+    tick(40);
+    run_sequence(4000, "walk after the silent core");
+
+    // the walk limit counts over every return to the walk
+    write_register(ADDR_WALK_LIMIT, 450);
+    dram.ack_min = 100;
+    dram.ack_max = 100;
+    expect_complete = 0;
+    sparse_dirty(1);
+    settle(200, "walk limit over returns");
+    raise_warning();
+    begin
+      longint walking = 0;
+      longint phase_start;
+      int returns = 0;
+      bit [31:0] status;
+      wait_until(UNTIL_WALK, 2000, "walk limit over returns");
+      phase_start = walk_edge;
+      while (returns < 20) begin
+        wait_until(UNTIL_DRAIN, 2000, "walk limit over returns");
+        walking += last_drain_edge - phase_start;
+        $display("walk phase %0d: %0d cycles, %0d in all", returns, last_drain_edge - phase_start, walking);
+        read_register(ADDR_STATUS, status);
+        if (status[STATUS_WALK_TIMEOUT]) break;
+        dirty_line(returns % 64, 30 + returns, 0, 0, 0);
+        wait_until(UNTIL_NO_DRAIN, 2000, "walk limit over returns");
+        while (dram_drain_ack !== 8'h00) tick();
+        // acks seen low at the next edge, and the walk register rises on it
+        phase_start = cycle + 2;
+        returns++;
+        read_register(ADDR_STATUS, status);
+        if (status[2:0] !== STATE_LLC_WALK && dram_drain_req === 8'h00)
+          fail($sformatf("STATUS 0x%08h after the drain acks fell, not back in LLC_WALK", status));
+      end
+      // each return can add a few cycles of handshake to the measured walk
+      if (!status[STATUS_WALK_TIMEOUT]) fail($sformatf("no walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 450",
+                                                      walking, returns));
+      else if (walking < 450 - 2 * (returns + 1) || walking > 450 + 4 * (returns + 1))
+        fail($sformatf("walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 450", walking, returns));
+      $display("walk limit reached after %0d returns and %0d cycles of walk", returns, walking);
+      wait_until(UNTIL_DONE, 2000, "walk limit over returns");
+      end_sequence("walk limit over returns");
+    end
+    expect_complete = 1;
+    write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
+    dram.ack_min = 4;
+    dram.ack_max = 30;
+    tick(40);
+    run_sequence(4000, "walk after the walk limit");
+  endtask
+
+  bit started;
+  string tests[] = '{"workload", "random", "reset_traffic", "reset_length", "warning", "drops", "review_walk",
+                     "review_sequence"};
+
+  initial begin
+    longint unsigned seed = 1;
+    started = 0;
+    rst_n = 0;
+    axi_rst_n = 0;
+    pwr_fail_warn = 0;
+    scan_en = 0;
+    scan_in = 0;
+    error_count = 0;
+    watchdog_cycles = 50000;
+    tracker = new();
+    registers = new();
+    if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
+    if ($value$plusargs("seed=%d", seed)) seed_random(seed);
+    $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
+    begin
+      bit known = 0;
+      foreach (tests[i]) if (tests[i] == test_name) known = 1;
+      if (!known) begin
+        fail($sformatf("unknown test %s", test_name));
+        finish_run();
+      end
+    end
+    started = 1;
+  end
+
+  // one process per test keeps each one small for the simulator's compiler
+  task automatic end_test();
+    tick(4);
+    finish_run();
+  endtask
+
+  initial begin
+    wait (started);
+    if (test_name == "workload") begin
+      test_workload();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "random") begin
+      test_random();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_traffic") begin
+      test_reset_traffic();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "reset_length") begin
+      test_reset_length();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "warning") begin
+      test_warning();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "drops") begin
+      test_drops();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_walk") begin
+      test_review_walk();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "review_sequence") begin
+      test_review_sequence();
+      end_test();
+    end
+  end
+
+endmodule
