@@ -26,6 +26,8 @@ export ADDITIONAL_LIBS = $(PARTITION_LIB_SLOW)
 export SLOW_LIB_FILES  = $(WC_NLDM_LIB_FILES) $(PARTITION_LIB_SLOW)
 export FAST_LIB_FILES  = $(BC_NLDM_LIB_FILES) $(PARTITION_LIB_FAST)
 export GDS_ALLOW_EMPTY = fake.*
+PARTITION_GDS      ?= $(PROJECT_ROOT)/build/flow/pst_partition/results/asap7/pst_partition/base/6_final.gds
+export ADDITIONAL_GDS = $(PARTITION_GDS)
 
 export NUM_CORES = 4
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/top_rc.tcl
@@ -60,10 +62,10 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
 
 # clock tree
 # The partition's mean register arrival behind its clock pin at SS, in ps,
-# as its clock-tree stage gives it: the spine's registers are set this far
+# on its routed database: the spine's registers are set this far
 # behind the taps, so that the top's port budgets and the partition's count
 # from the same mean.
-export TOP_PARTITION_INSERTION = 295
+export TOP_PARTITION_INSERTION = 300
 export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_L
 export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_L
 export HTREE_FEED_SPACING      = 210
