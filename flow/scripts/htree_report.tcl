@@ -6,7 +6,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 source $::env(LAYER_PARASITICS_FILE)
 set_propagated_clock [all_clocks]
-if {[string index $stage 0] >= 5} {
+if {[string index $stage 0] >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement

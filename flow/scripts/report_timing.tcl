@@ -10,7 +10,9 @@ source $::env(LAYER_PARASITICS_FILE)
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
 }
-if {[string index $stage 0] >= 5} {
+if {[string index $stage 0] >= 6 && [file exists $::env(RESULTS_DIR)/$stage.spef]} {
+  read_spef $::env(RESULTS_DIR)/$stage.spef
+} elseif {[string index $stage 0] >= 5} {
   estimate_parasitics -global_routing
 } else {
   estimate_parasitics -placement
