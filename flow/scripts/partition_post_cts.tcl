@@ -59,20 +59,26 @@ proc distance {iterm x y} {
 # own clock buffer for a group of sinks
 # The buffer is placed at (x, y) and fed from the branch point within
 # reach whose arrival, with the buffer's own delay, comes nearest the
-# target at the sinks. Each candidate is tried with every buffer size, so that the
-# added wire and load are measured rather than guessed.
+# target at the sinks. Each candidate is tried with every buffer size, so
+# that the added wire and load are measured rather than guessed. A buffer
+# made in an earlier pass is fed anew.
 proc hang_on_branch {name sinks x y reach target scene branches masters} {
   set block [ord::get_db_block]
-  set buffer [odb::dbInst_create $block [lindex $masters 0] ${name}_clock_buffer]
-  set net [odb::dbNet_create $block ${name}_clock]
-  $net setSigType CLOCK
-  foreach sink $sinks {
-    $sink disconnect
-    $sink connect $net
+  set buffer [$block findInst ${name}_clock_buffer]
+  if {$buffer eq "NULL"} {
+    set buffer [odb::dbInst_create $block [lindex $masters 0] ${name}_clock_buffer]
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    foreach sink $sinks {
+      $sink disconnect
+      $sink connect $net
+    }
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  } else {
+    [$buffer findITerm A] disconnect
   }
-  [$buffer findITerm Y] connect $net
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
   set pins [lmap sink $sinks { iterm_name $sink }]
 
   set sample {}
@@ -81,8 +87,8 @@ proc hang_on_branch {name sinks x y reach target scene branches masters} {
     lappend sample [lindex $pins $index]
   }
 
-  # the latest branch points ahead of the target, the far ones only where
-  # none within reach is early enough
+  # the latest branch points ahead of the target within reach, then the
+  # nearest ones beyond it where none within reach comes within 10 ps
   set near {}
   set far {}
   foreach branch $branches {
@@ -96,29 +102,30 @@ proc hang_on_branch {name sinks x y reach target scene branches masters} {
       lappend far [list [distance $branch $x $y] $branch]
     }
   }
-  set ranked [lsort -real -decreasing -index 0 $near]
-  if {[llength $ranked] == 0} {
-    set ranked [lsort -real -index 0 $far]
-  }
-  if {[llength $ranked] == 0} {
+  if {[llength $near] + [llength $far] == 0} {
     utl::error FLW 932 [format "no clock branch of %s arrives before %.1f" $name $target]
   }
 
   set best {}
   set best_error 1e30
-  foreach entry [lrange $ranked 0 7] {
-    set branch [lindex $entry 1]
-    [$buffer findITerm A] connect [$branch getNet]
-    foreach master $masters {
-      $buffer swapMaster $master
-      estimate_parasitics -placement
-      set error [expr {abs([mean_arrival $sample $scene] - $target)}]
-      if {$error < $best_error} {
-        set best [list $branch $master]
-        set best_error $error
-      }
+  foreach candidates [list [lsort -real -decreasing -index 0 $near] [lsort -real -index 0 $far]] {
+    if {$best_error < 10.0} {
+      break
     }
-    [$buffer findITerm A] disconnect
+    foreach entry [lrange $candidates 0 7] {
+      set branch [lindex $entry 1]
+      [$buffer findITerm A] connect [$branch getNet]
+      foreach master $masters {
+        $buffer swapMaster $master
+        estimate_parasitics -placement
+        set error [expr {abs([mean_arrival $sample $scene] - $target)}]
+        if {$error < $best_error} {
+          set best [list $branch $master]
+          set best_error $error
+        }
+      }
+      [$buffer findITerm A] disconnect
+    }
   }
   lassign $best branch master
   [$buffer findITerm A] connect [$branch getNet]
@@ -178,7 +185,8 @@ dict for {inst pins} $macros {
 # arrives at the mean of the tree at the slow corner, where the port
 # budgets count from. The macros join first, because their wires on the
 # trunk move that mean. The leaves that the port registers left are
-# removed if empty.
+# removed if empty. The leaves load the trunk in turn, so they are aimed
+# again at the mean that they leave, until it holds within 3 ps.
 set registers {}
 foreach inst [$block getInsts] {
   if {[string match SDFH* [[$inst getMaster] getName]]} {
@@ -186,6 +194,7 @@ foreach inst [$block getInsts] {
   }
 }
 set mean_slow [mean_arrival $registers slow]
+set port_leaves {}
 foreach group [$block getGroups] {
   set sinks {}
   set sum_x 0
@@ -206,6 +215,7 @@ foreach group [$block getGroups] {
   }
   set x [expr {$sum_x / [llength $sinks]}]
   set y [expr {$sum_y / [llength $sinks]}]
+  dict set port_leaves [$group getName] [list $sinks $x $y]
   hang_on_branch [$group getName] $sinks $x $y $branch_reach $mean_slow slow $branches $masters
 }
 foreach name [dict keys $emptied] {
@@ -229,6 +239,19 @@ foreach name [dict keys $emptied] {
     }]
     odb::dbInst_destroy $driver
     odb::dbNet_destroy $net
+  }
+}
+for {set pass 2} {$pass <= 3} {incr pass} {
+  estimate_parasitics -placement
+  set moved [mean_arrival $registers slow]
+  utl::info FLW 937 [format "mean arrival at the slow corner %.1f after the port leaves, %.1f before" $moved $mean_slow]
+  if {abs($moved - $mean_slow) < 3.0} {
+    break
+  }
+  set mean_slow $moved
+  dict for {name leaf} $port_leaves {
+    lassign $leaf sinks x y
+    hang_on_branch $name $sinks $x $y $branch_reach $mean_slow slow $branches $masters
   }
 }
 
