@@ -110,8 +110,24 @@ dict for {index entry} $pins {
 # below it is built by the clock tree step, and the delay in front of it is
 # set after that step to match the taps plus the partitions' own trees.
 set spine_net [add_buffer htree_spine $trunk_master $centre_x [expr {$centre_y - 2.0}] $root]
+
+# divider gate
+# The divider's clock gate stands beside the branch buffer and takes the
+# same clock, so that axi_clk's tree starts level with clk's. Hung on a leaf
+# of clk's tree, its registers came about 190 ps after clk's.
+set divider_gate [$block findInst u_spine.u_divider.u_gate.u_icg]
+if {$divider_gate eq "NULL"} {
+  error "no divider clock gate u_spine.u_divider.u_gate.u_icg"
+}
+set divider_master [$divider_gate getMaster]
+$divider_gate setLocation [expr {round($centre_x * $dbu - [$divider_master getWidth] / 2)}] \
+  [expr {round(($centre_y - 4.0) * $dbu)}]
 foreach iterm $spine_sinks {
-  $iterm connect $spine_net
+  if {[$iterm getInst] eq $divider_gate} {
+    $iterm connect $root
+  } else {
+    $iterm connect $spine_net
+  }
 }
 
 # routing

@@ -14,9 +14,9 @@ proc slow_arrival {pin} {
 }
 
 # spine branch delay
-# Repeaters go in front of the spine branch until its registers' mean
-# arrival at the slow corner comes within half a repeater of the taps' mean
-# plus the partition's own tree.
+# Repeaters go in front of the spine branch and the divider's gate until
+# the registers' mean arrival at the slow corner comes within half a
+# repeater of the taps' mean plus the partition's own tree.
 set block [ord::get_db_block]
 set taps [lmap index {0 1 2 3 4 5 6 7} {slow_arrival u_part$index/clk}]
 set target [expr {[tcl::mathop::+ {*}$taps] / 8.0 + $::env(TOP_PARTITION_INSERTION)}]
@@ -32,6 +32,7 @@ while {$target - $mean > $step / 2} {
     break
   }
   set input [$branch findITerm A]
+  set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
   set upstream [$input getNet]
   set name htree_delay_$added
   set repeater [odb::dbInst_create $block $delay_master $name]
@@ -44,6 +45,8 @@ while {$target - $mean > $step / 2} {
   [$repeater findITerm Y] connect $link
   $input disconnect
   $input connect $link
+  $gate_clock disconnect
+  $gate_clock connect $link
   set_dont_touch [get_cells $name]
   estimate_parasitics -placement
   set before $mean
