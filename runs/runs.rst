@@ -1,0 +1,93 @@
+Runs
+====
+
+One row for each run that decided something, with its record where it has one.
+Setup figures are at SS and hold at FF, in ps; overflow is the global router's, DRC the detailed router's count, and cell area excludes the macros.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - date
+     - commit
+     - level
+     - stage reached
+     - WNS
+     - TNS
+     - hold WNS
+     - overflow
+     - DRC count
+     - cell area (um2)
+     - note
+   * - 001
+     - 2026-12-22
+     - 0f807b8
+     - partition
+     - global route
+     - -39.6
+     - -8,485
+     - -53.5
+     - not read
+     - not run
+     - 9,778
+     - port paths after the tree, views from placement (001_partition_port_paths.rst)
+   * - 003
+     - 2026-12-22
+     - 0f807b8
+     - top
+     - global route
+     - -109.7
+     - -99,118
+     - -16.0
+     - 0
+     - not run
+     - 1,699
+     - first H-tree: shift paths at the core period, spine branch 350 ps behind the taps, taps at 385 ps (003_top_htree_baseline.rst)
+   * - 004
+     - 2026-12-22
+     - f4a0177
+     - top
+     - global route
+     - -47.2
+     - -25,658
+     - -31.1
+     - 0
+     - not run
+     - 1,606
+     - shift bound, spine branch at the partition's mean, wide two-repeater feed: taps 308 ps, spread 10.6 ps (004_top_clock_feed.rst)
+   * - 005
+     - 2026-12-22
+     - f4a0177 (trial)
+     - top
+     - global route
+     - -50.0
+     - -37,576
+     - -30.7
+     - 0
+     - not run
+     - not read
+     - trunk length limits, feed on the trunk's column, gate moved after the tree: no gain, taken out (005_top_trunk_symmetry.rst)
+   * - 006
+     - 2026-12-22
+     - 4bd60a2
+     - top
+     - final, GDS
+     - -52.8
+     - -37,965
+     - -21.7
+     - 0
+     - 0
+     - 1,727
+     - first detailed route, partition GDS merged, partition views from its routed database, extracted timing (006_top_route_final.rst)
+   * - 007
+     - 2026-12-22
+     - 6e48e42
+     - top
+     - final, GDS
+     - -40.3
+     - -37,822
+     - -27.0
+     - 0
+     - 0
+     - 1,658
+     - axi_clk's tree beside the spine branch: latest register 644 ps at SS, tap spread 5.3 ps (007_top_divider_branch.rst)
