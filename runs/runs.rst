@@ -31,7 +31,7 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not run
      - 9,778
      - port paths after the tree, views from placement (001_partition_port_paths.rst)
-   * - 003
+   * - 010
      - 2026-12-22
      - 0f807b8
      - top
@@ -42,8 +42,8 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not run
      - 1,699
-     - first H-tree: shift paths at the core period, spine branch 350 ps behind the taps, taps at 385 ps (003_top_htree_baseline.rst)
-   * - 004
+     - first H-tree: shift paths at the core period, spine branch 350 ps behind the taps, taps at 385 ps (010_top_htree_baseline.rst)
+   * - 011
      - 2026-12-22
      - f4a0177
      - top
@@ -54,8 +54,8 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not run
      - 1,606
-     - shift bound, spine branch at the partition's mean, wide two-repeater feed: taps 308 ps, spread 10.6 ps (004_top_clock_feed.rst)
-   * - 005
+     - shift bound, spine branch at the partition's mean, wide two-repeater feed: taps 308 ps, spread 10.6 ps (011_top_clock_feed.rst)
+   * - 012
      - 2026-12-22
      - f4a0177 (trial)
      - top
@@ -66,8 +66,8 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not run
      - not read
-     - trunk length limits, feed on the trunk's column, gate moved after the tree: no gain, taken out (005_top_trunk_symmetry.rst)
-   * - 006
+     - trunk length limits, feed on the trunk's column, gate moved after the tree: no gain, taken out (012_top_trunk_symmetry.rst)
+   * - 013
      - 2026-12-22
      - 4bd60a2
      - top
@@ -78,8 +78,8 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 0
      - 1,727
-     - first detailed route, partition GDS merged, partition views from its routed database, extracted timing (006_top_route_final.rst)
-   * - 007
+     - first detailed route, partition GDS merged, partition views from its routed database, extracted timing (013_top_route_final.rst)
+   * - 014
      - 2026-12-22
      - 6e48e42
      - top
@@ -90,4 +90,4 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 0
      - 1,658
-     - axi_clk's tree beside the spine branch: latest register 644 ps at SS, tap spread 5.3 ps (007_top_divider_branch.rst)
+     - axi_clk's tree beside the spine branch: latest register 644 ps at SS, tap spread 5.3 ps (014_top_divider_branch.rst)
