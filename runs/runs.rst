@@ -91,3 +91,39 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,658
      - axi_clk's tree beside the spine branch: latest register 644 ps at SS, tap spread 5.3 ps (014_top_divider_branch.rst)
+   * - 002
+     - 2026-12-22
+     - e23e7f5
+     - partition
+     - GDS
+     - -55.4
+     - -12,811
+     - -29.4
+     - 4 tracks
+     - 12
+     - 9,762
+     - fenced port registers, -15 ps tag-pipe minimum, measured clock branches (002_partition_port_window.rst)
+   * - 003
+     - 2026-12-22
+     - 0f76ccd
+     - partition
+     - GDS
+     - -24.8
+     - -1,844
+     - -52.4
+     - 2 tracks
+     - 12
+     - 9,723
+     - port leaves at the mean, hold on tag-pipe inputs left open by the repair (003_partition_port_leaves.rst)
+   * - 004
+     - 2026-12-22
+     - 0f76ccd and a hold pass
+     - partition
+     - global route, stopped in detailed route
+     - -19.4
+     - -1,318
+     - -56.6
+     - 5 tracks
+     - not run
+     - 9,725
+     - hold repair ahead of setup, taken back at global route, not kept (004_partition_hold_first.rst)
