@@ -63,7 +63,7 @@ foreach iterm [$clock_net getITerms] {
 # feed from the port to the root
 # The first repeater stands just inside the north port, so that the port's
 # driver sees a short wire, and repeaters at most HTREE_FEED_SPACING apart
-# carry the clock down to the die centre on wide wires. The feed runs a few
+# carry the clock down to the die centre. The feed runs a few
 # microns east of the trunk, in routing cells of its own: in the trunk's
 # column the spine's signals pushed it into detours.
 set core_top [microns [[$block getCoreArea] yMax]]
@@ -131,13 +131,8 @@ foreach iterm $spine_sinks {
 }
 
 # routing
-# Trunks run on M6 and M7 at twice the width and spacing, which halves their
-# resistance, and wires of one level are held to one length.
+# Trunks run on M6 and M7, and wires of one level are held to one length.
 set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets] {$net getName}]
-create_ndr -name htree_trunk -width {M6:M7 *2} -spacing {M6:M7 *2}
-foreach name $trunk_names {
-  assign_ndr -ndr htree_trunk -net $name
-}
 set_net_routing -layers M6-M7 [get_nets $trunk_names]
 set_net_routing -match_length 1 [get_nets [lmap net $half_nets {$net getName}]]
 set_net_routing -match_length 1 [get_nets [lmap net $row_nets {$net getName}]]
