@@ -34,6 +34,8 @@ foreach index {0 1 2 3 4 5 6 7} {
   lassign [arrival u_part$index/clk fast] fast_early fast_late
   dict set taps slow $index $slow_late
   dict set taps fast $index $fast_early
+  dict set middles slow $index [expr {($slow_early + $slow_late) / 2}]
+  dict set middles fast $index [expr {($fast_early + $fast_late) / 2}]
   puts $report [format "%-10s %12.1f %12.1f %12.1f %12.1f" u_part$index $slow_early $slow_late $fast_early $fast_late]
 }
 foreach corner {slow fast} {
@@ -45,8 +47,9 @@ foreach corner {slow fast} {
 }
 
 # spine branch against the taps
+# The branch is set against the middle of each tap's early and late arrival.
 foreach corner {slow fast} {
-  set values [dict values [dict get $taps $corner]]
+  set values [dict values [dict get $middles $corner]]
   set tap_mean [expr {[tcl::mathop::+ {*}$values] / 8.0}]
   puts $report [format "spine %s registers %.1f taps %.1f difference %.1f aim %.1f" $corner \
     [mean_clock_arrival clk $corner] $tap_mean [expr {[mean_clock_arrival clk $corner] - $tap_mean}] \
