@@ -513,7 +513,11 @@ The top's own script builds an H-tree.
 Its root is at the die centre, a trunk runs north and south to the centre of each half and then of each row, and branches run east and west to the eight partition clock pins, which sit on the inner edges at mid-height.
 The eight tap buffers have identical wiring, and their arrivals must lie within 20 ps of each other at SS.
 The tap spread is reported at SS and FF.
-The spine's registers hang on a separate branch from the root whose delay matches a tap plus a partition tree.
+The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it.
+The divider's clock gate stands beside that branch's buffer and takes the same clock, so that the ``axi_clk`` registers arrive level with the ``clk`` registers.
+
+The clock enters at the north port.
+One repeater stands just inside the die and one halfway to the root, the feed runs a few microns beside the trunk in routing cells of its own, and the feed and the trunks route on M6 and M7.
 
 .. list-table::
    :header-rows: 1
