@@ -25,8 +25,8 @@ Routed stages are now timed on the stage's extracted SPEF, in the timing and in 
    spine slow registers 578.4 taps 318.6 difference 259.7 aim 300.0
    insertion slow spine 528.0 to 760.2, both levels 404.3 to 760.2, skew 355.9
 
-Detailed routing keeps the trunk rule's spacing but not its width.
-The router writes 1,260 um of the ten trunk and feed nets at the layer's least width (DRT-9973, as taper), so the gain that global route reads from the double width is partly lost.
+Detailed routing realises neither the width nor the spacing of the trunk rule.
+The router writes 1,260 um of the ten trunk and feed nets, nearly all of their length, at the layer's least width and without the rule's spacing (DRT-9973, as taper), so the gain that global route reads from the double width is not built.
 The extracted taps still arrive only 12 ps later than global route estimates (318.6 against 306.2 ps), and their spread is smaller (5.6 ps).
 
 The spine registers come 260 ps behind the taps after extraction, 29 ps earlier than at global route, because the branch's delay is set after the clock tree on placement estimates.

@@ -127,3 +127,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not run
      - 9,725
      - hold repair ahead of setup, taken back at global route, not kept (004_partition_hold_first.rst)
+   * - 015
+     - 2026-12-22
+     - e25291c
+     - top
+     - final, GDS
+     - -15.9
+     - -6,967
+     - -42.2
+     - 0
+     - 0
+     - 1,708
+     - partition views from its later routed database; trunk rule dropped, spine branch 296 ps behind the taps (aim 300), latest register 640 ps, tap spread 8.8 ps (015_top_trunk_rule.rst)
