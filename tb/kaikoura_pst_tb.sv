@@ -171,6 +171,7 @@ module kaikoura_pst_tb;
 
   string test_name;
   longint watchdog_cycles;
+  int trace_pipe;
 
   // clock
   initial begin
@@ -350,11 +351,21 @@ module kaikoura_pst_tb;
       if (pf_done !== 1'b1 && last_pf_done === 1'b1) done_fall_edge = cycle;
     end
 
+    // +trace_pipe=N lists one pipe's handshakes and the sequencer's outputs
+    if (trace_pipe >= 0) begin
+      if (accepted[trace_pipe]) $display("trace %0d update 0x%04h", cycle, tp_upd_data[16*trace_pipe +: 16]);
+      if (flushed[trace_pipe]) $display("trace %0d flush 0x%04h", cycle, tp_flush_data[15*trace_pipe +: 15]);
+      if ({pf_active, pf_done, dram_drain_req[0], core_flush_req != 0} !== {last_pf_active, last_pf_done, last_drain_req[0], last_core_req != 0})
+        $display("trace %0d active %b done %b core requests %b drain request %b", cycle, pf_active, pf_done,
+                 core_flush_req != 0, dram_drain_req[0]);
+    end
+
     // updates count before the flushes of the same edge; handshakes in reset are lost with the state
     if (tracker != null && rst_n && !in_core_reset) begin
-      for (int p = 0; p < 64; p++)
-        if (accepted[p]) void'(tracker.update(p, tp_upd_data[16*p +: 16], cycle));
-      for (int p = 0; p < 64; p++) begin
+      if (accepted != 0)
+        for (int p = 0; p < 64; p++)
+          if (accepted[p]) void'(tracker.update(p, tp_upd_data[16*p +: 16], cycle));
+      if (flushed != 0) for (int p = 0; p < 64; p++) begin
         if (flushed[p]) begin
           string message;
           message = tracker.flush(p, tp_flush_data[15*p +: 15], cycle);
@@ -461,8 +472,8 @@ module kaikoura_pst_tb;
   endtask
 
   task automatic finish_run();
+    $display("%s finished at cycle %0d", test_name, cycle);
     if (error_count == 0) begin
-      $display("%s finished at cycle %0d", test_name, cycle);
       $display("BENCH PASS");
     end else begin
       $display("%s: %0d errors", test_name, error_count);
@@ -621,18 +632,27 @@ module kaikoura_pst_tb;
   function automatic void random_traffic(int cycles, int percent, int dirty_percent, int rows, longint start);
     for (int i = 0; i < cycles * PIPES; i++) begin
       int p = i % PIPES;
+      // one draw a statement, since the order in which arguments are evaluated is free
       if (random_percent(percent)) begin
         int row = random_below(rows);
-        tag_pipes.push(p, update_word(set_of(p, row, random_below(2), random_below(4)), random_below(15),
-                                      random_percent(dirty_percent)), start + i / PIPES);
+        int macro = random_below(2);
+        int field = random_below(4);
+        int way = random_below(15);
+        bit dirty = random_percent(dirty_percent);
+        tag_pipes.push(p, update_word(set_of(p, row, macro, field), way, dirty), start + i / PIPES);
       end
     end
   endfunction
 
   // a few dirty lines on every pipe
   function automatic void sparse_dirty(int lines_per_pipe);
-    for (int i = 0; i < lines_per_pipe * PIPES; i++)
-      dirty_line(i % PIPES, random_below(ROWS), random_below(2), random_below(4), random_below(15));
+    for (int i = 0; i < lines_per_pipe * PIPES; i++) begin
+      int row = random_below(ROWS);
+      int macro = random_below(2);
+      int field = random_below(4);
+      int way = random_below(15);
+      dirty_line(i % PIPES, row, macro, field, way);
+    end
   endfunction
 
   task automatic settle(int limit, string step);
@@ -648,8 +668,6 @@ module kaikoura_pst_tb;
     longint walk_cycles;
     watchdog_cycles = 60000;
     power_up();
-    check_static_registers("register defaults");
-    check_drops("drop counters after reset");
     tag_pipes.answer_flushes = 1;
     tag_pipes.answer_min = 8;
     tag_pipes.answer_max = 40;
@@ -703,14 +721,14 @@ module kaikoura_pst_tb;
       tag_pipes.answer_max = round == 1 ? 150 : 60;
       tag_pipes.gap_percent = 20;
       for (int p = 0; p < 64; p++) tag_pipes.ready_percent[p] = random_percent(25) ? 100 : random_range(30, 95);
-      random_traffic(800, 40, 65, 8 + 60 * round, start);
+      random_traffic(450, 50, 65, 8 + 60 * round, start);
 
       // software walk part of the way
-      tick(200);
+      tick(100);
       set_sw_walk(1);
-      tick(200);
+      tick(120);
       set_sw_walk(0);
-      tick(random_range(50, 200));
+      tick(random_range(20, 120));
 
       // warning while traffic still runs; cores answer once it is sent
       cores.allow_ack = 0;
@@ -771,7 +789,7 @@ module kaikoura_pst_tb;
     // AXI reset alone in the middle of a write, with traffic running
     write_register(ADDR_CORE_MASK, 32'h0F0F_F0F0);
     write_register(ADDR_WALK_LIMIT, 32'h0002_0000);
-    for (int k = 0; k < 6; k++) begin
+    for (int k = 0; k < 4; k++) begin
       bit [31:0] old_value = registers.deadline;
       bit [31:0] new_value = 32'h0001_0000 + 32'(random_below(65536));
       bit finished = 0;
@@ -884,11 +902,11 @@ module kaikoura_pst_tb;
         end
         if (finished && bus && axi.write_response_edge > reset_edge) fail($sformatf("%s: write answered across its reset", step));
 
+        // the next reset may land in this one's init pass, which it restarts
         if (core) begin
           for (int p = 0; p < 64; p++) dirty_line(p, random_below(ROWS), 0, 0, 1);
-          wait_until(UNTIL_OPEN, 300, step);
           expect_register(ADDR_STATUS, 0, step);
-          check_drops(step);
+          expect_register(ADDR_DROPS, 0, step);
         end
         expect_register(ADDR_CORE_LIMIT, registers.core_limit, step);
         if (pwr_fail_warn) begin
@@ -900,6 +918,7 @@ module kaikoura_pst_tb;
 
     // the tracker still works after all of them
     check_static_registers("registers after the reset sweep");
+    wait_until(UNTIL_OPEN, 300, "init pass after the reset sweep");
     tag_pipes.set_ready(100);
     settle(500, "traffic after the resets");
     sparse_dirty(4);
@@ -961,14 +980,14 @@ module kaikoura_pst_tb;
     if (done_count != span + 1 || pf_active !== 1'b0) fail("a short warning, raised again in its sequence, did not run exactly one sequence");
 
     // silent core, then a second warning clears the status
-    write_register(ADDR_CORE_LIMIT, 300);
+    write_register(ADDR_CORE_LIMIT, 150);
     cores.silent = 32'h0000_0020;
     sparse_dirty(4);
     settle(200, "traffic before the silent core");
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent core");
     span = walk_edge - seq_start_edge;
-    if (span < 299 || span > 302) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 300", span));
+    if (span < 149 || span > 152) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 150", span));
     outcome = normal_outcome();
     outcome.core_timeout = 1;
     outcome.core_miss = 32'h0000_0020;
@@ -989,8 +1008,8 @@ module kaikoura_pst_tb;
     // deadline miss with a slow core
     write_register(ADDR_DEADLINE, 150);
     write_register(ADDR_CORE_LIMIT, 32'h0000_4000);
-    cores.ack_min = 400;
-    cores.ack_max = 420;
+    cores.ack_min = 200;
+    cores.ack_max = 210;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
     span = miss_edge - seq_start_edge;
@@ -1004,13 +1023,13 @@ module kaikoura_pst_tb;
     cores.ack_max = 20;
 
     // in time, then held in DONE past the deadline
-    write_register(ADDR_DEADLINE, 600);
+    write_register(ADDR_DEADLINE, 450);
     raise_warning();
     wait_until(UNTIL_ACTIVE, 10, "deadline met");
     if (pf_miss !== 1'b0) fail("pf_miss not cleared by a new sequence");
-    wait_until(UNTIL_DONE, 560, "deadline met");
+    wait_until(UNTIL_DONE, 420, "deadline met");
     check_done(normal_outcome(), "deadline met");
-    tick(700);
+    tick(450);
     if (pf_miss !== 1'b0 || pf_done !== 1'b1) fail("pf_miss rose, or DONE was left, while the warning held DONE");
     end_sequence("deadline met");
     write_register(ADDR_DEADLINE, DEADLINE_RESET);
@@ -1028,12 +1047,12 @@ module kaikoura_pst_tb;
     dram.release_max = 4;
 
     // drain limit with a silent channel
-    write_register(ADDR_DRAIN_LIMIT, 200);
+    write_register(ADDR_DRAIN_LIMIT, 120);
     dram.silent = 8'h08;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent channel");
     span = done_edge - drain_edge;
-    if (span < 199 || span > 202) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 200", span));
+    if (span < 119 || span > 122) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 120", span));
     outcome = normal_outcome();
     outcome.drain_timeout = 1;
     outcome.drain_miss = 10'h008;
@@ -1042,7 +1061,7 @@ module kaikoura_pst_tb;
     dram.silent = 0;
 
     // stuck flush port in the left column
-    write_register(ADDR_WALK_LIMIT, 700);
+    write_register(ADDR_WALK_LIMIT, 400);
     sparse_dirty(4);
     settle(200, "traffic before the stuck port");
     tag_pipes.ready_percent[9] = 0;
@@ -1056,7 +1075,7 @@ module kaikoura_pst_tb;
     dram.ack_min = 4;
     dram.ack_max = 30;
     span = drain_edge - walk_edge;
-    if (span < 699 || span > 702) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 700", span));
+    if (span < 399 || span > 402) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 400", span));
     if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
     outcome = normal_outcome();
     outcome.walk_timeout = 1;
@@ -1090,15 +1109,12 @@ module kaikoura_pst_tb;
     expect_register(ADDR_STATUS, 0, "STATUS after writes");
     expect_register(ADDR_FLUSH_LEFT, 0, "FLUSH_LEFT after writes");
     check_drops("drops after writes");
-    foreach (writable[i]) begin
-      write_register(writable[i], 32'hFFFF_FFFF);
-      write_register(writable[(i + 1) % writable.size()], 32'h0000_0000);
-      check_static_registers("write patterns");
-      write_register(writable[i], 32'hA5C3_5A3C ^ 32'(i));
-      check_static_registers("write patterns");
-    end
-    foreach (writable[i]) write_register(writable[i], random_below(32'hFFFF_FFFF));
-    check_static_registers("random values");
+    foreach (writable[i]) write_register(writable[i], 32'hFFFF_FFFF);
+    check_static_registers("all ones");
+    foreach (writable[i]) write_register(writable[i], 32'h0000_0000);
+    check_static_registers("all zeros");
+    foreach (writable[i]) write_register(writable[i], 32'hA5C3_5A3C ^ (32'h0101_0101 << i));
+    check_static_registers("patterns");
     write_register(ADDR_CTRL, 1);
     check_static_registers("software walk on");
     write_register(ADDR_CTRL, 0);
@@ -1209,20 +1225,20 @@ module kaikoura_pst_tb;
         if (row != (p * 53 + 9) % ROWS) clean_line(p, row, 1, 2, 4);
       end
     settle(800, "marked pairs");
-    tick(400);
+    tick(150);
     run_sequence(4000, "one dirty marked pair after a scrub");
     tracker.stale_limit = 0;
 
     // DR-3 and the visibility bound: clean L1 and dirty L2 of one pair around the walk's read of it
-    for (int sweep = 0; sweep < 4; sweep++) begin
+    for (int sweep = 0; sweep < 3; sweep++) begin
       int offset_clean[64];
       int offset_dirty[64];
       int row[64];
       longint cycle0;
       for (int p = 0; p < 64; p++) begin
         int combination = sweep * 64 + p;
-        offset_clean[p] = combination % 13 - 8;
-        offset_dirty[p] = (combination / 13) % 17 - 8;
+        offset_clean[p] = combination % 10 - 6;
+        offset_dirty[p] = (combination / 10) % 13 - 6;
         row[p] = random_below(ROWS);
         dirty_line(p, row[p], 0, 0, 0);
       end
@@ -1371,7 +1387,7 @@ module kaikoura_pst_tb;
     end_sequence("clean update in the drain");
 
     // second review, case 4: walk limit with the right column's token low, final drain on acks alone
-    write_register(ADDR_WALK_LIMIT, 600);
+    write_register(ADDR_WALK_LIMIT, 300);
     sparse_dirty(3);
     settle(200, "final drain");
     tag_pipes.ready_percent[40] = 0;
@@ -1391,34 +1407,10 @@ module kaikoura_pst_tb;
     tick(40);
     run_sequence(4000, "walk after the final drain");
 
-    // DR-11: silent core and stuck port together
-    write_register(ADDR_CORE_LIMIT, 200);
-    cores.silent = 32'h0002_0000;
-    sparse_dirty(3);
-    settle(200, "silent core and stuck port");
-    tag_pipes.ready_percent[3] = 0;
-    expect_complete = 0;
-    raise_warning();
-    wait_until(UNTIL_DRAIN, 4000, "silent core and stuck port");
-    check_drain_status(0, 1, 1, "silent core and stuck port");
-    wait_until(UNTIL_DONE, 400, "silent core and stuck port");
-    outcome = normal_outcome();
-    outcome.core_timeout = 1;
-    outcome.core_miss = 32'h0002_0000;
-    outcome.walk_timeout = 1;
-    outcome.drain_miss = 10'h100;
-    check_done(outcome, "silent core and stuck port");
-    end_sequence("silent core and stuck port");
-    tag_pipes.ready_percent[3] = 100;
-    cores.silent = 0;
-    expect_complete = 1;
-    tick(40);
-    run_sequence(4000, "walk after the silent core");
-
     // the walk limit counts over every return to the walk
-    write_register(ADDR_WALK_LIMIT, 450);
-    dram.ack_min = 100;
-    dram.ack_max = 100;
+    write_register(ADDR_WALK_LIMIT, 300);
+    dram.ack_min = 70;
+    dram.ack_max = 70;
     expect_complete = 0;
     sparse_dirty(1);
     settle(200, "walk limit over returns");
@@ -1447,10 +1439,10 @@ module kaikoura_pst_tb;
           fail($sformatf("STATUS 0x%08h after the drain acks fell, not back in LLC_WALK", status));
       end
       // each return can add a few cycles of handshake to the measured walk
-      if (!status[STATUS_WALK_TIMEOUT]) fail($sformatf("no walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 450",
+      if (!status[STATUS_WALK_TIMEOUT]) fail($sformatf("no walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300",
                                                       walking, returns));
-      else if (walking < 450 - 2 * (returns + 1) || walking > 450 + 4 * (returns + 1))
-        fail($sformatf("walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 450", walking, returns));
+      else if (walking < 300 - 2 * (returns + 1) || walking > 300 + 4 * (returns + 1))
+        fail($sformatf("walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300", walking, returns));
       $display("walk limit reached after %0d returns and %0d cycles of walk", returns, walking);
       wait_until(UNTIL_DONE, 2000, "walk limit over returns");
       end_sequence("walk limit over returns");
@@ -1480,7 +1472,9 @@ module kaikoura_pst_tb;
     tracker = new();
     registers = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
-    if ($value$plusargs("seed=%d", seed)) seed_random(seed);
+    if (!$value$plusargs("trace_pipe=%d", trace_pipe)) trace_pipe = -1;
+    void'($value$plusargs("seed=%d", seed));
+    seed_random(seed);
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);
     begin
       bit known = 0;

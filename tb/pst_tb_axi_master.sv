@@ -108,9 +108,9 @@ module pst_tb_axi_master (
   end
 
   task automatic run_write(input bit [11:0] addr, input bit [31:0] data, output bit done);
-    int aw_wait = random_range(0, max_delay);
-    int w_wait = random_range(0, max_delay);
-    int b_wait = random_range(0, max_delay);
+    int aw_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
+    int w_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
+    int b_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
     bit aw_done = 0;
     bit w_done = 0;
     int waited = 0;
@@ -119,10 +119,10 @@ module pst_tb_axi_master (
     forever begin
       if (!reset_n) break;
       awvalid = !aw_done && aw_wait == 0;
-      awaddr = awvalid ? addr : 12'(random_below(4096));
+      awaddr = awvalid ? addr : 12'(random_below(4096, STREAM_AXI_WRITE));
       wvalid = !w_done && w_wait == 0;
-      wdata = wvalid ? data : random_below(32'hFFFF_FFFF);
-      wstrb = wvalid ? 4'hF : 4'(random_below(16));
+      wdata = wvalid ? data : random_below(32'hFFFF_FFFF, STREAM_AXI_WRITE);
+      wstrb = wvalid ? 4'hF : 4'(random_below(16, STREAM_AXI_WRITE));
       bready = aw_done && w_done && b_wait == 0;
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;
@@ -152,8 +152,8 @@ module pst_tb_axi_master (
   endtask
 
   task automatic run_read(input bit [11:0] addr, output bit [31:0] data, output bit done);
-    int ar_wait = random_range(0, max_delay);
-    int r_wait = random_range(0, max_delay);
+    int ar_wait = random_range(0, max_delay, STREAM_AXI_READ);
+    int r_wait = random_range(0, max_delay, STREAM_AXI_READ);
     bit ar_done = 0;
     int waited = 0;
     done = 0;
@@ -162,7 +162,7 @@ module pst_tb_axi_master (
     forever begin
       if (!reset_n) break;
       arvalid = !ar_done && ar_wait == 0;
-      araddr = arvalid ? addr : 12'(random_below(4096));
+      araddr = arvalid ? addr : 12'(random_below(4096, STREAM_AXI_READ));
       rready = ar_done && r_wait == 0;
       if (ar_wait > 0) ar_wait--;
       if (ar_done && r_wait > 0) r_wait--;

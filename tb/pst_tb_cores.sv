@@ -38,9 +38,10 @@ module pst_tb_cores (
     bit [31:0] request;
     request = flush_req;
     #(drive_delay_ns);
-    for (int i = 0; i < 32; i++) begin
+    if (request != 0 || flush_ack != 0) for (int i = 0; i < 32; i++) begin
       if (request[i] != flush_ack[i] && !(request[i] && silent[i])) begin
-        if (countdown[i] < 0) countdown[i] = request[i] ? random_range(ack_min, ack_max) : random_range(release_min, release_max);
+        if (countdown[i] < 0) countdown[i] = request[i] ? random_range(ack_min, ack_max, STREAM_CORES)
+                                  : random_range(release_min, release_max, STREAM_CORES);
         if (countdown[i] > 0) countdown[i]--;
         if (countdown[i] == 0 && (!request[i] || allow_ack)) begin
           flush_ack[i] = request[i];

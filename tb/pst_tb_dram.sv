@@ -43,16 +43,18 @@ module pst_tb_dram (
     bit [63:0] handshakes;
     request = drain_req;
     handshakes = flushed;
-    for (int p = 0; p < 64; p++) begin
+    if (handshakes != 0) for (int p = 0; p < 64; p++) begin
       if (handshakes[p]) begin
-        longint due = cycle + random_range(writeback_min, writeback_max);
-        if (due > arrival[p % 8]) arrival[p % 8] = due;
+        longint due;
+        due = cycle + random_range(writeback_min, writeback_max, STREAM_DRAM);
+        if (due > arrival[p[2:0]]) arrival[p[2:0]] = due;
       end
     end
     #(drive_delay_ns);
-    for (int c = 0; c < 8; c++) begin
+    if (request != 0 || drain_ack != 0) for (int c = 0; c < 8; c++) begin
       if (request[c] != drain_ack[c] && !(request[c] && silent[c])) begin
-        if (countdown[c] < 0) countdown[c] = request[c] ? random_range(ack_min, ack_max) : random_range(release_min, release_max);
+        if (countdown[c] < 0) countdown[c] = request[c] ? random_range(ack_min, ack_max, STREAM_DRAM)
+                                  : random_range(release_min, release_max, STREAM_DRAM);
         if (countdown[c] > 0) countdown[c]--;
         if (countdown[c] == 0 && (!request[c] || cycle >= arrival[c])) begin
           drain_ack[c] = request[c];

@@ -9,7 +9,14 @@ package pst_tb_pkg;
   int error_count;
   int error_limit = 25;
 
-  longint unsigned random_state = 64'h2545_F491_4F6C_DD1D;
+  // one stream per process, so that every simulator draws the same numbers in each
+  localparam int STREAM_TEST = 0;
+  localparam int STREAM_TAG_PIPES = 1;
+  localparam int STREAM_CORES = 2;
+  localparam int STREAM_DRAM = 3;
+  localparam int STREAM_AXI_WRITE = 4;
+  localparam int STREAM_AXI_READ = 5;
+  longint unsigned random_state[6];
 
   function automatic void fail(string message);
     error_count++;
@@ -17,25 +24,29 @@ package pst_tb_pkg;
   endfunction
 
   function automatic void seed_random(longint unsigned seed);
-    random_state = seed * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
-    if (random_state == 0) random_state = 1;
+    foreach (random_state[i]) begin
+      random_state[i] = (seed + i) * 64'h9E37_79B9_7F4A_7C15 + 64'h2545_F491_4F6C_DD1D;
+      if (random_state[i] == 0) random_state[i] = 1;
+    end
   endfunction
 
-  // xorshift64, so that every simulator draws the same numbers
-  function automatic int unsigned random_below(int unsigned bound);
-    random_state ^= random_state << 13;
-    random_state ^= random_state >> 7;
-    random_state ^= random_state << 17;
+  // xorshift64
+  function automatic int unsigned random_below(int unsigned bound, int stream = STREAM_TEST);
+    longint unsigned state = random_state[stream];
+    state ^= state << 13;
+    state ^= state >> 7;
+    state ^= state << 17;
+    random_state[stream] = state;
     if (bound == 0) return 0;
-    return int'(random_state % bound);
+    return int'(state % 64'(bound));
   endfunction
 
-  function automatic int random_range(int low, int high);
-    return low + int'(random_below(high - low + 1));
+  function automatic int random_range(int low, int high, int stream = STREAM_TEST);
+    return low + int'(random_below(high - low + 1, stream));
   endfunction
 
-  function automatic bit random_percent(int percent);
-    return random_below(100) < percent;
+  function automatic bit random_percent(int percent, int stream = STREAM_TEST);
+    return random_below(100, stream) < percent;
   endfunction
 
 endpackage

@@ -96,12 +96,13 @@ module pst_tb_port_checker (
     if (powered && (reset_held || edges_out_of_reset > 0)) begin
       if ($isunknown({upd_ready, flush_valid, core_req, drain_req, pf_active, pf_done, pf_miss}))
         fail("unknown value on a control output");
-      for (int p = 0; p < 64; p++)
-        if (flush_valid[p] && $isunknown(flush_data[15*p +: 15])) fail($sformatf("unknown flush_data on pipe %0d", p));
+      if ($isunknown(flush_data))
+        for (int p = 0; p < 64; p++)
+          if (flush_valid[p] && $isunknown(flush_data[15*p +: 15])) fail($sformatf("unknown flush_data on pipe %0d", p));
     end
 
     // flush ports: valid holds with its data until ready
-    if (rst_n && edges_out_of_reset > 1) begin
+    if (rst_n && edges_out_of_reset > 1 && (last_flush_valid & ~last_flush_ready) != 0) begin
       for (int p = 0; p < 64; p++) begin
         if (last_flush_valid[p] && !last_flush_ready[p]) begin
           if (flush_valid[p] !== 1'b1) fail($sformatf("flush_valid of pipe %0d fell before ready", p));

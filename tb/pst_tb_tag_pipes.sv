@@ -101,11 +101,12 @@ module pst_tb_tag_pipes (
     accepted_total += $countones(accepted);
 
     // answers keep the order of the flushes
-    for (int p = 0; p < 64; p++) begin
-      if (accepted[p]) presenting[p] = 0;
-      if (flushed[p] && answer_flushes) begin
+    presenting &= ~accepted;
+    if (answer_flushes && flushed != 0) for (int p = 0; p < 64; p++) begin
+      if (flushed[p]) begin
         update_t entry;
-        longint due = cycle + random_range(answer_min, answer_max);
+        longint due;
+        due = cycle + random_range(answer_min, answer_max, STREAM_TAG_PIPES);
         if (answers[p].size() != 0 && answers[p][$].accept_edge > due) due = answers[p][$].accept_edge;
         entry.word = {1'b0, flush_data[15*p +: 15]};
         entry.accept_edge = due;
@@ -123,15 +124,15 @@ module pst_tb_tag_pipes (
           void'(answers[p].pop_front());
           presenting[p] = 1;
         end else if (traffic[p].size() != 0 && traffic[p][0].accept_edge <= cycle + 1
-                     && (gap_percent == 0 || !random_percent(gap_percent))) begin
+                     && (gap_percent == 0 || !random_percent(gap_percent, STREAM_TAG_PIPES))) begin
           presented[p] = traffic[p][0].word;
           void'(traffic[p].pop_front());
           presenting[p] = 1;
         end
       end
       upd_valid[p] = presenting[p];
-      upd_data[16*p +: 16] = presenting[p] ? presented[p] : 16'(random_below(65536));
-      flush_ready[p] = ready_percent[p] >= 100 ? 1'b1 : random_percent(ready_percent[p]);
+      upd_data[16*p +: 16] = presenting[p] ? presented[p] : 16'(cycle * 40503 + p * 2654435761);
+      flush_ready[p] = ready_percent[p] >= 100 ? 1'b1 : random_percent(ready_percent[p], STREAM_TAG_PIPES);
     end
   end
 
