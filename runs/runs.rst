@@ -139,3 +139,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,708
      - partition views from its later routed database; trunk rule dropped, spine branch 296 ps behind the taps (aim 300), latest register 640 ps, tap spread 8.8 ps (015_top_trunk_rule.rst)
+   * - 005
+     - 2026-12-22
+     - 0f76ccd and a macro step
+     - partition
+     - GDS
+     - -32.0
+     - -4,371
+     - -35.2
+     - 6 tracks
+     - 1,309
+     - 9,705
+     - back-to-back macros one site apart: pins off the tracks, not kept (005_partition_macro_gap.rst)
+   * - 006
+     - 2026-12-22
+     - 0f76ccd and a macro gap
+     - partition
+     - detailed route, final stopped
+     - not read
+     - not read
+     - not read
+     - 3 tracks
+     - 3
+     - 9,749
+     - outer macro columns 0.432 um out: spacing cleared, one short at a macro pin, not kept (005_partition_macro_gap.rst)
