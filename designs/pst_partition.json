@@ -48,9 +48,14 @@
     "data": [],
     "seconds": 40,
     "instance": "dut.u_part0",
-    "plusargs": [
-      "+test=workload"
-    ]
+    "plusargs": ["+test=workload",
+                 "+test=random +seed=1",
+                 "+test=reset_traffic",
+                 "+test=reset_length +seed=3",
+                 "+test=warning",
+                 "+test=drops",
+                 "+test=review_walk +verilator+rand+reset+2",
+                 "+test=review_sequence"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pst_ref_model.sv",
