@@ -298,7 +298,9 @@ module pst_bank
   assign done = done_q;
 
   // pair search, one read a cycle
-  assign preferred = pending_q & ~walk_marks_q;
+  // A pair marked after the freeze drops back too. A read issued before its mark is seen reaches the macro no
+  // later than the clean write, so it still returns the dirty line.
+  assign preferred = pending_q & ~walk_marks_q & ~marks_q;
 
   pst_pair_search u_pair_search (
     .preferred (preferred),
