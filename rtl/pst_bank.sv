@@ -256,7 +256,7 @@ module pst_bank
   assign summary_any = |summary_q;
   assign pending_any = |pending_q;
   assign pipes_empty = ~read_valid_q & ~read2_valid_q & ~read3_valid_q & ~queue_any & ~current_held_q;
-  assign pass_restart = walk_q & ~pass_active_q & ~restart_q & summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & (holdoff_q == '0);
+  assign pass_restart = walk_q & ~pass_active_q & ~restart_q & summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~skid_fire & (holdoff_q == '0);
   assign pass_end = pass_active_q & ~pending_any & pipes_empty & ~port_pends;
 
   always_ff @(posedge bank_clk) begin
