@@ -270,7 +270,7 @@ module pst_bank
       walk_q <= walk;
       restart_q <= walk & pass_restart;
       pass_active_q <= walk & (walk_start | restart_q | (pass_active_q & ~pass_end));
-      done_q <= walk & walk_q & ~summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~port_valid_q & ~write_busy & ~init_q;
+      done_q <= walk & walk_q & ~summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~port_sets_dirty & ~init_q;
       scrub_any_q <= |marks_q;
     end
   end
