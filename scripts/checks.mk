@@ -2,10 +2,9 @@
 CHECK_STAGES := 3_place 4_cts 5_route 6_final
 CHECK_PENDING := signoff/pending
 
-# $(call flow_check_level,PREFIX,DESIGN,LAYOUT_SDC,SIGNOFF_SDC)
-# The sign-off constraints are judged in each mode for what they leave
-# unconstrained; the layout's constraints, which free scan_en for hold repair,
-# give the slack.
+# $(call flow_check_level,PREFIX,DESIGN,LAYOUT_SDC)
+# Unconstrained endpoints and unmatched names of the sign-off constraints are
+# judged in every mode by the sign-off command's early run, which CI also makes.
 define flow_check_level
 $(1)_CHECK_STAGE = $$(basename $$(notdir $$(lastword $$(wildcard $$(addprefix $$($(1)_RESULTS)/,$$(addsuffix .odb,$$(CHECK_STAGES)))))))
 $(1)_CHECK = $$($(1)_ORFS) run RUN_SCRIPT=$$(abspath scripts/flow_check.tcl) RUN_LOG_NAME_STEM=flow_check \
@@ -15,18 +14,12 @@ $(1)_CHECK = $$($(1)_ORFS) run RUN_SCRIPT=$$(abspath scripts/flow_check.tcl) RUN
 $(1)-check:
 	@test -n "$$($(1)_CHECK_STAGE)" || { echo "FAIL no placed database for $(2)" >&2; exit 1; }
 	@mkdir -p $$($(1)_WORK)/reports
-	@status=0; \
-	for mode in func shift; do \
-		SIGNOFF_MODE=$$$$mode $$($(1)_CHECK) CHECK_MODE=$$$$mode CHECK_SDC=$$(abspath $(4)) > $$($(1)_WORK)/reports/flow_check_$$$$mode.txt 2>&1 || status=1; \
-		grep -E '^(PASS|FAIL|NA) |^  |failed' $$($(1)_WORK)/reports/flow_check_$$$$mode.txt; \
-	done; \
-	$$($(1)_CHECK) CHECK_SDC=$$(abspath $(3)) > $$($(1)_WORK)/reports/flow_check.txt 2>&1 || status=1; \
-	grep -E '^(PASS|FAIL|NA) |^  |failed,' $$($(1)_WORK)/reports/flow_check.txt; \
-	exit $$$$status
+	$$($(1)_CHECK) CHECK_SDC=$$(abspath $(3)) > $$($(1)_WORK)/reports/flow_check.txt 2>&1; \
+		status=$$$$?; grep -E '^(PASS|FAIL|NA) |^  |failed,' $$($(1)_WORK)/reports/flow_check.txt; exit $$$$status
 endef
 
-$(eval $(call flow_check_level,part,pst_partition,$(PART_LAYOUT_SDC),$(PART_SDC)))
-$(eval $(call flow_check_level,top,kaikoura_pst,$(TOP_LAYOUT_SDC),$(TOP_SDC)))
+$(eval $(call flow_check_level,part,pst_partition,$(PART_LAYOUT_SDC)))
+$(eval $(call flow_check_level,top,kaikoura_pst,$(TOP_LAYOUT_SDC)))
 
 # a constraint on a port that the partition lacks must fail
 .PHONY: flow-check-refuses

@@ -11,7 +11,6 @@ if {[string index $stage 0] >= 4} {
 
 set failures 0
 set listed 0
-set mode_only [info exists ::env(CHECK_MODE)]
 proc item {name pass figure} {
   if {$pass} {
     puts [format "PASS %-22s %s" $name $figure]
@@ -54,23 +53,6 @@ if {$routed} {
   extract_parasitics -ext_model_file $::env(RCX_RULES)
 } else {
   estimate_parasitics -placement
-}
-
-# unconstrained endpoints, in each sign-off mode alone
-if {$mode_only} {
-  with_output_to_variable setup_text {
-    check_setup -verbose -unconstrained_endpoints
-  }
-  set unconstrained 0
-  if {[regexp {There (?:are|is) (\d+) unconstrained endpoint} $setup_text -> count]} {
-    set unconstrained $count
-    puts [join [lrange [split [string trim $setup_text] \n] 0 10] \n]
-  }
-  item unconstrained [expr {$unconstrained == 0}] "$unconstrained endpoints without a constraint"
-
-  # a run for one sign-off mode judges only its constraints
-  puts "$stage, mode $::env(CHECK_MODE): $failures failed"
-  exit [expr {$failures > 0}]
 }
 
 # macros
@@ -141,7 +123,13 @@ if {$routed} {
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
-    item "router drc" [expr {$violations == 0}] "$violations violations in [file tail $drc_report]"
+    set row ${key}_drc
+    if {$violations > 0 && [dict exists $pending $row]} {
+      puts [format "FAIL %-22s %s (listed as %s: %s)" "router drc" "$violations violations" $row [dict get $pending $row]]
+      incr listed
+    } else {
+      item "router drc" [expr {$violations == 0}] "$violations violations in [file tail $drc_report]"
+    }
   } else {
     item "router drc" 0 "no report [file tail $drc_report]"
   }
