@@ -19,7 +19,7 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - Evictions clean pairs without clearing their summary bits. A bank with all 128 bits set and only pair 0x7F dirty reads 127 clean pairs first, so its first flush comes at cycle 135 or later instead of 11.
      - A scrub between walks, a register of pairs marked by clean updates, marked pairs scrubbed first and unmarked set pairs walked first.
-     - directed run, pipeline model check
+     - review_walk run, pipeline model check
    * - DR-2
      - serious
      - With four banks two tag pipes share a macro write port. Two dirtying updates for one macro in the same cycle leave one write without a slot, and that line is never flushed. One walker for two pipes also misses the first-flush bound and doubles the walk.
@@ -29,7 +29,7 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - An update accepted at ``t`` writes its macro at ``t+2``, the edge at which the walker's read of that row samples. The read returns the old, clean row and the summary bit clears at ``t+5`` over a dirty line. A clean result waiting in the read data register has the same gap.
      - A sticky flag on every read in flight, set by a dirtying update to its pair from the edge its row is registered, which stops the clear.
-     - directed run, pipeline model check
+     - review_walk run, pipeline model check
    * - DR-4
      - serious
      - Four macros facing 14 um channels with their pins need 61.4 um, which does not fit the middle third (33 um) of a 100 um partition. Stacking two needs 67.2 um of a 37.5 um quarter.
@@ -59,12 +59,12 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - Macro contents are undefined after power-up and scan shift. In four-state simulation the first walk reads X and the sequencer goes unknown. In silicon random ones become flushes, and a one in bit 15 can never be cleaned, so the walk never ends.
      - An initialization pass writes zero into every row after each reset with ``upd_ready`` low, bit 15 is masked, and macro writes are held off during shift.
-     - four-state reset simulation, random run, directed run (bit 15 preset), bad_update run (way 15)
+     - review_walk run (from random macro contents), drops run (way 15); the four-state reset simulation is not written yet
    * - DR-10
      - serious
      - Every flop resets at a clock edge. A master sees ``awready`` or ``rvalid`` still high at the edge at which the slave resets, or for the whole reset if ``axi_clk`` stops, and an update completing at the edge that resets its port register is lost.
      - AXI ready and valid gated by the asynchronously asserted reset, ``axi_clk`` running through core reset, and ``upd_ready`` reset one stage ahead of the logic behind it.
-     - reset_alone run, reset_min run
+     - reset_traffic run, reset_length run
    * - DR-11
      - serious
      - A core that never acknowledges, or a flush port held not ready, keeps the sequencer in one phase forever. The deadline flags a miss, but the walk and the drain never run.
@@ -74,12 +74,12 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - A write-back still crossing the mesh when its core acknowledges reaches the update port after both tokens were taken as done, and its line is never flushed.
      - ``core_flush_ack`` means every write-back delivered, the walk command stays high until DONE, and the drain completes only with both tokens high throughout, otherwise the walk resumes.
-     - directed run (dirtying update during the drain), message model check
+     - review_sequence run (dirtying update during the drain), message model check
    * - DR-13
      - minor
      - A fully dirty walk needs a confirming pass after its 15,360 flush cycles, and a sparse bank re-reads its one dirty pair every few cycles and floods its port with repeated flushes until the clean update returns.
      - A pass hold-off of at least the tag pipe's round trip, the walk time stated with the confirming pass, and repeated flushes allowed at the interface.
-     - workload run (walk figure), directed run (repeated flushes in a sparse bank)
+     - workload run (walk figure), review_walk run (repeated flushes in a sparse bank)
 
 A second review worked five more cases through the fixed plan.
 Each is now a rule of the specification.
@@ -95,8 +95,8 @@ Each is now a rule of the specification.
    * - A warning that falls during a sequence, and a return to IDLE while acknowledges are still high.
      - Handled in the specification (Limits, deadline and DONE). Covered by the warning run.
    * - Flops behind one synchronous reset that see its assertion on different edges, and AXI outputs that stay high until an edge.
-     - Handled in the specification (Resets). Covered by the reset_alone and reset_min runs.
+     - Handled in the specification (Resets). Covered by the reset_traffic and reset_length runs.
    * - A drain after an expired walk limit that waits for tokens that will not rise, and phase timers restarted on every return.
-     - Handled in the specification (Walk and drain, Limits, deadline and DONE). Covered by the directed run.
+     - Handled in the specification (Walk and drain, Limits, deadline and DONE). Covered by the review_sequence run.
    * - A walk search that picks a pair whose read is in flight, or whose order changes as marks change during the walk.
-     - Handled in the specification (Walk passes). Covered by the directed run.
+     - Handled in the specification (Walk passes). The review_walk run found the first flush at cycle 12 with four pairs cleaned just after the marks were frozen; the walk now ranks pairs marked since the freeze behind the set, unmarked ones, and the run passes with its worst first flush at cycle 9.
