@@ -1420,6 +1420,10 @@ module kaikoura_pst_tb;
       longint phase_start;
       int returns = 0;
       bit [31:0] status;
+      // the monitor clears walk_seen when the sequence starts, which is a
+      // synchroniser's delay after the warning
+      wait_until(UNTIL_ACTIVE, 100, "walk limit over returns");
+      tick(2);
       wait_until(UNTIL_WALK, 2000, "walk limit over returns");
       phase_start = walk_edge;
       while (returns < 20) begin
