@@ -44,7 +44,11 @@ set halo_y $::env(MACRO_ROWS_HALO_Y)
 
 set core_area [expr {($cell_area + $macro_area) / $utilization}]
 set width [expr {sqrt($core_area / $aspect)}]
-set band_width [expr {4 * $macro_width + 2 * $channel}]
+# Back-to-back macros keep a gap of eight sites (0.432 um, a multiple of
+# every track pitch, so the moved pins stay on their tracks). Rounded to the
+# site alone, their blockages stood 10 nm apart and broke metal spacing.
+set back_gap [expr {8 * $site_width}]
+set band_width [expr {4 * $macro_width + 2 * $channel + $back_gap}]
 set least_width [expr {$outer_strip + $band_width + $inner_strip}]
 if {$width < $least_width} {
   set width $least_width
@@ -96,7 +100,7 @@ foreach inst $macros {
   set y [expr {$margin + round($y / $row_height) * $row_height}]
 
   set column [expr {2 * ($bank % 2) + $index}]
-  set x [expr {$outer_strip + $column * $macro_width + ($bank % 2 + $index) * $channel}]
+  set x [expr {$outer_strip + $column * $macro_width + ($bank % 2 + $index) * $channel + ($bank % 2) * $back_gap}]
   set x [expr {$margin + round($x / $site_width) * $site_width}]
   set orientation [expr {$index == 0 ? "MY" : "R0"}]
 
