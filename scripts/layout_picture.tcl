@@ -1,4 +1,4 @@
-# usage: openroad -exit -no_splash scripts/layout_picture.tcl (with PICTURE_DEF, PICTURE_LEFS, PICTURE_PNG set)
+# usage: openroad -exit -no_splash scripts/layout_picture.tcl (with PICTURE_DEF, PICTURE_LEFS, PICTURE_PNG and PICTURE_RESOLUTION in um a pixel set)
 foreach lef $::env(PICTURE_LEFS) {
   read_lef $lef
 }
@@ -12,4 +12,4 @@ foreach net [[ord::get_db_block] getNets] {
     }
   }
 }
-save_image -resolution 0.2 $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
