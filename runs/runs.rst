@@ -163,3 +163,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 3
      - 9,749
      - outer macro columns 0.432 um out: spacing cleared, one short at a macro pin, not kept (005_partition_macro_gap.rst)
+   * - 007
+     - 2026-12-22
+     - e129015
+     - partition
+     - final, GDS
+     - -25.4
+     - not read
+     - -24.9
+     - not read
+     - 3
+     - 9,595
+     - CI run from a clean checkout, macros eight sites apart, bank fixes (007_ci_both_levels.rst)
+   * - 007
+     - 2026-12-22
+     - e129015
+     - top
+     - final, GDS
+     - -8.2
+     - not read
+     - -17.4
+     - not read
+     - 0
+     - 1,742
+     - CI run from a clean checkout; placed setup -259.0 ps with ideal clocks; taps spread 9.0 ps at SS (007_ci_both_levels.rst)
