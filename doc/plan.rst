@@ -321,7 +321,7 @@ The wait for the acks to fall after a token fall counts as drain time.
 A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
-``pf_miss`` rises when ``ELAPSED`` exceeds ``DEADLINE`` and stays high until the next sequence starts.
+``pf_miss`` rises one cycle after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered, and stays high until the next sequence starts.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.

@@ -14,6 +14,9 @@ module pst_deadline_timer (
   logic        low_full;
   logic        saturated;
   logic        advance;
+  logic        high_above_q;
+  logic        high_equal_q;
+  logic        low_reached_q;
   logic        reached;
 
   // the carry into the upper half is the all-ones test of the lower half, to keep the carry chain at 16 bits
@@ -21,7 +24,22 @@ module pst_deadline_timer (
   assign saturated = low_full & (&high_q);
   assign advance = run & ~saturated;
   assign elapsed = {high_q, low_q};
-  assign reached = elapsed >= deadline;
+  assign reached = high_above_q | (high_equal_q & low_reached_q);
+
+  // The compare is taken in halves and registered, so the miss comes one
+  // cycle after elapsed reaches the deadline: a single 32-bit compare did
+  // not fit the cycle after placement.
+  always_ff @(posedge clk) begin
+    if (!rst_n || clear) begin
+      high_above_q <= 1'b0;
+      high_equal_q <= 1'b0;
+      low_reached_q <= 1'b0;
+    end else begin
+      high_above_q <= high_q > deadline[31:16];
+      high_equal_q <= high_q == deadline[31:16];
+      low_reached_q <= low_q >= deadline[15:0];
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
@@ -43,7 +61,7 @@ module pst_deadline_timer (
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       miss_q <= 1'b0;
-    end else if (advance && reached) begin
+    end else if (run && reached) begin
       miss_q <= 1'b1;
     end
   end
