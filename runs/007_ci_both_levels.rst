@@ -62,3 +62,12 @@ Figures
 
 The top's placed setup is far below the -36 ps bound with ideal clocks, on the deadline timer's compare; the same path meets after the tree and its repair, and the final misses are on tag-pipe ports alone.
 This is a miss of the trial target at the top and stays open.
+
+Deadline compare (run 008)
+--------------------------
+
+The top's placed miss ran from ``u_axi_regs.deadline_q`` through a 32-bit compare of 17 gates to ``u_deadline.miss_q`` (919 ps of arrival against 660 ps required).
+The compare is now taken in halves and registered, so ``pf_miss`` rises one cycle later, which the specification states.
+At c767a58, with the partition unchanged, the top's placed setup is -23.6 ps (``drain_req_q``), its final setup -15.3 ps and hold -28.0 / -19.3 ps at SS / FF, still on tag-pipe ports.
+The eight testbench runs pass and equivalence holds on the new netlist.
+Insertion to the latest register rose from 658.6 to 674.0 ps, and the tap spread is 8.3 ps at SS and 7.2 ps at FF.

@@ -187,3 +187,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,742
      - CI run from a clean checkout; placed setup -259.0 ps with ideal clocks; taps spread 9.0 ps at SS (007_ci_both_levels.rst)
+   * - 008
+     - 2026-12-22
+     - c767a58
+     - top
+     - final, GDS
+     - -15.3
+     - not read
+     - -19.3
+     - not read
+     - 0
+     - not read
+     - deadline compare registered in halves: placed setup -259.0 to -23.6 ps; taps spread 8.3 ps at SS, insertion 674.0 ps (007_ci_both_levels.rst)
