@@ -20,6 +20,18 @@ proc item {name pass figure} {
   }
 }
 
+# a miss that a pending row of the project names is listed, not failed
+proc judge {name pass figure row} {
+  if {$pass} {
+    item $name 1 $figure
+  } elseif {[dict exists $::pending $row]} {
+    puts [format "FAIL %-22s %s (listed as %s: %s)" $name $figure $row [dict get $::pending $row]]
+    incr ::listed
+  } else {
+    item $name 0 "$figure, not listed as $row"
+  }
+}
+
 # pending rows of the project, keys without a colon
 set pending {}
 set file [open $::env(CHECK_PENDING)]
@@ -123,13 +135,7 @@ if {$routed} {
     set file [open $drc_report]
     set violations [regexp -all -line {^\s*violation type:} [read $file]]
     close $file
-    set row ${key}_drc
-    if {$violations > 0 && [dict exists $pending $row]} {
-      puts [format "FAIL %-22s %s (listed as %s: %s)" "router drc" "$violations violations" $row [dict get $pending $row]]
-      incr listed
-    } else {
-      item "router drc" [expr {$violations == 0}] "$violations violations in [file tail $drc_report]"
-    }
+    judge "router drc" [expr {$violations == 0}] "$violations violations in [file tail $drc_report]" ${key}_drc
   } else {
     item "router drc" 0 "no report [file tail $drc_report]"
   }
@@ -158,15 +164,7 @@ foreach {check delay} {setup max hold min} {
     lappend figures [format "%s %.1f ps" $corner $slack]
     set worst [expr {min($worst, $slack)}]
   }
-  set row ${key}_$check
-  if {$worst >= 0} {
-    item $check 1 [join $figures ", "]
-  } elseif {[dict exists $pending $row]} {
-    puts [format "FAIL %-22s %s (listed as %s: %s)" $check [join $figures ", "] $row [dict get $pending $row]]
-    incr listed
-  } else {
-    item $check 0 "[join $figures ", "], not listed as $row"
-  }
+  judge $check [expr {$worst >= 0}] [join $figures ", "] ${key}_$check
 }
 
 puts "$stage: $failures failed, $listed listed in the pending list"
