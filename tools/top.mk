@@ -28,10 +28,5 @@ $(top_WORK)/reports/$(TAP_STAGE)_taps.rpt: $(top_RESULTS)/$(TAP_STAGE).odb flow/
 		TAP_STAGE=$(TAP_STAGE) TAP_REPORT=$(abspath $@) > /dev/null
 	@cat $@
 
-.PHONY: top-ci top-early top-taps
+.PHONY: top-taps
 top-taps: $(top_WORK)/reports/$(TAP_STAGE)_taps.rpt
-
-top-ci: top-place
-
-top-early: $(top_RESULTS)/3_place.def
-	signoff run signoff/kaikoura_pst.toml --early $<
