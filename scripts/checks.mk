@@ -16,6 +16,11 @@ $(1)-check:
 	@mkdir -p $$($(1)_WORK)/reports
 	$$($(1)_CHECK) CHECK_SDC=$$(abspath $(3)) > $$($(1)_WORK)/reports/flow_check.txt 2>&1; \
 		status=$$$$?; grep -E '^(PASS|FAIL|NA) |^  |failed,' $$($(1)_WORK)/reports/flow_check.txt; exit $$$$status
+
+# the sign-off command's early checks on the placed database
+.PHONY: $(1)-early
+$(1)-early: $$($(1)_RESULTS)/3_place.def
+	signoff run signoff/$(2).toml --early $$< -j 4
 endef
 
 $(eval $(call flow_check_level,part,pst_partition,$(PART_LAYOUT_SDC)))

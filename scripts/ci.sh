@@ -32,15 +32,13 @@ step partition_flow make part-final
 step partition_floorplan make check-floorplan check-floorplan-refuses
 step partition_checks make part-check
 step partition_views make part-views
-step partition_early_def make build/flow/pst_partition/results/asap7/pst_partition/base/3_place.def
-step partition_early signoff run signoff/pst_partition.toml --early build/flow/pst_partition/results/asap7/pst_partition/base/3_place.def -j 4 --out build/ci/signoff_partition_early
+step partition_early make part-early
 
 # top with the partition's views
 step top_flow make top-final
 step top_taps make top-taps TAP_STAGE=6_final
 step top_checks make top-check
-step top_early_def make build/flow/kaikoura_pst/results/asap7/kaikoura_pst/base/3_place.def
-step top_early signoff run signoff/kaikoura_pst.toml --early build/flow/kaikoura_pst/results/asap7/kaikoura_pst/base/3_place.def -j 4 --out build/ci/signoff_top_early
+step top_early make top-early
 
 # the last netlists of both levels against the RTL
 step equivalence make equiv
