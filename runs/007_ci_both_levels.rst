@@ -71,3 +71,15 @@ The compare is now taken in halves and registered, so ``pf_miss`` rises one cycl
 At c767a58, with the partition unchanged, the top's placed setup is -23.6 ps (``drain_req_q``), its final setup -15.3 ps and hold -28.0 / -19.3 ps at SS / FF, still on tag-pipe ports.
 The eight testbench runs pass and equivalence holds on the new netlist.
 Insertion to the latest register rose from 658.6 to 674.0 ps, and the tap spread is 8.3 ps at SS and 7.2 ps at FF.
+
+Early sign-off at f649a81
+-------------------------
+
+The sign-off command's early run on each level's placed DEF, from the CI clone:
+
+.. code-block:: text
+
+   pst_partition:  PASS placement 2 of 2, exceptions 3 of 3, constrained 19 of 19, sdc 20 of 20
+                   note: only taps were judged, by the rows and by the 69562 of 69562 cells that lie on one
+   kaikoura_pst:   PASS sdc 20 of 20 (and placement, exceptions, constrained)
+                   figures: timed_endpoints=8460 exceptions=3 excepted_endpoints=20 max_delays_ns=0.714
