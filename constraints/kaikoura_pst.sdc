@@ -93,6 +93,12 @@ set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
 set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]
+if {$mode eq "func"} {
+    # func holds scan_en low, so the partitions' flops take their data inputs and the links of the chains into
+    # the partitions carry nothing. Equivalence of each level's netlist with scan_en at 0 against the RTL, which
+    # reads no scan input, proves it. The partitions' views keep these arcs, because they serve both modes.
+    set_false_path -to [get_pins u_part*/scan_in]
+}
 
 # asynchronous inputs
 set async_inputs [get_ports {rst_n axi_rst_n pwr_fail_warn}]
