@@ -1,0 +1,85 @@
+set failures 0
+proc item {name pass figure} {
+  puts [format "%s %-24s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $figure]
+  if {!$pass} {
+    incr ::failures
+  }
+}
+
+set odb $::env(TARGET_ODB)
+if {![file exists $odb]} {
+  item cells 0 "no database $odb"
+  exit 1
+}
+read_db $odb
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# cells, with macros, taps and fill apart
+# Hold buffers are the repair's own, which it names hold followed by a number.
+set cell_count 0
+set cell_area 0.0
+set macro_area 0.0
+set hold_count 0
+set hold_area 0.0
+set threshold_counts {}
+set unknown {}
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+    continue
+  }
+  if {[$master getType] in {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL} || [string match ENDCAP* [$master getType]]} {
+    continue
+  }
+  incr cell_count
+  set cell_area [expr {$cell_area + $area}]
+  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+  if {[regexp {_(SL|L|R)$} [$master getName] -> threshold]} {
+    dict incr threshold_counts $threshold
+  } else {
+    dict set unknown [$master getName] 1
+  }
+}
+if {$cell_count == 0} {
+  item cells 0 "no standard cells in [file tail $odb]"
+  exit 1
+}
+puts [format "%d cells of %.1f um2, macros and blocks %.1f um2, by threshold: %s" $cell_count $cell_area $macro_area \
+  [join [lmap {threshold count} $threshold_counts {format "%s %d" $threshold $count}] ", "]]
+
+set share [expr {$hold_area / $cell_area}]
+item "hold buffers" [expr {$share < $::env(TARGET_HOLD_SHARE)}] [format "%.2f%% of the cell area (%d buffers, %.1f um2), bound under %g%%" \
+  [expr {100 * $share}] $hold_count $hold_area [expr {100 * $::env(TARGET_HOLD_SHARE)}]]
+
+set slvt [expr {[dict exists $threshold_counts SL] ? [dict get $threshold_counts SL] : 0}]
+set share [expr {double($slvt) / $cell_count}]
+if {[dict size $unknown]} {
+  item "slvt share" 0 "no threshold suffix on [join [lrange [dict keys $unknown] 0 4] {, }]"
+} else {
+  item "slvt share" [expr {$share <= $::env(TARGET_SLVT_SHARE)}] [format "%.2f%% of the cells (%d of %d), bound at most %g%%" \
+    [expr {100 * $share}] $slvt $cell_count [expr {100 * $::env(TARGET_SLVT_SHARE)}]]
+}
+
+# utilization as the floorplan sizes the core
+# Cells and macros are taken over the whole core, taps and fill left out.
+if {[info exists ::env(TARGET_UTILIZATION)]} {
+  set core [$block getCoreArea]
+  set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
+  set utilization [expr {($cell_area + $macro_area) / $core_area}]
+  set aim $::env(TARGET_UTILIZATION)
+  set tolerance $::env(TARGET_UTILIZATION_TOLERANCE)
+  puts [format "cells alone fill %.1f%% of the core outside the macros" \
+    [expr {100 * $cell_area / ($core_area - $macro_area)}]]
+  item utilization [expr {abs($utilization - $aim) <= $tolerance}] [format "%.1f%% of a core of %.1f um2, bound %g%% within %g points" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $aim}] [expr {100 * $tolerance}]]
+}
+
+if {$failures > 0} {
+  exit 1
+}
