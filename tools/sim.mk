@@ -61,3 +61,24 @@ scan-shift-refuses: $(SCAN_ROOT)/pst_partition.v $(SIM_CELLS)/stamp
 	! $(SCAN_SIM) -f $(SCAN_ROOT)/refused/pst_partition.plusargs $(SCAN_ROOT)/refused/pst_partition.v \
 		$(SIM_CELL_FILES) > $(SCAN_ROOT)/refused/pst_partition.log 2>&1
 	grep 'FAIL [0-9]* bits differ' $(SCAN_ROOT)/refused/pst_partition.log
+
+# four-state reset of the RTL, from unknown registers and random macro rows
+RESET_ROOT  := $(SIM_ROOT)/reset
+RESET_BENCH := rtl/fakeregfile_128x64.sv tb/cells/asap7_cells.sv tb/pst_tb_regfile_fill.sv tb/pst_reset_x_tb.sv
+RESET_SIM = $(SIM_TIME) $(SIM_EXE) sim $(SIM_FLAGS) --timescale 1ns/1ps --top pst_reset_x_tb
+
+.PHONY: reset-x reset-x-refuses
+reset-x:
+	@mkdir -p $(RESET_ROOT)
+	$(RESET_SIM) $(PART_SOURCES) $(RESET_BENCH) > $(RESET_ROOT)/reset_x.log 2>&1; \
+		status=$$?; grep -E '^cycle|^[0-9]+ samples|PASS|FAIL|^[0-9.]+ s,' $(RESET_ROOT)/reset_x.log; exit $$status
+
+# the deadline miss without its reset must leave pf_miss unknown
+RESET_REFUSED := $(RESET_ROOT)/refused
+reset-x-refuses:
+	rm -rf $(RESET_REFUSED) && mkdir -p $(RESET_REFUSED)
+	cp -r rtl $(RESET_REFUSED)/
+	patch -p1 -d $(RESET_REFUSED) < tests/cases/reset_miss_removed.patch
+	! $(RESET_SIM) $(addprefix $(RESET_REFUSED)/,$(PART_SOURCES)) $(RESET_BENCH) > $(RESET_REFUSED)/reset_x.log 2>&1
+	grep -m 3 -E '^cycle [0-9]+ .*: pf_miss is' $(RESET_REFUSED)/reset_x.log
+	grep 'FAIL [0-9]* unknown output samples after reset' $(RESET_REFUSED)/reset_x.log
