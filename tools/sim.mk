@@ -2,7 +2,7 @@
 SIM_EXE   ?= poppy
 SIM_ROOT  := build/sims
 SIM_FLAGS  = --threads $(THREADS) --build-threads $(THREADS) --seed 1
-SIM_TIME  := /usr/bin/time -f '%e s, %M kB'
+SIM_TIME  := timeout 1800 /usr/bin/time -f '%e s, %M kB'
 
 # the kit's models, with copies renamed for the L and SL cells
 KIT_MODELS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
@@ -25,12 +25,18 @@ SCAN_TOP_NETLIST ?= $(top_RESULTS)/6_final.v
 SCAN_SIM = $(SIM_TIME) $(SIM_EXE) sim $(SIM_FLAGS) -nospecify --timescale 1ns/1ps --top pst_scan_shift_tb \
 	tb/pst_scan_shift_tb.sv rtl/fakeregfile_128x64.sv
 
-$(SCAN_ROOT)/pst_partition.v: $(SCAN_PART_ODB) scripts/write_netlist.tcl
+# The database is not a prerequisite, so that this check never starts the
+# layout flow; the netlist is written again whenever the database is newer.
+$(SCAN_ROOT)/pst_partition.v: FORCE
+	@test -f $(SCAN_PART_ODB) || { echo "FAIL no final database $(SCAN_PART_ODB)" >&2; exit 1; }
 	@mkdir -p $(dir $@)
-	$(part_ORFS) run RUN_SCRIPT=$(abspath scripts/write_netlist.tcl) RUN_LOG_NAME_STEM=scan_netlist \
-		NETLIST_ODB=$(abspath $<) NETLIST_FILE=$(abspath $@) > $(SCAN_ROOT)/netlist.log 2>&1 \
-		|| { tail -20 $(SCAN_ROOT)/netlist.log; exit 1; }
-	@test -s $@ || { echo "FAIL no netlist written from $<" >&2; exit 1; }
+	@if [ ! $@ -nt $(SCAN_PART_ODB) ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
+		echo "writing $@ from $(SCAN_PART_ODB)"; \
+		$(part_ORFS) run RUN_SCRIPT=$(abspath scripts/write_netlist.tcl) RUN_LOG_NAME_STEM=scan_netlist LOG_DIR=$(abspath $(SCAN_ROOT)) \
+			NETLIST_ODB=$(abspath $(SCAN_PART_ODB)) NETLIST_FILE=$(abspath $@) > $(SCAN_ROOT)/netlist.log 2>&1 \
+			|| { tail -20 $(SCAN_ROOT)/netlist.log; rm -f $@; exit 1; }; \
+	fi
+	@test -s $@ || { echo "FAIL no netlist written from $(SCAN_PART_ODB)" >&2; exit 1; }
 
 $(SCAN_ROOT)/pst_partition.plusargs: $(SCAN_ROOT)/pst_partition.v scripts/scan_chains.py
 	python3 scripts/scan_chains.py --top pst_partition --json $(SCAN_ROOT)/pst_partition.json --plusargs $@ $<
@@ -44,12 +50,12 @@ scan-shift: part-scan-shift top-scan-shift
 
 part-scan-shift: $(SCAN_ROOT)/pst_partition.plusargs $(SIM_CELLS)/stamp
 	$(SCAN_SIM) -f $< $(SCAN_ROOT)/pst_partition.v $(SIM_CELL_FILES) > $(SCAN_ROOT)/pst_partition.log 2>&1; \
-		status=$$?; grep -E '^(chain|PASS)|FAIL|^[0-9.]+ s,' $(SCAN_ROOT)/pst_partition.log; exit $$status
+		status=$$?; grep -E '^(chain|PASS)|FAIL|^[0-9.]+ s,' $(SCAN_ROOT)/pst_partition.log; test $$status -eq 0 && grep -q '^PASS' $(SCAN_ROOT)/pst_partition.log
 
 top-scan-shift: $(SCAN_ROOT)/kaikoura_pst.plusargs $(SIM_CELLS)/stamp
 	$(SCAN_SIM) -DSCAN_TOP -f $< $(SCAN_TOP_NETLIST) $(SCAN_ROOT)/pst_partition.v $(SIM_CELL_FILES) \
 		> $(SCAN_ROOT)/kaikoura_pst.log 2>&1; \
-		status=$$?; grep -E '^(chain|PASS)|FAIL|^[0-9.]+ s,' $(SCAN_ROOT)/kaikoura_pst.log; exit $$status
+		status=$$?; grep -E '^(chain|PASS)|FAIL|^[0-9.]+ s,' $(SCAN_ROOT)/kaikoura_pst.log; test $$status -eq 0 && grep -q '^PASS' $(SCAN_ROOT)/kaikoura_pst.log
 
 # a scan flop whose shift enable is tied low must break the shift
 scan-shift-refuses: $(SCAN_ROOT)/pst_partition.v $(SIM_CELLS)/stamp
@@ -71,7 +77,8 @@ RESET_SIM = $(SIM_TIME) $(SIM_EXE) sim $(SIM_FLAGS) --timescale 1ns/1ps --top ps
 reset-x:
 	@mkdir -p $(RESET_ROOT)
 	$(RESET_SIM) $(PART_SOURCES) $(RESET_BENCH) > $(RESET_ROOT)/reset_x.log 2>&1; \
-		status=$$?; grep -E '^cycle|^[0-9]+ samples|PASS|FAIL|^[0-9.]+ s,' $(RESET_ROOT)/reset_x.log; exit $$status
+		status=$$?; grep -E '^cycle|^[0-9]+ samples|PASS|FAIL|^[0-9.]+ s,' $(RESET_ROOT)/reset_x.log; \
+		test $$status -eq 0 && grep -q '^PASS' $(RESET_ROOT)/reset_x.log
 
 # the deadline miss without its reset must leave pf_miss unknown
 RESET_REFUSED := $(RESET_ROOT)/refused
