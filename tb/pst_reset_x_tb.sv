@@ -96,7 +96,9 @@ module pst_reset_x_tb;
   int unsigned cycle = 0;
   int unsigned unknowns = 0;
   int unsigned samples = 0;
+  int unsigned busy = 0;
   bit          checking = 1'b0;
+  bit          idle_expected = 1'b0;
 
   always @(posedge clk) begin
     cycle++;
@@ -140,6 +142,15 @@ module pst_reset_x_tb;
     end
     if (s_axi_bvalid === 1'b1 && $isunknown(s_axi_bresp)) unknown("s_axi_bresp", $sformatf("%b", s_axi_bresp));
     if (s_axi_rvalid === 1'b1 && $isunknown({s_axi_rresp, s_axi_rdata})) unknown("s_axi_rresp, s_axi_rdata", $sformatf("%b", {s_axi_rresp, s_axi_rdata}));
+
+    // reset values until the first stimulus
+    if (idle_expected && {core_flush_req, dram_drain_req, pf_active, pf_done, pf_miss, tp_flush_valid, s_axi_bvalid} !== '0) begin
+      busy++;
+      if (busy <= 20) begin
+        $display("cycle %0d (clk %b): not idle after reset: core_flush_req %h, dram_drain_req %h, pf %b%b%b, tp_flush_valid %h, bvalid %b",
+                 cycle, clk, core_flush_req, dram_drain_req, pf_active, pf_done, pf_miss, tp_flush_valid, s_axi_bvalid);
+      end
+    end
   endtask
 
   always @(clk) begin
@@ -159,7 +170,7 @@ module pst_reset_x_tb;
       if (tp_upd_valid[pipe] && tp_upd_ready[pipe] === 1'b1) begin
         accepted[pipe] = 1'b1;
       end
-      if (tp_flush_valid[pipe] === 1'b1 && tp_flush_ready[pipe]) begin
+      if (checking && tp_flush_valid[pipe] === 1'b1 && tp_flush_ready[pipe]) begin
         pending[pipe].push_back({1'b0, tp_flush_data[FLUSH_BITS * pipe +: FLUSH_BITS]});
         flushes++;
       end
@@ -250,9 +261,10 @@ module pst_reset_x_tb;
     end
     void'($urandom(seed));
 
-    // a few cycles from the unknown power-up state, which must show at the ports
+    // a few cycles from the unknown power-up state, which must show at the
+    // ports unless the simulator starts the registers at random values
     repeat (4) @(negedge clk);
-    if (!$isunknown({tp_upd_ready, core_flush_req, pf_done})) begin
+    if (!$test$plusargs("random_start") && !$isunknown({tp_upd_ready, core_flush_req, pf_done})) begin
       $fatal(1, "FAIL the outputs are known before reset, so the registers did not start unknown");
     end
 
@@ -263,11 +275,14 @@ module pst_reset_x_tb;
     rst_n = 1'b1;
     axi_rst_n = 1'b1;
     checking = 1'b1;
+    idle_expected = 1'b1;
     $display("cycle %0d: both resets released, outputs checked from here", cycle);
 
     wait_for("the end of the initialization pass", 1000, all_ready);
     $display("cycle %0d: every upd_ready high", cycle);
     expect_read(REG_ID, 32'h5053_5401, "after reset");
+
+    idle_expected = 1'b0;
 
     // dirty lines on every seventh pipe
     dirty = 0;
@@ -317,9 +332,12 @@ module pst_reset_x_tb;
     expect_read(REG_DEADLINE, 32'h0020_0000, "after the core reset");
     repeat (8) @(negedge clk);
 
-    $display("%0d samples, %0d unknown", samples, unknowns);
+    $display("%0d samples, %0d unknown, %0d not idle", samples, unknowns, busy);
     if (unknowns != 0) begin
       $fatal(1, "FAIL %0d unknown output samples after reset", unknowns);
+    end
+    if (busy != 0) begin
+      $fatal(1, "FAIL %0d samples not idle between the reset and the first stimulus", busy);
     end
     $display("PASS no unknown control output after reset, over %0d cycles", cycle);
     $finish;
