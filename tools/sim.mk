@@ -68,24 +68,48 @@ scan-shift-refuses: $(SCAN_ROOT)/pst_partition.v $(SIM_CELLS)/stamp
 		$(SIM_CELL_FILES) > $(SCAN_ROOT)/refused/pst_partition.log 2>&1
 	grep 'FAIL [0-9]* bits differ' $(SCAN_ROOT)/refused/pst_partition.log
 
-# four-state reset of the RTL, from unknown registers and random macro rows
+# reset of the RTL, four-state from unknown registers and random macro rows
+# A register that only a case statement reads is taken out of X by the
+# case's default, so the bench also runs from random two-state starts, where
+# such a register without its reset shows as a port that is not idle.
 RESET_ROOT  := $(SIM_ROOT)/reset
 RESET_BENCH := rtl/fakeregfile_128x64.sv tb/cells/asap7_cells.sv tb/pst_tb_regfile_fill.sv tb/pst_reset_x_tb.sv
+RESET_SEEDS ?= 1 2 3 4 5 6 7 8
 RESET_SIM = $(SIM_TIME) $(SIM_EXE) sim $(SIM_FLAGS) --timescale 1ns/1ps --top pst_reset_x_tb
+RESET_RANDOM = $(RESET_SIM) --two-state=random:$$seed --two-state-module kaikoura_pst +random_start
+
+# $(call reset_runs,FOLDER,SOURCES): every run's status in FOLDER/status
+define reset_runs
+	@mkdir -p $(1)
+	$(RESET_SIM) $(2) $(RESET_BENCH) > $(1)/four_state.log 2>&1; \
+		echo "four_state $$? $$(grep -c '^PASS' $(1)/four_state.log)" > $(1)/status
+	for seed in $(RESET_SEEDS); do \
+		$(RESET_RANDOM) $(2) $(RESET_BENCH) > $(1)/random_$$seed.log 2>&1; \
+		echo "random_$$seed $$? $$(grep -c '^PASS' $(1)/random_$$seed.log)" >> $(1)/status; \
+	done
+	@for log in $(1)/*.log; do echo "$$log:"; grep -E '^cycle [0-9]+:|^[0-9]+ samples|PASS|FAIL|^[0-9.]+ s,' $$log | sed 's/^/  /'; done
+endef
 
 .PHONY: reset-x reset-x-refuses
 reset-x:
-	@mkdir -p $(RESET_ROOT)
-	$(RESET_SIM) $(PART_SOURCES) $(RESET_BENCH) > $(RESET_ROOT)/reset_x.log 2>&1; \
-		status=$$?; grep -E '^cycle|^[0-9]+ samples|PASS|FAIL|^[0-9.]+ s,' $(RESET_ROOT)/reset_x.log; \
-		test $$status -eq 0 && grep -q '^PASS' $(RESET_ROOT)/reset_x.log
+	rm -rf $(RESET_ROOT)/good
+	$(call reset_runs,$(RESET_ROOT)/good,$(PART_SOURCES))
+	@passed=$$(grep -c ' 0 1$$' $(RESET_ROOT)/good/status); \
+		echo "$$passed of $(words four_state $(RESET_SEEDS)) reset runs passed"; \
+		test "$$passed" -eq $(words four_state $(RESET_SEEDS))
 
-# the deadline miss without its reset must leave pf_miss unknown
-RESET_REFUSED := $(RESET_ROOT)/refused
+# The deadline miss without its reset must leave pf_miss unknown in the
+# four-state run, and the sequencer's state without its reset must leave a
+# port busy after reset in at least one random start.
 reset-x-refuses:
-	rm -rf $(RESET_REFUSED) && mkdir -p $(RESET_REFUSED)
-	cp -r rtl $(RESET_REFUSED)/
-	patch -p1 -d $(RESET_REFUSED) < tests/cases/reset_miss_removed.patch
-	! $(RESET_SIM) $(addprefix $(RESET_REFUSED)/,$(PART_SOURCES)) $(RESET_BENCH) > $(RESET_REFUSED)/reset_x.log 2>&1
-	grep -m 3 -E '^cycle [0-9]+ .*: pf_miss is' $(RESET_REFUSED)/reset_x.log
-	grep 'FAIL [0-9]* unknown output samples after reset' $(RESET_REFUSED)/reset_x.log
+	rm -rf $(RESET_ROOT)/refused
+	for case in miss state; do \
+		mkdir -p $(RESET_ROOT)/refused/$$case && cp -r rtl $(RESET_ROOT)/refused/$$case/ && \
+		patch -p1 -d $(RESET_ROOT)/refused/$$case < tests/cases/reset_$${case}_removed.patch || exit 1; \
+	done
+	$(call reset_runs,$(RESET_ROOT)/refused/miss,$(addprefix $(RESET_ROOT)/refused/miss/,$(PART_SOURCES)))
+	$(call reset_runs,$(RESET_ROOT)/refused/state,$(addprefix $(RESET_ROOT)/refused/state/,$(PART_SOURCES)))
+	grep -m 3 -E '^cycle [0-9]+ .*: pf_miss is' $(RESET_ROOT)/refused/miss/four_state.log
+	grep '^four_state 1 0$$' $(RESET_ROOT)/refused/miss/status
+	grep -h -m 1 'not idle after reset' $(RESET_ROOT)/refused/state/random_*.log
+	grep '^random_[0-9]* 1 0$$' $(RESET_ROOT)/refused/state/status
