@@ -6,7 +6,7 @@ import json
 import re
 import sys
 
-TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[(){},.;]")
+TOKEN = re.compile(r"\\\S+|[A-Za-z_][A-Za-z0-9_$]*(?:\[\d+\])?|\d+'[bBhHdD][0-9a-fA-FxXzZ_]+|[(){},.;=]")
 OUTPUT_PINS = {"Y", "Q", "QN", "GCLK", "CON", "SN", "H", "L"}
 
 
@@ -40,10 +40,9 @@ def parse(paths):
                 word = words[position]
                 if word in ("input", "output", "inout", "wire"):
                     end = words.index(";", position)
-                    declared = [w for w in words[position + 1:end] if w != ","]
                     if word != "wire":
-                        for port in declared:
-                            if not port.startswith("["):
+                        for port in words[position + 1:end]:
+                            if port != ",":
                                 module["ports"][port] = word
                     position = end + 1
                     continue
@@ -178,8 +177,9 @@ def chains(modules, name, cache):
         raise ChainError(f"{name} has no scan_in port")
     for port in inputs:
         nets = [port]
-        bits = sorted({net for _, _, pins in module["instances"] for nets_ in pins.values() for net in nets_
-                       if re.fullmatch(re.escape(port) + r"\[\d+\]", net)})
+        bits = sorted({net for _, _, pins in module["instances"] for connected in pins.values() for net in connected
+                       if re.fullmatch(re.escape(port) + r"\[\d+\]", net)},
+                      key=lambda net: int(net[net.index("[") + 1:-1]))
         if bits:
             nets = bits
         for net in nets:
@@ -209,7 +209,7 @@ def main():
     with open(arguments.json, "w") as handle:
         json.dump(result, handle, indent=2)
     words = [f"+chains={len(result)}"]
-    for index, (port, chain) in enumerate(sorted(result.items())):
+    for index, (port, chain) in enumerate(result.items()):
         words += [f"+length{index}={chain['length']}", f"+invert{index}={chain['invert']}"]
         parts = " -> ".join(
             f"{step['count']} flops" if step["kind"] == "flops"
