@@ -49,3 +49,11 @@ flat-inputs:
 	mkdir -p $(FLAT_WORK)/inputs/top $(FLAT_WORK)/inputs/partition
 	cp -p $(addprefix $(top_RESULTS)/6_final.,v spef odb) $(FLAT_WORK)/inputs/top/
 	cp -p $(addprefix $(part_RESULTS)/6_final.,odb spef) $(FLAT_WORK)/inputs/partition/
+
+# a hop hold budget that the flat result breaks must fail
+.PHONY: flat-refuses
+flat-refuses: $(FLAT_NETLIST)
+	@mkdir -p $(FLAT_WORK)/refused $(FLAT_WORK)/logs
+	rm -f $(FLAT_WORK)/refused/summary.txt
+	! $(call flat_session,fast,func,$(FLAT_WORK)/refused,tests/cases/flat_budget_hop_hold.sdc)
+	grep '^FAIL budget hop input min' $(FLAT_WORK)/refused/summary.txt
