@@ -98,6 +98,8 @@ if {$mode eq "func"} {
     # the partitions carry nothing. Equivalence of each level's netlist with scan_en at 0 against the RTL, which
     # reads no scan input, proves it. The partitions' views keep these arcs, because they serve both modes.
     set_false_path -to [get_pins u_part*/scan_in]
+    # scan_out is defined in shift only, and the func equivalence leaves it out, so the chain ends are not timed in func
+    set_false_path -to [get_ports scan_out]
 }
 
 # asynchronous inputs
