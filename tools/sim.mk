@@ -26,16 +26,16 @@ SCAN_SIM = $(SIM_TIME) $(SIM_EXE) sim $(SIM_FLAGS) -nospecify --timescale 1ns/1p
 	tb/pst_scan_shift_tb.sv rtl/fakeregfile_128x64.sv
 
 # The database is not a prerequisite, so that this check never starts the
-# layout flow; the netlist is written again whenever the database is newer.
-$(SCAN_ROOT)/pst_partition.v: FORCE
+# layout flow; the netlist is written again when the database's content or
+# the writer changes.
+$(SCAN_ROOT)/stamps/netlist: FORCE
 	@test -f $(SCAN_PART_ODB) || { echo "FAIL no final database $(SCAN_PART_ODB)" >&2; exit 1; }
+	$(call content_stamp,$@,$(SCAN_PART_ODB) scripts/write_netlist.tcl,)
+$(SCAN_ROOT)/pst_partition.v: $(SCAN_ROOT)/stamps/netlist
 	@mkdir -p $(dir $@)
-	@if [ ! $@ -nt $(SCAN_PART_ODB) ] || [ scripts/write_netlist.tcl -nt $@ ]; then \
-		echo "writing $@ from $(SCAN_PART_ODB)"; \
-		$(part_ORFS) run RUN_SCRIPT=$(abspath scripts/write_netlist.tcl) RUN_LOG_NAME_STEM=scan_netlist LOG_DIR=$(abspath $(SCAN_ROOT)) \
-			NETLIST_ODB=$(abspath $(SCAN_PART_ODB)) NETLIST_FILE=$(abspath $@) > $(SCAN_ROOT)/netlist.log 2>&1 \
-			|| { tail -20 $(SCAN_ROOT)/netlist.log; rm -f $@; exit 1; }; \
-	fi
+	$(part_ORFS) run RUN_SCRIPT=$(abspath scripts/write_netlist.tcl) RUN_LOG_NAME_STEM=scan_netlist LOG_DIR=$(abspath $(SCAN_ROOT)) \
+		NETLIST_ODB=$(abspath $(SCAN_PART_ODB)) NETLIST_FILE=$(abspath $@) > $(SCAN_ROOT)/netlist.log 2>&1 \
+		|| { tail -20 $(SCAN_ROOT)/netlist.log; rm -f $@; exit 1; }
 	@test -s $@ || { echo "FAIL no netlist written from $(SCAN_PART_ODB)" >&2; exit 1; }
 
 $(SCAN_ROOT)/pst_partition.plusargs: $(SCAN_ROOT)/pst_partition.v scripts/scan_chains.py
