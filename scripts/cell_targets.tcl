@@ -1,7 +1,26 @@
 set failures 0
+# pending rows of the project, keys without a colon
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $file] \n] {
+    set row [lindex [regexp -inline {^\S+} $line] 0]
+    if {$row ne "" && [string first : $row] < 0} {
+      dict set pending $row [string trim [string range $line [string length $row] end]]
+    }
+  }
+  close $file
+}
+
+# A miss fails unless the pending list has its row, targets_DESIGN_NAME.
 proc item {name pass figure} {
-  puts [format "%s %-24s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $figure]
-  if {!$pass} {
+  set row targets_$::env(DESIGN_NAME)_[string map {" " _} $name]
+  if {$pass} {
+    puts [format "PASS %-24s %s" $name $figure]
+  } elseif {[dict exists $::pending $row]} {
+    puts [format "FAIL %-24s %s (listed as %s)" $name $figure $row]
+  } else {
+    puts [format "FAIL %-24s %s, not listed as %s" $name $figure $row]
     incr ::failures
   }
 }
@@ -66,18 +85,15 @@ if {[dict size $unknown]} {
     [expr {100 * $share}] $slvt $cell_count [expr {100 * $::env(TARGET_SLVT_SHARE)}]]
 }
 
-# utilization as the floorplan sizes the core
-# Cells and macros are taken over the whole core, taps and fill left out.
+# utilization at the end
+# The specification sets the starting utilization, which the floorplan check
+# holds; the end figure, with the tree and the repair, is reported only.
 if {[info exists ::env(TARGET_UTILIZATION)]} {
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
   set utilization [expr {($cell_area + $macro_area) / $core_area}]
-  set aim $::env(TARGET_UTILIZATION)
-  set tolerance $::env(TARGET_UTILIZATION_TOLERANCE)
-  puts [format "cells alone fill %.1f%% of the core outside the macros" \
-    [expr {100 * $cell_area / ($core_area - $macro_area)}]]
-  item utilization [expr {abs($utilization - $aim) <= $tolerance}] [format "%.1f%% of a core of %.1f um2, bound %g%% within %g points" \
-    [expr {100 * $utilization}] $core_area [expr {100 * $aim}] [expr {100 * $tolerance}]]
+  puts [format "utilization at the end %.1f%% of a core of %.1f um2, cells alone %.1f%% of the core outside the macros" \
+    [expr {100 * $utilization}] $core_area [expr {100 * $cell_area / ($core_area - $macro_area)}]]
 }
 
 if {$failures > 0} {

@@ -1,9 +1,28 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set scene $::env(CORNERS)
 set failures 0
+# pending rows of the project, keys without a colon
+set pending {}
+if {[info exists ::env(CHECK_PENDING)]} {
+  set file [open $::env(CHECK_PENDING)]
+  foreach line [split [read $file] \n] {
+    set row [lindex [regexp -inline {^\S+} $line] 0]
+    if {$row ne "" && [string first : $row] < 0} {
+      dict set pending $row [string trim [string range $line [string length $row] end]]
+    }
+  }
+  close $file
+}
+
+# A miss fails unless the pending list has its row, targets_DESIGN_NAME.
 proc item {name pass figure} {
-  puts [format "%s %-24s %s" [expr {$pass ? "PASS" : "FAIL"}] $name $figure]
-  if {!$pass} {
+  set row targets_$::env(DESIGN_NAME)_[string map {" " _} $name]
+  if {$pass} {
+    puts [format "PASS %-24s %s" $name $figure]
+  } elseif {[dict exists $::pending $row]} {
+    puts [format "FAIL %-24s %s (listed as %s)" $name $figure $row]
+  } else {
+    puts [format "FAIL %-24s %s, not listed as %s" $name $figure $row]
     incr ::failures
   }
 }

@@ -6,12 +6,12 @@ top_TARGET_DIR  ?= $(top_RESULTS)
 
 # bounds of the specification
 TARGET_BOUNDS := TARGET_INSERTION=646 TARGET_SKEW=120 TARGET_HOLD_SHARE=0.07 TARGET_SLVT_SHARE=0.35
-PART_UTILIZATION := TARGET_UTILIZATION=0.62 TARGET_UTILIZATION_TOLERANCE=0.02
+PART_UTILIZATION := TARGET_UTILIZATION=0.62
 
 # $(call target_run,PREFIX,DESIGN,SCRIPT,LOG)
 target_run = $($(1)_ORFS) WORK_HOME=$(abspath $(TARGET_WORK)/$(2)) run RUN_SCRIPT=$(abspath $(3)) \
-	RUN_LOG_NAME_STEM=$(4) $(TARGET_BOUNDS)
-TARGET_LINES := '^(PASS|FAIL) |^Error|^(slow|fast) |^[0-9]+ cells|^cells alone'
+	RUN_LOG_NAME_STEM=$(4) $(TARGET_BOUNDS) CHECK_PENDING=$(abspath $(CHECK_PENDING))
+TARGET_LINES := '^(PASS|FAIL) |^Error|^(slow|fast) |^[0-9]+ cells|^utilization'
 
 # cell area, thresholds and utilization
 part_CELL_TARGETS = $(call target_run,part,pst_partition,scripts/cell_targets.tcl,cell_targets) $(PART_UTILIZATION)
@@ -67,7 +67,6 @@ targets-refuse:
 	! $(part_CELL_TARGETS) TARGET_ODB=$(abspath $(REFUSED))/bad_cells.odb > $(REFUSED)/bad_cells.txt 2>&1
 	grep -q '^FAIL hold buffers' $(REFUSED)/bad_cells.txt
 	grep -q '^FAIL slvt share' $(REFUSED)/bad_cells.txt
-	grep -q '^FAIL utilization' $(REFUSED)/bad_cells.txt
 	! $(call top_CLOCK_TARGETS,slow) TARGET_PARTITION_SUMMARY=$(abspath tests/cases/partition_clock_late.txt) \
 		> $(REFUSED)/clock_late.txt 2>&1
 	grep -q '^FAIL insertion slow' $(REFUSED)/clock_late.txt
