@@ -17,7 +17,10 @@ include tools/flow.mk
 $(eval $(call flow_level,part,pst_partition,flow/pst_partition/config.mk,$(PART_SDC),$(PART_LAYOUT_SDC),$(PART_SOURCES)))
 include tools/top.mk
 include tools/equiv.mk
+include tools/sim.mk
 include scripts/checks.mk
+include scripts/targets.mk
+include scripts/flat.mk
 
 synth: part-synth
 floorplan: part-floorplan

@@ -40,8 +40,19 @@ step top_taps make top-taps TAP_STAGE=6_final
 step top_checks make top-check
 step top_early make top-early
 
+# targets that the sign-off command does not measure, and flat timing of both levels
+step partition_targets make part-targets
+step top_targets make top-targets
+step clock_targets make clock-targets
+step targets_refuse make targets-refuse
+step flat_timing make flat flat-refuses
+
 # the last netlists of both levels against the RTL
 step equivalence make equiv
+
+# scan shift through the final netlists, and the RTL's reset from unknown
+step scan_shift make scan-shift scan-shift-refuses
+step reset_x make reset-x reset-x-refuses
 
 echo
 for name in "${failures[@]}"; do
