@@ -90,13 +90,13 @@ package pst_ref_model;
 
   class pst_tracker;
 
-    // line state
-    bit dirty[];
-    bit ever_dirty[];
-    bit owed[];
-    bit touched[];
-    int unsigned flushes[];
-    longint last_update[];
+    // line state, in fixed arrays because the simulator indexes dynamic ones through a queue
+    bit dirty[LINES];
+    bit ever_dirty[LINES];
+    bit owed[LINES];
+    bit touched[LINES];
+    int unsigned flushes[LINES];
+    longint last_update[LINES];
     int touched_lines[$];
 
     // per pipe and partition counts
@@ -111,13 +111,7 @@ package pst_ref_model;
     int stale_limit;
 
     function new();
-      dirty = new[LINES];
-      ever_dirty = new[LINES];
-      owed = new[LINES];
-      touched = new[LINES];
-      flushes = new[LINES];
-      last_update = new[LINES];
-      foreach (dirty[line]) begin
+      for (int line = 0; line < LINES; line++) begin
         dirty[line] = 0;
         ever_dirty[line] = 0;
         owed[line] = 0;
@@ -281,15 +275,16 @@ package pst_ref_model;
           || (addr >= ADDR_DROPS && addr < ADDR_DROPS + 4 * PARTITIONS && addr[1:0] == 2'b00);
     endfunction
 
-    // writes to read-only and unmapped addresses are ignored
-    function void write(bit [11:0] addr, bit [31:0] data);
+    // writes to read-only and unmapped addresses are ignored, and so are byte lanes with a low strobe
+    function void write(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe = 4'hF);
+      bit [31:0] mask = {{8{strobe[3]}}, {8{strobe[2]}}, {8{strobe[1]}}, {8{strobe[0]}}};
       case (addr)
-        ADDR_CTRL: sw_walk = data[0];
-        ADDR_CORE_MASK: core_mask = data;
-        ADDR_CORE_LIMIT: core_limit = data;
-        ADDR_WALK_LIMIT: walk_limit = data;
-        ADDR_DRAIN_LIMIT: drain_limit = data;
-        ADDR_DEADLINE: deadline = data;
+        ADDR_CTRL: if (strobe[0]) sw_walk = data[0];
+        ADDR_CORE_MASK: core_mask = core_mask & ~mask | data & mask;
+        ADDR_CORE_LIMIT: core_limit = core_limit & ~mask | data & mask;
+        ADDR_WALK_LIMIT: walk_limit = walk_limit & ~mask | data & mask;
+        ADDR_DRAIN_LIMIT: drain_limit = drain_limit & ~mask | data & mask;
+        ADDR_DEADLINE: deadline = deadline & ~mask | data & mask;
         default: ;
       endcase
     endfunction

@@ -8,6 +8,9 @@ module kaikoura_pst_tb;
   // first flush on every port with dirty lines, in cycles after the walk command
   localparam int FIRST_FLUSH_BOUND = 11;
 
+  // last flush of a fully dirty bank with flush_ready high, in cycles after the walk command
+  localparam int WALK_END_BOUND = 15370;
+
   // design ports
   logic          clk;
   logic          rst_n;
@@ -222,6 +225,7 @@ module kaikoura_pst_tb;
   bit expect_complete;
   longint first_flush_edge;
   longint last_flush_edge;
+  longint pipe_last_flush[64];
   realtime first_flush_time;
   realtime last_flush_time;
   longint reset_release_edge;
@@ -238,6 +242,7 @@ module kaikoura_pst_tb;
   initial begin
     seq_running = 0;
     walk_seen = 0;
+    foreach (pipe_last_flush[p]) pipe_last_flush[p] = -1;
     seq_count = 0;
     done_count = 0;
     seq_start_edge = 0;
@@ -377,6 +382,7 @@ module kaikoura_pst_tb;
             first_flush_time = $realtime;
           end
           last_flush_edge = cycle;
+          pipe_last_flush[p] = cycle;
           last_flush_time = $realtime;
         end
       end
@@ -506,16 +512,17 @@ module kaikoura_pst_tb;
   endtask
 
   // registers
-  task automatic write_register(bit [11:0] addr, bit [31:0] data);
+  task automatic write_register(bit [11:0] addr, bit [31:0] data, bit [3:0] strobe = 4'hF);
     bit done;
-    if (addr == ADDR_CTRL && data[0]) registers.write(addr, data);
-    axi.write(addr, data, done);
+    bit ctrl = addr == ADDR_CTRL && strobe[0];
+    if (ctrl && data[0]) registers.write(addr, data, strobe);
+    axi.write(addr, data, done, strobe);
     if (!done) fail($sformatf("AXI write to 0x%03h did not complete", addr));
-    if (addr == ADDR_CTRL && !data[0] && registers.sw_walk) begin
+    if (ctrl && !data[0] && registers.sw_walk) begin
       leftover |= tp_flush_valid;
       walk_quiet_edge = cycle;
     end
-    registers.write(addr, data);
+    registers.write(addr, data, strobe);
   endtask
 
   task automatic read_register(bit [11:0] addr, output bit [31:0] data);
@@ -666,7 +673,7 @@ module kaikoura_pst_tb;
     int never;
     longint fill_start;
     longint walk_cycles;
-    watchdog_cycles = 60000;
+    watchdog_cycles = 36000;
     power_up();
     tag_pipes.answer_flushes = 1;
     tag_pipes.answer_min = 8;
@@ -677,6 +684,9 @@ module kaikoura_pst_tb;
       for (int s = 0; s < SETS_PER_PIPE; s++)
         for (int w = 0; w < WAYS; w++)
           tag_pipes.push(p, update_word(set_by_index(p, s), w, 1));
+
+    // a walk limit in both halves of its timer, beyond this walk
+    write_register(ADDR_WALK_LIMIT, 32'h0001_0400);
     wait_until(UNTIL_TRAFFIC_SENT, 16000, "fill");
     $display("fill: %0d updates in %0d cycles", tag_pipes.accepted_total, cycle - fill_start);
     if (tracker.dirty_lines() != LINES) fail($sformatf("%0d of %0d lines dirty after the fill", tracker.dirty_lines(), LINES));
@@ -700,6 +710,24 @@ module kaikoura_pst_tb;
       fail($sformatf("%0d dirty lines were never flushed in the walk", never));
       foreach (lines[i]) $display("  never flushed: %s", line_name(lines[i]));
     end
+
+    // every port flushes once a cycle, so its last flush completes by cycle WALK_END_BOUND of the walk
+    begin
+      int latest = 0;
+      int latest_pipe = 0;
+      for (int p = 0; p < 64; p++) begin
+        if (pipe_last_flush[p] - walk_edge + 1 > latest) begin
+          latest = int'(pipe_last_flush[p] - walk_edge + 1);
+          latest_pipe = p;
+        end
+      end
+      $display("FIGURE walk_end_cycles %0d", latest);
+      if (latest > WALK_END_BOUND)
+        fail($sformatf("pipe %0d: last flush of a fully dirty bank at cycle %0d of the walk, bound %0d", latest_pipe,
+                       latest, WALK_END_BOUND));
+    end
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("%0d repeated flushes with answers inside the hold-off", tracker.repeated_flushes));
     check_done(normal_outcome(), "workload DONE");
     end_sequence("workload return to IDLE");
   endtask
@@ -707,7 +735,7 @@ module kaikoura_pst_tb;
   // random traffic, backpressure and answers against the model
   task automatic test_random();
     int rounds = 2;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 9000;
     power_up();
     axi.max_delay = 3;
     cores.ack_max = 60;
@@ -749,7 +777,7 @@ module kaikoura_pst_tb;
   task automatic test_reset_traffic();
     bit [31:0] data;
     bit done;
-    watchdog_cycles = 30000;
+    watchdog_cycles = 8000;
     power_up();
     tag_pipes.answer_flushes = 1;
 
@@ -843,7 +871,7 @@ module kaikoura_pst_tb;
     int length;
     longint start;
     bit done;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 8000;
     power_up();
     tag_pipes.answer_flushes = 1;
 
@@ -931,7 +959,7 @@ module kaikoura_pst_tb;
     outcome_t outcome;
     bit [31:0] data;
     longint span;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 9000;
 
     // warning already high when reset ends
     pwr_fail_warn = 1;
@@ -980,14 +1008,14 @@ module kaikoura_pst_tb;
     if (done_count != span + 1 || pf_active !== 1'b0) fail("a short warning, raised again in its sequence, did not run exactly one sequence");
 
     // silent core, then a second warning clears the status
-    write_register(ADDR_CORE_LIMIT, 150);
+    write_register(ADDR_CORE_LIMIT, 60);
     cores.silent = 32'h0000_0020;
     sparse_dirty(4);
     settle(200, "traffic before the silent core");
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent core");
     span = walk_edge - seq_start_edge;
-    if (span < 149 || span > 152) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 150", span));
+    if (span < 59 || span > 62) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 60", span));
     outcome = normal_outcome();
     outcome.core_timeout = 1;
     outcome.core_miss = 32'h0000_0020;
@@ -1006,21 +1034,21 @@ module kaikoura_pst_tb;
     write_register(ADDR_CORE_MASK, 32'hFFFF_FFFF);
 
     // deadline miss with a slow core
-    write_register(ADDR_DEADLINE, 150);
+    write_register(ADDR_DEADLINE, 60);
     write_register(ADDR_CORE_LIMIT, 32'h0000_4000);
-    cores.ack_min = 200;
-    cores.ack_max = 210;
+    cores.ack_min = 80;
+    cores.ack_max = 85;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
     span = miss_edge - seq_start_edge;
-    if (span < 150 || span > 153) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 150", span));
+    if (span < 60 || span > 63) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
     outcome = normal_outcome();
     outcome.miss = 1;
     check_done(outcome, "deadline miss");
     end_sequence("deadline miss");
     if (pf_miss !== 1'b1) fail("pf_miss cleared before the next sequence");
     cores.ack_min = 2;
-    cores.ack_max = 20;
+    cores.ack_max = 12;
 
     // in time, then held in DONE past the deadline
     write_register(ADDR_DEADLINE, 450);
@@ -1029,7 +1057,7 @@ module kaikoura_pst_tb;
     if (pf_miss !== 1'b0) fail("pf_miss not cleared by a new sequence");
     wait_until(UNTIL_DONE, 420, "deadline met");
     check_done(normal_outcome(), "deadline met");
-    tick(450);
+    while (cycle - seq_start_edge <= 460) tick();
     if (pf_miss !== 1'b0 || pf_done !== 1'b1) fail("pf_miss rose, or DONE was left, while the warning held DONE");
     end_sequence("deadline met");
     write_register(ADDR_DEADLINE, DEADLINE_RESET);
@@ -1047,21 +1075,22 @@ module kaikoura_pst_tb;
     dram.release_max = 4;
 
     // drain limit with a silent channel
-    write_register(ADDR_DRAIN_LIMIT, 120);
+    write_register(ADDR_DRAIN_LIMIT, 70);
     dram.silent = 8'h08;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent channel");
     span = done_edge - drain_edge;
-    if (span < 119 || span > 122) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 120", span));
+    if (span < 69 || span > 72) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 70", span));
     outcome = normal_outcome();
     outcome.drain_timeout = 1;
     outcome.drain_miss = 10'h008;
     check_done(outcome, "silent channel");
     end_sequence("silent channel");
     dram.silent = 0;
+    write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
 
     // stuck flush port in the left column
-    write_register(ADDR_WALK_LIMIT, 400);
+    write_register(ADDR_WALK_LIMIT, 250);
     sparse_dirty(4);
     settle(200, "traffic before the stuck port");
     tag_pipes.ready_percent[9] = 0;
@@ -1073,9 +1102,9 @@ module kaikoura_pst_tb;
     check_drain_status(0, 1, 1, "stuck flush port");
     wait_until(UNTIL_DONE, 400, "stuck flush port");
     dram.ack_min = 4;
-    dram.ack_max = 30;
+    dram.ack_max = 16;
     span = drain_edge - walk_edge;
-    if (span < 399 || span > 402) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 400", span));
+    if (span < 249 || span > 252) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 250", span));
     if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
     outcome = normal_outcome();
     outcome.walk_timeout = 1;
@@ -1095,7 +1124,8 @@ module kaikoura_pst_tb;
     bit [11:0] read_only[] = '{ADDR_ID, ADDR_STATUS, ADDR_ELAPSED, ADDR_CORE_MISS, ADDR_DRAIN_MISS, ADDR_FLUSH_LEFT,
                                ADDR_FLUSH_RIGHT, ADDR_DROPS, ADDR_DROPS + 12'h1C};
     bit [11:0] writable[] = '{ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT, ADDR_DEADLINE};
-    watchdog_cycles = 30000;
+    bit [3:0] strobes[] = '{4'b0101, 4'b1010, 4'b0011, 4'b1100, 4'b1001};
+    watchdog_cycles = 7000;
     power_up();
     axi.max_delay = 2;
     tag_pipes.answer_flushes = 1;
@@ -1108,14 +1138,16 @@ module kaikoura_pst_tb;
     check_static_registers("writes to read-only registers");
     expect_register(ADDR_STATUS, 0, "STATUS after writes");
     expect_register(ADDR_FLUSH_LEFT, 0, "FLUSH_LEFT after writes");
+    expect_register(ADDR_FLUSH_RIGHT, 0, "FLUSH_RIGHT after writes");
     check_drops("drops after writes");
     foreach (writable[i]) write_register(writable[i], 32'hFFFF_FFFF);
     check_static_registers("all ones");
     foreach (writable[i]) write_register(writable[i], 32'h0000_0000);
     check_static_registers("all zeros");
-    foreach (writable[i]) write_register(writable[i], 32'hA5C3_5A3C ^ (32'h0101_0101 << i));
-    check_static_registers("patterns");
+    foreach (writable[i]) write_register(writable[i], 32'hA5C3_5A3C ^ (32'h0101_0101 << i), strobes[i]);
+    check_static_registers("patterns in some byte lanes");
     write_register(ADDR_CTRL, 1);
+    write_register(ADDR_CTRL, 0, 4'b1110);
     check_static_registers("software walk on");
     write_register(ADDR_CTRL, 0);
     check_static_registers("software walk off");
@@ -1169,7 +1201,7 @@ module kaikoura_pst_tb;
     int lines[$];
     int calibration;
     longint release_edge;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 11000;
     power_up();
     tag_pipes.answer_flushes = 1;
 
@@ -1323,7 +1355,7 @@ module kaikoura_pst_tb;
       end_sequence("case 5 walk");
     end
     cores.ack_min = 2;
-    cores.ack_max = 20;
+    cores.ack_max = 12;
 
     // DR-13: repeated flushes in a sparse bank
     for (int pass = 0; pass < 2; pass++) begin
@@ -1351,7 +1383,7 @@ module kaikoura_pst_tb;
   task automatic test_review_sequence();
     outcome_t outcome;
     longint span;
-    watchdog_cycles = 40000;
+    watchdog_cycles = 8000;
     power_up();
     tag_pipes.answer_flushes = 1;
     dram.ack_min = 60;
@@ -1374,6 +1406,12 @@ module kaikoura_pst_tb;
       end_sequence(step);
     end
 
+    // a scrub read clears its own pair's summary bit and no other
+    for (int p = 0; p < 64; p++) begin
+      dirty_line(p, 112 + p % 16, p % 2, 0, 6);
+      clean_line(p, p % 16, 0, 1, 2);
+    end
+
     // a clean update during the drain changes nothing
     sparse_dirty(2);
     settle(200, "clean update in the drain");
@@ -1386,11 +1424,11 @@ module kaikoura_pst_tb;
     check_done(normal_outcome(), "clean update in the drain");
     end_sequence("clean update in the drain");
 
-    // second review, case 4: walk limit with the right column's token low, final drain on acks alone
+    // second review, case 4: walk limit with partition 5's flush ports stuck, final drain on acks alone
     write_register(ADDR_WALK_LIMIT, 300);
     sparse_dirty(3);
     settle(200, "final drain");
-    tag_pipes.ready_percent[40] = 0;
+    for (int p = 40; p < 48; p++) tag_pipes.ready_percent[p] = 0;
     expect_complete = 0;
     raise_warning();
     wait_until(UNTIL_DRAIN, 4000, "final drain");
@@ -1402,10 +1440,13 @@ module kaikoura_pst_tb;
     outcome.drain_miss = 10'h200;
     check_done(outcome, "final drain");
     end_sequence("final drain");
-    tag_pipes.ready_percent[40] = 100;
+    for (int p = 40; p < 48; p++) tag_pipes.ready_percent[p] = 100;
     expect_complete = 1;
     tick(40);
+    tracker.begin_walk();
     run_sequence(4000, "walk after the final drain");
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("%0d repeated flushes in the walk after the final drain", tracker.repeated_flushes));
 
     // the walk limit counts over every return to the walk
     write_register(ADDR_WALK_LIMIT, 300);
@@ -1454,7 +1495,7 @@ module kaikoura_pst_tb;
     expect_complete = 1;
     write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
     dram.ack_min = 4;
-    dram.ack_max = 30;
+    dram.ack_max = 16;
     tick(40);
     run_sequence(4000, "walk after the walk limit");
   endtask
@@ -1477,6 +1518,7 @@ module kaikoura_pst_tb;
     registers = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("trace_pipe=%d", trace_pipe)) trace_pipe = -1;
+    void'($value$plusargs("error_limit=%d", error_limit));
     void'($value$plusargs("seed=%d", seed));
     seed_random(seed);
     $display("test %s, seed %0d, period %0.3f ns", test_name, seed, period_ns);

@@ -38,6 +38,7 @@ module pst_tb_axi_master (
   bit write_requested;
   bit [11:0] write_addr;
   bit [31:0] write_data;
+  bit [3:0] write_strobe;
   bit write_done;
   bit read_requested;
   bit [11:0] read_addr;
@@ -62,6 +63,7 @@ module pst_tb_axi_master (
     write_requested = 0;
     write_addr = '0;
     write_data = '0;
+    write_strobe = '1;
     write_done = 0;
     read_requested = 0;
     read_addr = '0;
@@ -71,7 +73,7 @@ module pst_tb_axi_master (
 
   initial forever begin
     wait (write_requested);
-    run_write(write_addr, write_data, write_done);
+    run_write(write_addr, write_data, write_strobe, write_done);
     write_requested = 0;
   end
 
@@ -82,9 +84,10 @@ module pst_tb_axi_master (
   end
 
   // done stays 0 when a reset aborts the transfer
-  task automatic write(input bit [11:0] addr, input bit [31:0] data, output bit done);
+  task automatic write(input bit [11:0] addr, input bit [31:0] data, output bit done, input bit [3:0] strobe = 4'hF);
     write_addr = addr;
     write_data = data;
+    write_strobe = strobe;
     write_busy = 1;
     write_requested = 1;
     wait (!write_requested);
@@ -107,7 +110,7 @@ module pst_tb_axi_master (
     arvalid = 0;
   end
 
-  task automatic run_write(input bit [11:0] addr, input bit [31:0] data, output bit done);
+  task automatic run_write(input bit [11:0] addr, input bit [31:0] data, input bit [3:0] strobe, output bit done);
     int aw_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
     int w_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
     int b_wait = random_range(0, max_delay, STREAM_AXI_WRITE);
@@ -122,7 +125,7 @@ module pst_tb_axi_master (
       awaddr = awvalid ? addr : 12'(random_below(4096, STREAM_AXI_WRITE));
       wvalid = !w_done && w_wait == 0;
       wdata = wvalid ? data : random_below(32'hFFFF_FFFF, STREAM_AXI_WRITE);
-      wstrb = wvalid ? 4'hF : 4'(random_below(16, STREAM_AXI_WRITE));
+      wstrb = wvalid ? strobe : 4'(random_below(16, STREAM_AXI_WRITE));
       bready = aw_done && w_done && b_wait == 0;
       if (aw_wait > 0) aw_wait--;
       if (w_wait > 0) w_wait--;

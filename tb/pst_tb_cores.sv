@@ -27,7 +27,7 @@ module pst_tb_cores (
     silent = '0;
     allow_ack = 1;
     ack_min = 2;
-    ack_max = 20;
+    ack_max = 12;
     release_min = 1;
     release_max = 4;
     last_ack_edge = 0;

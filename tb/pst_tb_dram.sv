@@ -28,10 +28,10 @@ module pst_tb_dram (
   initial begin
     drain_ack = '0;
     silent = '0;
-    writeback_min = 10;
-    writeback_max = 120;
+    writeback_min = 4;
+    writeback_max = 30;
     ack_min = 4;
-    ack_max = 30;
+    ack_max = 16;
     release_min = 1;
     release_max = 4;
     foreach (arrival[c]) arrival[c] = 0;

@@ -7,7 +7,9 @@ package pst_tb_pkg;
   real drive_delay_ns = 0.14;
 
   int error_count;
-  int error_limit = 25;
+
+  // a run ends at its first error unless +error_limit=N asks for more
+  int error_limit = 1;
 
   // one stream per process, so that every simulator draws the same numbers in each
   localparam int STREAM_TEST = 0;

@@ -38,6 +38,10 @@ module pst_tb_tag_pipes (
   bit [15:0] presented[64];
   longint accepted_total;
 
+  // queued entries, so that idle cycles skip the queues
+  int traffic_waiting;
+  int answers_waiting;
+
   initial begin
     upd_valid = '0;
     upd_data = '0;
@@ -48,6 +52,8 @@ module pst_tb_tag_pipes (
     answer_max = 40;
     gap_percent = 0;
     accepted_total = 0;
+    traffic_waiting = 0;
+    answers_waiting = 0;
     foreach (ready_percent[p]) ready_percent[p] = 100;
     foreach (presented[p]) presented[p] = '0;
   end
@@ -57,24 +63,17 @@ module pst_tb_tag_pipes (
     entry.word = word;
     entry.accept_edge = accept_edge;
     traffic[pipe].push_back(entry);
-  endfunction
-
-  function automatic int queued();
-    int total = 0;
-    foreach (traffic[p]) total += traffic[p].size();
-    return total;
+    traffic_waiting++;
   endfunction
 
   function automatic bit idle();
-    if (presenting != 0) return 0;
-    foreach (traffic[p]) if (traffic[p].size() != 0) return 0;
-    foreach (answers[p]) if (answers[p].size() != 0) return 0;
-    return 1;
+    return presenting == 0 && traffic_waiting == 0 && answers_waiting == 0;
   endfunction
 
   function automatic bit traffic_idle();
-    foreach (traffic[p]) if (traffic[p].size() != 0) return 0;
-    for (int p = 0; p < 64; p++) if (presenting[p] && presented[p][15]) return 0;
+    if (traffic_waiting != 0) return 0;
+    if (presenting != 0)
+      for (int p = 0; p < 64; p++) if (presenting[p] && presented[p][15]) return 0;
     return 1;
   endfunction
 
@@ -82,11 +81,14 @@ module pst_tb_tag_pipes (
   function automatic void clear();
     foreach (traffic[p]) traffic[p].delete();
     foreach (answers[p]) answers[p].delete();
+    traffic_waiting = 0;
+    answers_waiting = 0;
     presenting = '0;
   endfunction
 
   function automatic void clear_answers();
     foreach (answers[p]) answers[p].delete();
+    answers_waiting = 0;
   endfunction
 
   function automatic void set_ready(int percent);
@@ -111,6 +113,7 @@ module pst_tb_tag_pipes (
         entry.word = {1'b0, flush_data[15*p +: 15]};
         entry.accept_edge = due;
         answers[p].push_back(entry);
+        answers_waiting++;
       end
     end
 
@@ -118,15 +121,17 @@ module pst_tb_tag_pipes (
 
     // valid holds with its word until accepted
     for (int p = 0; p < 64; p++) begin
-      if (!presenting[p]) begin
+      if (!presenting[p] && traffic_waiting + answers_waiting != 0) begin
         if (answers[p].size() != 0 && answers[p][0].accept_edge <= cycle + 1) begin
           presented[p] = answers[p][0].word;
           void'(answers[p].pop_front());
+          answers_waiting--;
           presenting[p] = 1;
         end else if (traffic[p].size() != 0 && traffic[p][0].accept_edge <= cycle + 1
                      && (gap_percent == 0 || !random_percent(gap_percent, STREAM_TAG_PIPES))) begin
           presented[p] = traffic[p][0].word;
           void'(traffic[p].pop_front());
+          traffic_waiting--;
           presenting[p] = 1;
         end
       end
