@@ -11,6 +11,9 @@ module kaikoura_pst_tb;
   // last flush of a fully dirty bank with flush_ready high, in cycles after the walk command
   localparam int WALK_END_BOUND = 15370;
 
+  // pass hold-off after a bank's last flush handshake
+  localparam int HOLDOFF = 64;
+
   // design ports
   logic          clk;
   logic          rst_n;
@@ -226,6 +229,7 @@ module kaikoura_pst_tb;
   longint first_flush_edge;
   longint last_flush_edge;
   longint pipe_last_flush[64];
+  bit gap_check;
   realtime first_flush_time;
   realtime last_flush_time;
   longint reset_release_edge;
@@ -243,6 +247,7 @@ module kaikoura_pst_tb;
     seq_running = 0;
     walk_seen = 0;
     foreach (pipe_last_flush[p]) pipe_last_flush[p] = -1;
+    gap_check = 0;
     seq_count = 0;
     done_count = 0;
     seq_start_edge = 0;
@@ -382,6 +387,12 @@ module kaikoura_pst_tb;
             first_flush_time = $realtime;
           end
           last_flush_edge = cycle;
+
+          // A walk whose lines were all dirty at its start and whose answers come inside the hold-off
+          // flushes them in its first pass, so no port waits out a hold-off between two of its flushes.
+          if (gap_check && walk_seen && pipe_last_flush[p] >= walk_edge && cycle - pipe_last_flush[p] >= HOLDOFF)
+            fail($sformatf("pipe %0d: flush %0d cycles after the previous one, in a later pass of the walk", p,
+                           cycle - pipe_last_flush[p]));
           pipe_last_flush[p] = cycle;
           last_flush_time = $realtime;
         end
@@ -1407,26 +1418,31 @@ module kaikoura_pst_tb;
     end
 
     // a scrub read clears its own pair's summary bit and no other
-    for (int p = 0; p < 64; p++) begin
-      dirty_line(p, 112 + p % 16, p % 2, 0, 6);
-      clean_line(p, p % 16, 0, 1, 2);
-    end
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < 16; row++) begin
+        dirty_line(p, 112 + row, p % 2, row % 4, 6);
+        clean_line(p, row, 0, 1, 2);
+      end
 
-    // a clean update during the drain changes nothing
+    // a clean update during the drain changes nothing; the walk's single-line pairs all go in its first pass
     sparse_dirty(2);
     settle(200, "clean update in the drain");
+    gap_check = 1;
     raise_warning();
     wait_until(UNTIL_DRAIN, 4000, "clean update in the drain");
     clean_line(7, 5, 0, 0, 0);
     check_drain_status(1, 1, 0, "clean update in the drain");
     wait_until(UNTIL_DONE, 4000, "clean update in the drain");
     if (drain_attempts != 1) fail($sformatf("a clean update caused %0d drain attempts", drain_attempts));
+    gap_check = 0;
     check_done(normal_outcome(), "clean update in the drain");
     end_sequence("clean update in the drain");
 
     // second review, case 4: walk limit with partition 5's flush ports stuck, final drain on acks alone
     write_register(ADDR_WALK_LIMIT, 300);
     sparse_dirty(3);
+    for (int p = 40; p < 48; p++)
+      for (int i = 0; i < 8; i++) dirty_line(p, 16 * i + 3, 0, 2, 5);
     settle(200, "final drain");
     for (int p = 40; p < 48; p++) tag_pipes.ready_percent[p] = 0;
     expect_complete = 0;
