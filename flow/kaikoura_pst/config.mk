@@ -65,14 +65,18 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
 # on its routed database: the spine's registers are set this far
 # behind the taps, so that the top's port budgets and the partition's count
 # from the same mean.
-export TOP_PARTITION_INSERTION = 300
-export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_L
-export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_L
+export TOP_PARTITION_INSERTION = 215
+export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
+export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_SL
 export HTREE_FEED_SPACING      = 210
 export HTREE_FEED_OFFSET       = 4
 export HTREE_SINK_SLEW         = 50
-export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_L
+export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_SL
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/htree.tcl
+# The trunks, the spine's tree and its clock gates are built in SLVT, as in
+# the partition, to keep insertion and its on-chip variation down.
+export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
 export HOLD_SLACK_MARGIN       = 10

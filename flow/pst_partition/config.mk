@@ -61,13 +61,17 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/partition_place_repair.tcl
 # clock tree
 
 export PRE_CTS_TCL            = $(FLOW_SCRIPTS)/macro_clock_detach.tcl
+# The clock tree and the clock gates are built in SLVT: a faster tree carries
+# less on-chip variation into every port budget and into hold between taps.
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL
+export CLOCK_GATE_CELL        = ICGx1_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_SCRIPTS)/partition_post_cts.tcl
 export HOLD_SLACK_MARGIN      = 5
 export MACRO_CLOCK_ADVANCE    = 55
 export MACRO_CLOCK_REACH      = 25
 export CLOCK_BRANCH_REACH     = 60
-export CLOCK_BRANCH_BUFFERS   = BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx12f_ASAP7_75t_L
+export CLOCK_BRANCH_BUFFERS   = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
 export MACRO_CLOCK_CLEARANCE  = 2.5
 export PARTITION_MARGIN       = 1.08
 export SETUP_SLACK_MARGIN     = 0

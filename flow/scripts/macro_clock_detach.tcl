@@ -18,3 +18,5 @@ foreach inst [[ord::get_db_block] getInsts] {
   }
 }
 utl::info FLW 930 "held [llength $::macro_clock_pins] macro clock pins apart from the tree builder"
+
+source [file join [file dirname [info script]] clock_gate_vt.tcl]
