@@ -3,6 +3,8 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set clock_port [$block findBTerm clk]
 set clock_net [$clock_port getNet]
+source [file join [file dirname [info script]] clock_gate_vt.tcl]
+
 set trunk_master [$db findMaster $::env(HTREE_TRUNK_CELL)]
 set tap_master [$db findMaster $::env(HTREE_TAP_CELL)]
 
@@ -61,20 +63,37 @@ foreach iterm [$clock_net getITerms] {
 }
 
 # feed from the port to the root
-# The first repeater stands just inside the north port, so that the port's
+# The first repeater stands just inside the clock port, so that the port's
 # driver sees a short wire, and repeaters at most HTREE_FEED_SPACING apart
-# carry the clock down to the die centre. The feed runs a few
-# microns east of the trunk, in routing cells of its own: in the trunk's
-# column the spine's signals pushed it into detours.
-set core_top [microns [[$block getCoreArea] yMax]]
-set feed_x [expr {$centre_x + $::env(HTREE_FEED_OFFSET)}]
-set entry_y [expr {$core_top - 2.0}]
-set feed [add_buffer htree_feed_1 $trunk_master $feed_x $entry_y $clock_net]
+# carry the clock to the die centre. From a west or east port the feed runs
+# along the row channel at the root's height. From a north or south port it
+# runs a few microns east of the trunk, in routing cells of its own: in the
+# trunk's column the spine's signals pushed it into detours.
+set core [$block getCoreArea]
+set core_west [microns [$core xMin]]
+set core_east [microns [$core xMax]]
+set core_south [microns [$core yMin]]
+set core_north [microns [$core yMax]]
+set port_box [$clock_port getBBox]
+set port_x [microns [expr {([$port_box xMin] + [$port_box xMax]) / 2}]]
+set port_y [microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+if {$port_x <= $core_west || $port_x >= $core_east} {
+  set entry_x [expr {$port_x <= $core_west ? $core_west + 2.0 : $core_east - 2.0}]
+  set entry_y $centre_y
+  set end_x $centre_x
+} else {
+  set entry_x [expr {$centre_x + $::env(HTREE_FEED_OFFSET)}]
+  set entry_y [expr {$port_y >= $core_north ? $core_north - 2.0 : $core_south + 2.0}]
+  set end_x $entry_x
+}
+set feed [add_buffer htree_feed_1 $trunk_master $entry_x $entry_y $clock_net]
 set feed_nets [list $feed]
-set segments [expr {int(ceil(($entry_y - $centre_y) / $::env(HTREE_FEED_SPACING)))}]
+set length [expr {abs($end_x - $entry_x) + abs($centre_y - $entry_y)}]
+set segments [expr {int(ceil($length / $::env(HTREE_FEED_SPACING)))}]
 for {set step 1} {$step < $segments} {incr step} {
-  set y [expr {$entry_y - ($entry_y - $centre_y) * $step / $segments}]
-  set feed [add_buffer htree_feed_[expr {$step + 1}] $trunk_master $feed_x $y $feed]
+  set x [expr {$entry_x + ($end_x - $entry_x) * $step / $segments}]
+  set y [expr {$entry_y + ($centre_y - $entry_y) * $step / $segments}]
+  set feed [add_buffer htree_feed_[expr {$step + 1}] $trunk_master $x $y $feed]
   lappend feed_nets $feed
 }
 foreach iterm [concat $spine_sinks [lmap entry [dict values $pins] {lindex $entry 0}]] {

@@ -52,9 +52,15 @@ if {[llength $unplaced]} {
   error "tag-pipe ports that reach no partition pin: [lrange $unplaced 0 9]"
 }
 
+# clock
+# The clock enters on the west edge at mid-height, in the row channel between
+# the second and third partitions, which is the nearest edge point to the
+# H-tree's root at the die centre.
+place_pin -pin_name clk -layer M4 -location [list $die_west [expr {($die_south + $die_north) / 2}]] -force_to_die_boundary
+
 # spine ports
 # North and south ports stand in rows at a pitch of ten tracks, on either side
-# of the die's centre line, with the clock on it.
+# of the die's centre line.
 set pitch 0.48
 proc bits {pattern} {
   set names {}
@@ -80,7 +86,6 @@ foreach channel {aw w b ar r} {
   lappend north_east {*}[bits s_axi_${channel}*]
 }
 place_row $north_west $die_north [expr {$centre - [llength $north_west] * $pitch}] $pitch
-place_pin -pin_name clk -layer M5 -location [list $centre $die_north] -force_to_die_boundary
 place_row $north_east $die_north [expr {$centre + $pitch}] $pitch
 
 set south_west {}
