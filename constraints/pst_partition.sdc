@@ -38,12 +38,12 @@ set outside [at_mean_arrival clk]
 # tag-pipe ports, outer edge
 set tag_inputs [get_ports {upd_valid upd_data flush_ready}]
 set tag_outputs [get_ports {upd_ready flush_valid flush_data}]
-set_input_delay {*}$outside -max 545 $tag_inputs
-# The tag pipes' data crosses the top's port buffer and wire before the pin,
-# which offsets 30 of the 45 ps of clock spread that a tap-launched input gets.
-set_input_delay {*}$outside -min -15 $tag_inputs
-set_output_delay {*}$outside -max 545 $tag_outputs
-set_output_delay {*}$outside -min 0 $tag_outputs
+set_input_delay {*}$outside -max 530 $tag_inputs
+set_input_delay {*}$outside -min -5 $tag_inputs
+set_output_delay {*}$outside -max 530 $tag_outputs
+# The outputs are held 25 ps past the mean clock here, where the padding is
+# cheap, instead of at the top's port buffers.
+set_output_delay {*}$outside -min -25 $tag_outputs
 
 # spine ports, inner edge
 set spine_inputs [get_ports {rst_n spine_walk}]
@@ -59,8 +59,9 @@ set_output_delay {*}$outside -max 400 [get_ports hop_out]
 set_output_delay {*}$outside -min 0 [get_ports hop_out]
 
 # scan chain
-set scan_budget [expr {0.25 * $period}]
-set_input_delay {*}$outside -max $scan_budget [get_ports scan_in]
+# A segment ends in a lockup latch that launches on the falling edge, so the
+# next segment's input arrives after half a period.
+set_input_delay {*}$outside -max [expr {0.60 * $period}] [get_ports scan_in]
 set_input_delay {*}$outside -min 0 [get_ports scan_in]
-set_output_delay {*}$outside -max $scan_budget [get_ports scan_out]
+set_output_delay {*}$outside -max [expr {0.30 * $period}] [get_ports scan_out]
 set_output_delay {*}$outside -min 0 [get_ports scan_out]

@@ -29,8 +29,8 @@ load_ff = 4
 
 [[timing.port]]
 name = ["upd_*", "flush_*"]
-input_ns = [-0.015, 0.545]
-output_ns = [0.0, 0.545]
+input_ns = [-0.005, 0.530]
+output_ns = [-0.025, 0.530]
 
 [[timing.port]]
 name = ["spine_*", "rst_n", "hop_*"]
@@ -39,8 +39,8 @@ output_ns = [0.0, 0.400]
 
 [[timing.port]]
 name = ["scan_in", "scan_out"]
-input_pct = [0, 25]
-output_pct = [0, 25]
+input_pct = [0, 60]
+output_pct = [0, 30]
 
 [[inserted]]
 hold = { scan_en = 0 }
