@@ -23,7 +23,7 @@ Budgets are input and output delays as a share of the period of the port's clock
    * - ``clk``
      - in
      - 1
-     - north
+     - west, mid-height
      -
      - core clock
    * - ``rst_n``

@@ -471,6 +471,8 @@ The channels are at least 14 um wide because narrower rows beside a macro get no
 Each bank's write registers, read data register and way search sit in its channel, and its summary and walker beside them.
 The spine interface, hop registers and flush counting run along the inner edge.
 The outer strip is only lightly filled by the port registers and skid buffers, and the rest of it takes the hold padding of the tag-pipe inputs.
+Every input but the clock meets a buffer at its pin.
+The M5 straps of the cell grid keep 0.5 um from every macro's pin edge, because a strap pair beside a pin edge leaves the router little room for the macro's M4 pins, which stand in line with the macros' own supply rails.
 The partition is wider than its area alone would give, and its width and height are set from the first synthesis with this band.
 
 Top
@@ -516,8 +518,9 @@ The tap spread is reported at SS and FF.
 The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it.
 The divider's clock gate stands beside that branch's buffer and takes the same clock, so that the ``axi_clk`` registers arrive level with the ``clk`` registers.
 
-The clock enters at the north port.
-One repeater stands just inside the die and one halfway to the root, the feed runs a few microns beside the trunk in routing cells of its own, and the feed and the trunks route on M6 and M7.
+The clock enters on the west edge at mid-height, in the row channel between the second and third rows of partitions, which is the edge point nearest the root.
+One repeater stands just inside the die and the feed runs along the channel to the root, and the feed and the trunks route on M6 and M7.
+The trees of both levels, their clock gates and the H-tree's buffers are SLVT cells, because the on-chip variation that a port path carries grows with the insertion delay.
 
 .. list-table::
    :header-rows: 1
@@ -550,12 +553,12 @@ Port budgets
 
 Each partition port has its own budget, derived from the top's worst case and counted from the partition's mean clock arrival.
 Port registers sit on ungated leaves within 30 ps of that mean.
-For a tag-pipe port the top allows 464 ps outside, the top's port buffer and wire take 36 ps (estimate), 5% OCV on the unshared clock takes 25 ps and the tap spread 20 ps.
-The partition therefore sees 545 ps outside and keeps 148 ps inside after the setup uncertainty.
-The hold side follows the same way.
-The top's minimum is 0 ps, and the data then crosses the top's port buffer and wire, at least 30 ps at SS with the early derate (estimate).
-Against 25 ps of OCV and 20 ps of tap spread this gives -15 ps, so the top must keep that much delay ahead of every tag-pipe pin.
-A tag-pipe input given the full 45 ps of a tap-launched input would leave the port register a window of 124 ps, which its setup, hold, uncertainty and the OCV inside the partition do not fit into.
+For a tag-pipe input the top allows 464 ps outside, and the flat run of the first full pass (run 020) measured the top's port buffer and wire at about 20 ps more, 528 ps at the worst partition pin with the on-chip variation of the top's clock.
+The partition therefore sees 530 ps outside and keeps 163 ps inside after the setup uncertainty.
+On the hold side the same run found the tag-pipe inputs changing at least 6.5 ps after the partition's mean clock at FF, so the partition assumes -5 ps.
+An input window of 545 and -15 ps, the first estimate, left the port registers and skid buffers no delay that met SS setup and FF hold at once, because the on-chip variation between the reference register and a port register is about 16% of the insertion delay at each corner.
+A tag-pipe output has the same 530 ps outside, and a minimum of -25 ps, so that the partition holds its outputs 25 ps past its mean clock.
+That padding then stands in the partition, where it is a small share of the cell area, rather than at the top, where hold buffers on these outputs and inputs took 22% of the top's cell area.
 A path between partitions, or between the spine and a partition, gives each end 400 ps outside and 293 ps inside.
 The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread add up to 358 ps, so each budget keeps 42 ps in hand.
 
@@ -568,12 +571,12 @@ The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread ad
      - output max / min (ps)
    * - update
      - ``upd_valid``, ``upd_data``, ``upd_ready``
-     - 545 / -15
-     - 545 / 0
+     - 530 / -5
+     - 530 / -25
    * - flush
      - ``flush_ready``, ``flush_valid``, ``flush_data``
-     - 545 / -15
-     - 545 / 0
+     - 530 / -5
+     - 530 / -25
    * - spine
      - ``spine_walk``, ``rst_n``, ``spine_drops``
      - 400 / -45
@@ -584,13 +587,14 @@ The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread ad
      - 400 / 0
    * - scan (shift, 10 ns period)
      - ``scan_in``, ``scan_out``
-     - 2,500 / 0
-     - 2,500 / 0
+     - 6,000 / 0
+     - 3,000 / 0
 
 A negative minimum makes the partition hold its input that much beyond its own mean clock.
-The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0.
+The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0, except the tag-pipe outputs, which the partition pads itself.
 ``scan_en`` is constant in each mode and has no budget.
 Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
+The next segment's input therefore arrives after half a period, and its budget is 60% of the period.
 
 Power, threshold voltages and hold buffers
 ------------------------------------------
