@@ -146,7 +146,10 @@ module pst_tb_port_checker (
   logic last_rready;
   logic [31:0] last_rdata;
   logic [1:0] last_rresp;
-  longint last_reset_edge;
+  longint reset_fall_edge;
+  longint reset_rise_edge;
+  bit fall_stretch_allowed;
+  bit rise_stretch_allowed;
 
   initial begin
     last_axi_edge = -1;
@@ -161,11 +164,28 @@ module pst_tb_port_checker (
     last_rready = 0;
     last_rdata = 0;
     last_rresp = 0;
-    last_reset_edge = 0;
+
+    // rst_n low from power-up counts as a fall at cycle 0
+    reset_fall_edge = 0;
+    reset_rise_edge = 0;
+    fall_stretch_allowed = 1;
+    rise_stretch_allowed = 0;
   end
 
-  // the divider takes its phase at both ends of a core reset
-  always @(rst_n) last_reset_edge = cycle;
+  // where the divider takes its phase, one axi_clk_out period may last 3 clk cycles, ending by the 4th edge
+  // after rst_n falls (the synchronised-assertion stage) and by the 6th after it rises (all three stages)
+  localparam int FALL_STRETCH_EDGES = 4;
+  localparam int RISE_STRETCH_EDGES = 6;
+
+  always @(rst_n) begin
+    if (rst_n === 1'b0) begin
+      reset_fall_edge = cycle;
+      fall_stretch_allowed = 1;
+    end else if (rst_n === 1'b1) begin
+      reset_rise_edge = cycle;
+      rise_stretch_allowed = 1;
+    end
+  end
 
   // ready and valid fall as soon as either reset is asserted
   always @(negedge rst_n or negedge axi_rst_n) begin
@@ -180,8 +200,14 @@ module pst_tb_port_checker (
   always @(axi_clk) begin
     if (axi_clk === 1'b1 && axi_clk_before === 1'b0 && powered) begin
       if (clk !== 1'b1) fail("axi_clk_out rose away from a rising edge of clk");
-      if (last_axi_edge >= 0 && cycle - last_axi_edge != 2 && cycle - last_reset_edge > 4)
-        fail($sformatf("axi_clk_out period of %0d clk cycles", cycle - last_axi_edge));
+      if (last_axi_edge >= 0 && cycle - last_axi_edge != 2) begin
+        if (cycle - last_axi_edge == 3 && fall_stretch_allowed && cycle - reset_fall_edge <= FALL_STRETCH_EDGES)
+          fall_stretch_allowed = 0;
+        else if (cycle - last_axi_edge == 3 && rise_stretch_allowed && cycle - reset_rise_edge <= RISE_STRETCH_EDGES)
+          rise_stretch_allowed = 0;
+        else
+          fail($sformatf("axi_clk_out period of %0d clk cycles", cycle - last_axi_edge));
+      end
       last_axi_edge = cycle;
     end
     if ($isunknown(axi_clk)) last_axi_edge = -1;
