@@ -104,6 +104,28 @@ foreach inst $macros {
   set x [expr {$margin + round($x / $site_width) * $site_width}]
   set orientation [expr {$index == 0 ? "MY" : "R0"}]
 
+  # The pins are 24 nm stubs at the macro's edge, in line with its M4 supply
+  # rails. Columns with an M5 track 18 to 20 nm inside the edge routed clean
+  # in every run, one with tracks 12 nm outside and 36 nm inside kept shorts
+  # at a few pins, and tracks 6 to 12 nm inside gave thousands of violations.
+  # Each macro therefore moves by whole sites, away from its back-to-back
+  # neighbour, until a track stands 18 nm inside its pin edge.
+  set away [expr {$column == 1 ? -1 : 1}]
+  set aligned 0
+  for {set step 0} {$step <= 8} {incr step} {
+    set shift [expr {$away * $step * $site_width}]
+    set access [expr {$index == 0 ? $x + $shift + $macro_width - 0.018 : $x + $shift + 0.018}]
+    set phase [expr {fmod($access - 0.012 + 1000 * 0.048, 0.048)}]
+    if {min($phase, 0.048 - $phase) <= 0.0045} {
+      set x [expr {$x + $shift}]
+      set aligned 1
+      break
+    }
+  }
+  if {!$aligned} {
+    utl::error FLW 905 "no site within eight of [$inst getName] puts an M5 track 18 nm inside its pin edge"
+  }
+
   place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation
   $inst setPlacementStatus FIRM
 }
