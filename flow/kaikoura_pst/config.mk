@@ -65,7 +65,7 @@ export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
 # on its routed database: the spine's registers are set this far
 # behind the taps, so that the top's port budgets and the partition's count
 # from the same mean.
-export TOP_PARTITION_INSERTION = 215
+export TOP_PARTITION_INSERTION = 213
 export HTREE_TRUNK_CELL        = BUFx16f_ASAP7_75t_SL
 export HTREE_TAP_CELL          = BUFx12f_ASAP7_75t_SL
 export HTREE_FEED_SPACING      = 210
