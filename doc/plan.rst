@@ -472,7 +472,9 @@ Each bank's write registers, read data register and way search sit in its channe
 The spine interface, hop registers and flush counting run along the inner edge.
 The outer strip is only lightly filled by the port registers and skid buffers, and the rest of it takes the hold padding of the tag-pipe inputs.
 Every input but the clock meets a buffer at its pin.
-The M5 straps of the cell grid keep 0.5 um from every macro's pin edge, because a strap pair beside a pin edge leaves the router little room for the macro's M4 pins, which stand in line with the macros' own supply rails.
+The macros' M4 pins are 24 nm stubs at their edge, in line with the macros' own M4 supply rails, and the router reaches them cleanly only where an M5 track runs 18 nm inside the edge.
+Each macro is therefore moved by whole sites, away from its back-to-back neighbour, until such a track stands there, which moves a macro by at most 0.27 um.
+The cell grid's M5 strap pairs stand every 2.7 um, so that the rails beside the macros' clock buffers reach a strap within 1.35 um.
 The partition is wider than its area alone would give, and its width and height are set from the first synthesis with this band.
 
 Top
