@@ -23,6 +23,33 @@ step() {
     fi
 }
 
+# a step that runs beside the others; its result is counted at the end
+background() {
+    local name=$1
+    shift
+    ( start=$SECONDS
+      if "$@" >"build/ci/$name.log" 2>&1; then echo "pass $((SECONDS - start))"; else echo "fail $((SECONDS - start))"; fi
+    ) >"build/ci/$name.status" &
+}
+collect() {
+    local name=$1
+    local result seconds
+    read -r result seconds <"build/ci/$name.status"
+    if [ "$result" = pass ]; then
+        passed=$((passed + 1))
+        echo "PASS  $name  ($seconds s, beside the other steps)"
+    else
+        failed=$((failed + 1))
+        failures+=("$name")
+        echo "FAIL  $name  ($seconds s, beside the other steps), last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
+    fi
+}
+
+# mutants and coverage at both levels, beside the layout steps
+background top_mutants signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 3 --out build/ci/signoff_top_mutants
+background partition_mutants signoff run signoff/pst_partition.toml --only mutants,coverage -j 3 --out build/ci/signoff_partition_mutants
+
 # lock, design and bench at both levels
 step top_bench signoff run signoff/kaikoura_pst.toml --only lock,design,bench -j 4 --out build/ci/signoff_top_bench
 step partition_bench signoff run signoff/pst_partition.toml --only lock,design,bench -j 4 --out build/ci/signoff_partition_bench
@@ -53,6 +80,10 @@ step equivalence make equiv
 # scan shift through the final netlists, and the RTL's reset from unknown
 step scan_shift make scan-shift scan-shift-refuses
 step reset_x make reset-x reset-x-refuses
+
+wait
+collect top_mutants
+collect partition_mutants
 
 echo
 for name in "${failures[@]}"; do
