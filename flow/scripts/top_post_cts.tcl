@@ -40,7 +40,7 @@ while {$target - $mean > $step / 2} {
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
   [$repeater findITerm A] connect $upstream
-  set link [odb::dbNet_create $block $name]
+  set link [odb::dbNet_create $block ${name}_net]
   $link setSigType CLOCK
   [$repeater findITerm Y] connect $link
   $input disconnect
