@@ -92,3 +92,13 @@ reason = "the spine's part of chain 0 ends in a lockup latch open on the low pha
 # the feed points on M9 follow the die and its bump pitch of 50 um, and are entered with the floorplan
 [power]
 mode = "func"
+
+[[allow]]
+what = "constant_output"
+names = ["s_axi_bresp*", "s_axi_rresp*"]
+reason = "every AXI response is OKAY, as the register map defines, so both response fields are tied to zero"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axi_awaddr[0]", "s_axi_awaddr[1]", "s_axi_araddr[0]", "s_axi_araddr[1]"]
+reason = "the registers are 32-bit words at 4-byte offsets and every access is a whole word, so the two lowest address bits select nothing"
