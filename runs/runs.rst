@@ -199,3 +199,39 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not read
      - deadline compare registered in halves: placed setup -259.0 to -23.6 ps; taps spread 8.3 ps at SS, insertion 674.0 ps (007_ci_both_levels.rst)
+   * - 021
+     - 2026-12-23
+     - e4bc57e (layout e129015)
+     - partition
+     - whole sign-off
+     - -17.4
+     - not read
+     - -49.2
+     - not read
+     - 0 (sign-off DRC)
+     - 9,595
+     - first whole sign-off: failed electrical, slack, gatesim, mutants, ir, record (021_partition_first_signoff.rst)
+   * - 022
+     - 2026-12-23
+     - 1aa7586 to adf878b
+     - both
+     - final, GDS (scratch copies)
+     - -10.5 to -22.5
+     - not read
+     - -21.9 to -26.4
+     - not read
+     - 0 to 6,127
+     - not read
+     - SLVT trees, west clock entry, input buffers, re-derived budgets, macro track alignment (022_port_window_and_clock.rst)
+   * - 023
+     - 2026-12-23
+     - b73c2e6 (layout adf878b)
+     - partition
+     - whole sign-off
+     - -3.0
+     - -12.4
+     - -21.2
+     - not read
+     - 0
+     - 9,573
+     - failed electrical (scan_out), slack, mutants, ir 0.60% (023_partition_signoff.rst)
