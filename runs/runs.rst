@@ -235,3 +235,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,573
      - failed electrical (scan_out), slack, mutants, ir 0.60% (023_partition_signoff.rst)
+   * - 024
+     - 2026-12-23
+     - b73c2e6
+     - top
+     - whole sign-off
+     - met
+     - 0
+     - -62.0
+     - not read
+     - 0
+     - 1,097
+     - failed slack (hold on tp_flush_ready), electrical (s_axi_awaddr[3]), structure (before the AXI allowances), equiv and rtl (scan link, tool) (024_top_signoff.rst)
+   * - 025
+     - 2026-12-23
+     - b73c2e6
+     - both, flat
+     - flat timing
+     - -20.8
+     - -4,921
+     - -30.2
+     - not read
+     - not run
+     - not read
+     - every link meets hold; input budgets hold, outputs over (025_flat_final.rst)
