@@ -246,7 +246,7 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not read
      - 0
      - 1,097
-     - failed slack (hold on tp_flush_ready), electrical (s_axi_awaddr[3]), structure (before the AXI allowances), equiv and rtl (scan link, tool) (024_top_signoff.rst)
+     - 157 minutes; failed slack (hold on tp_flush_ready), electrical (s_axi_awaddr[3]), structure (before the AXI allowances), equiv and rtl (scan link, tool), levels; DRC passes (024_top_signoff.rst)
    * - 025
      - 2026-12-23
      - b73c2e6
