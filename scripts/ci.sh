@@ -7,19 +7,29 @@ passed=0
 failed=0
 failures=()
 
-step() {
-    local name=$1
-    shift
+# one step's line in the log, and its count
+tally() {
+    local name=$1 result=$2 timing=$3
     local log=build/ci/$name.log
-    local start=$SECONDS
-    if "$@" >"$log" 2>&1; then
+    if [ "$result" = pass ]; then
         passed=$((passed + 1))
-        echo "PASS  $name  ($((SECONDS - start)) s)"
+        echo "PASS  $name  ($timing)"
     else
         failed=$((failed + 1))
         failures+=("$name")
-        echo "FAIL  $name  ($((SECONDS - start)) s), last lines of $log:"
+        echo "FAIL  $name  ($timing), last lines of $log:"
         tail -n 25 "$log" | sed 's/^/    /'
+    fi
+}
+
+step() {
+    local name=$1
+    shift
+    local start=$SECONDS
+    if "$@" >"build/ci/$name.log" 2>&1; then
+        tally "$name" pass "$((SECONDS - start)) s"
+    else
+        tally "$name" fail "$((SECONDS - start)) s"
     fi
 }
 
@@ -35,15 +45,7 @@ collect() {
     local name=$1
     local result seconds
     read -r result seconds <"build/ci/$name.status"
-    if [ "$result" = pass ]; then
-        passed=$((passed + 1))
-        echo "PASS  $name  ($seconds s, beside the other steps)"
-    else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($seconds s, beside the other steps), last lines of build/ci/$name.log:"
-        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
-    fi
+    tally "$name" "$result" "$seconds s, beside the other steps"
 }
 
 # mutants and coverage at both levels, beside the layout steps
