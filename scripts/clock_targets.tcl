@@ -2,16 +2,10 @@ source $::env(SCRIPTS_DIR)/util.tcl
 set scene $::env(CORNERS)
 set failures 0
 # pending rows of the project, keys without a colon
+source [file join [file dirname [info script]] pending_rows.tcl]
 set pending {}
 if {[info exists ::env(CHECK_PENDING)]} {
-  set file [open $::env(CHECK_PENDING)]
-  foreach line [split [read $file] \n] {
-    set row [lindex [regexp -inline {^\S+} $line] 0]
-    if {$row ne "" && [string first : $row] < 0} {
-      dict set pending $row [string trim [string range $line [string length $row] end]]
-    }
-  }
-  close $file
+  set pending [pending_rows $::env(CHECK_PENDING)]
 }
 
 # A miss fails unless the pending list has its row, targets_DESIGN_NAME.

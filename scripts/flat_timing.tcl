@@ -48,14 +48,8 @@ if {$failures} {
 }
 
 # pending rows of the project, keys without a colon
-set file [open $::env(FLAT_PENDING)]
-foreach line [split [read $file] \n] {
-  set row [lindex [regexp -inline {^\S+} $line] 0]
-  if {$row ne "" && [string first : $row] < 0} {
-    dict set pending $row [string trim [string range $line [string length $row] end]]
-  }
-}
-close $file
+source [file join [file dirname [info script]] pending_rows.tcl]
+set pending [pending_rows $::env(FLAT_PENDING)]
 set_thread_count $::env(FLAT_THREADS)
 
 # cells of this corner and the register file

@@ -33,15 +33,8 @@ proc judge {name pass figure row} {
 }
 
 # pending rows of the project, keys without a colon
-set pending {}
-set file [open $::env(CHECK_PENDING)]
-foreach line [split [read $file] \n] {
-  set row [lindex [regexp -inline {^\S+} $line] 0]
-  if {$row ne "" && [string first : $row] < 0} {
-    dict set pending $row [string trim [string range $line [string length $row] end]]
-  }
-}
-close $file
+source [file join [file dirname [info script]] pending_rows.tcl]
+set pending [pending_rows $::env(CHECK_PENDING)]
 
 # constraints
 # Every warning while the SDC is read counts, because an object that is not
