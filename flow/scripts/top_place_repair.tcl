@@ -1,3 +1,6 @@
+# port buffers
+source [file join [file dirname [info script]] port_buffers.tcl]
+
 # setup repair before legalisation
 # The stock placement stage mends only slew and load, and the spine's long
 # wires to the north and south ports need sized repeaters from the start.
