@@ -14,6 +14,9 @@ module kaikoura_pst_tb;
   // pass hold-off after a bank's last flush handshake
   localparam int HOLDOFF = 64;
 
+  // flush of a dirtying update that starts a pass, in cycles after its handshake
+  localparam int PASS_START_BOUND = 16;
+
   // design ports
   logic          clk;
   logic          rst_n;
@@ -225,11 +228,18 @@ module kaikoura_pst_tb;
   bit [63:0] leftover;
   int first_flush_worst;
   bit first_flush_check;
+  int first_flush_bound;
   bit expect_complete;
   longint first_flush_edge;
   longint last_flush_edge;
   longint pipe_last_flush[64];
   bit gap_check;
+
+  // pass record: flush handshakes of each line and dirtying updates of each pair, from start_pass_record on
+  bit pass_record;
+  longint line_first_flush[int];
+  longint line_last_flush[int];
+  bit pair_dirtied[int];
   realtime first_flush_time;
   realtime last_flush_time;
   longint reset_release_edge;
@@ -248,6 +258,7 @@ module kaikoura_pst_tb;
     walk_seen = 0;
     foreach (pipe_last_flush[p]) pipe_last_flush[p] = -1;
     gap_check = 0;
+    pass_record = 0;
     seq_count = 0;
     done_count = 0;
     seq_start_edge = 0;
@@ -270,6 +281,7 @@ module kaikoura_pst_tb;
     leftover = 0;
     first_flush_worst = 0;
     first_flush_check = 1;
+    first_flush_bound = FIRST_FLUSH_BOUND;
     expect_complete = 1;
     first_flush_edge = -1;
     last_flush_edge = -1;
@@ -286,11 +298,39 @@ module kaikoura_pst_tb;
     last_flushed = 0;
   end
 
+  // Within a pass a pair is read once unless a dirtying update reaches it, and the next pass waits out the
+  // hold-off after the bank's last flush handshake, so a line of a pair that no dirtying update reached is not
+  // flushed twice within the hold-off.
+  function automatic void record_flush(int pipe, bit [14:0] word);
+    int line;
+    int pair = pipe * ROWS + int'(word[10:4]);
+    if (!line_is_valid(pipe, word[10:0], int'(word[14:11]))) return;
+    line = line_of(pipe, word[10:0], int'(word[14:11]));
+    if (line_last_flush.exists(line) && cycle - line_last_flush[line] < HOLDOFF && !pair_dirtied.exists(pair))
+      fail($sformatf("%s flushed again %0d cycles after its previous flush, and no dirtying update reached its pair",
+                     line_name(line), cycle - line_last_flush[line]));
+    if (!line_first_flush.exists(line)) line_first_flush[line] = cycle;
+    line_last_flush[line] = cycle;
+  endfunction
+
+  function automatic void start_pass_record();
+    line_first_flush.delete();
+    line_last_flush.delete();
+    pair_dirtied.delete();
+    pass_record = 1;
+  endfunction
+
+  function automatic longint first_flush_of(int pipe, int row, int macro, int field, int way);
+    int line = line_of(pipe, set_of(pipe, row, macro, field), way);
+    return line_first_flush.exists(line) ? line_first_flush[line] : -1;
+  endfunction
+
   always @(posedge clk) begin : monitor
     bit [63:0] accepted;
     bit [63:0] flushed;
     bit [63:0] fresh;
     bit walk_possible;
+    bit dropped;
     accepted = tp_upd_valid & tp_upd_ready;
     flushed = tp_flush_valid & tp_flush_ready;
 
@@ -374,12 +414,16 @@ module kaikoura_pst_tb;
     if (tracker != null && rst_n && !in_core_reset) begin
       if (accepted != 0)
         for (int p = 0; p < 64; p++)
-          if (accepted[p]) void'(tracker.update(p, tp_upd_data[16*p +: 16], cycle));
+          if (accepted[p]) begin
+            dropped = tracker.update(p, tp_upd_data[16*p +: 16], cycle);
+            if (pass_record && !dropped && tp_upd_data[16*p + 15]) pair_dirtied[p * ROWS + int'(tp_upd_data[16*p + 4 +: 7])] = 1;
+          end
       if (flushed != 0) for (int p = 0; p < 64; p++) begin
         if (flushed[p]) begin
           string message;
           message = tracker.flush(p, tp_flush_data[15*p +: 15], cycle);
           if (message != "") fail(message);
+          if (pass_record) record_flush(p, tp_flush_data[15*p +: 15]);
           if (p < 32) flushes_left++;
           else flushes_right++;
           if (first_flush_edge < 0) begin
@@ -418,9 +462,9 @@ module kaikoura_pst_tb;
           if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
         end
       end
-      if (cycle - walk_edge >= FIRST_FLUSH_BOUND && first_flush_due != 0) begin
+      if (cycle - walk_edge >= first_flush_bound && first_flush_due != 0) begin
         fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold dirty lines",
-                       FIRST_FLUSH_BOUND, first_flush_due));
+                       first_flush_bound, first_flush_due));
         late_flush = first_flush_due;
         missed_first_flush |= first_flush_due;
         first_flush_due = 0;
@@ -1245,6 +1289,15 @@ module kaikoura_pst_tb;
     wait_until(UNTIL_DONE, 2000, "calibration");
     end_sequence("calibration");
 
+    // No clean update has arrived since the reset, so no pair is marked and every set pair holds a dirty line.
+    // Each bank's first read then finds one, and its flush register is loaded at cycle 8 of the walk.
+    for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1 - p, p % 2, p % 4, p % 15);
+    settle(100, "unmarked pairs");
+    tick(20);
+    first_flush_bound = 8;
+    run_sequence(4000, "first flush of unmarked pairs");
+    first_flush_bound = FIRST_FLUSH_BOUND;
+
     // DR-1: one pair left dirty behind many set summary bits
     for (int p = 0; p < 64; p++)
       for (int row = 0; row < ROWS; row++) dirty_line(p, row, row % 2, row % 4, p % 15);
@@ -1387,7 +1440,165 @@ module kaikoura_pst_tb;
         fail($sformatf("%0d repeated flushes with answers inside the hold-off", tracker.repeated_flushes));
       if (most > delay / 64 + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
     end
+
+    // dirtying updates to pairs in the read pipeline, in the way-search queue and in the way search
+    update_pairs_in_flight();
+
+    // a pair marked at the walk's start is read after the unmarked ones, also when it is pending again
+    walk_marks_order(calibration);
+
+    // one flush a cycle from pairs of one line
+    single_line_rate();
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
+  endtask
+
+  // The sustained rate is one flush a bank a cycle. Pairs of one dirty line each need a read a cycle for it,
+  // so with the flush ports always ready the 32 flushes of each pipe come on consecutive cycles.
+  task automatic single_line_rate();
+    longint first[64];
+    longint last[64];
+    int count[64];
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 40;
+    for (int p = 0; p < 64; p++) begin
+      first[p] = -1;
+      last[p] = -1;
+      count[p] = 0;
+      for (int i = 0; i < 32; i++) dirty_line(p, 4 * i + p % 4, i % 2, i % 4, (i + p) % 15);
+    end
+    settle(200, "single-line pairs");
+    tick(150);
+    raise_warning();
+    wait_until(UNTIL_WALK, 2000, "single-line pairs");
+    while (pf_done !== 1'b1 && cycle - walk_edge < 4000) begin
+      bit [63:0] flushed = tp_flush_valid & tp_flush_ready;
+      for (int p = 0; p < 64; p++) begin
+        if (flushed[p]) begin
+          if (first[p] < 0) first[p] = cycle;
+          last[p] = cycle;
+          count[p]++;
+        end
+      end
+      tick();
+    end
+    for (int p = 0; p < 64; p++)
+      if (count[p] != 32 || last[p] - first[p] != 31)
+        fail($sformatf("pipe %0d: %0d flushes of single-line pairs over %0d cycles, expected 32 on consecutive cycles", p,
+                       count[p], last[p] - first[p] + 1));
+    wait_until(UNTIL_DONE, 10, "single-line pairs");
+    check_done(normal_outcome(), "single-line pairs");
+    end_sequence("single-line pairs");
+  endtask
+
+  // Single-line pairs at rows 8 to 19 and 64 are read one a cycle, pairs 65 and 77 hold 6 and 24 lines, and
+  // pairs 45 and 78 to 80 hold two ways of one set. The first flush of a single line sends dirtying updates to
+  // new pairs, which meet the reads of the others. The first flush of pair 64 sends one to pair 65, then in
+  // the way search, and the first flush of pair 77 one to each of 77 to 80, which are then in the way search
+  // and the queue. Answers come inside the hold-off, so every line is flushed in the first pass, and only
+  // the pairs that took a dirtying update are read twice.
+  task automatic update_pairs_in_flight();
+    bit [63:0] queue_hit;
+    bit [63:0] read_hit;
+    bit [63:0] next_hit;
+    queue_hit = 0;
+    read_hit = 0;
+    next_hit = 0;
+    tag_pipes.answer_min = 50;
+    tag_pipes.answer_max = 50;
+    for (int p = 0; p < 64; p++) begin
+      for (int row = 8; row < 20; row++) dirty_line(p, row, row % 2, row % 4, row % 15);
+      dirty_line(p, 45, 0, 0, 0);
+      dirty_line(p, 45, 0, 0, 1);
+      dirty_line(p, 64, 0, 1, 12);
+      for (int i = 0; i < 6; i++) dirty_line(p, 65, i % 2, i % 4, 5 + i);
+      for (int i = 0; i < 24; i++) dirty_line(p, 77, i % 2, (i / 2) % 4, 2 + i / 8);
+      for (int row = 78; row <= 80; row++) begin
+        dirty_line(p, row, 1, 3, 0);
+        dirty_line(p, row, 1, 3, 1);
+      end
+    end
+    settle(400, "pairs in flight");
+    tick(150);
+    tracker.begin_walk();
+    start_pass_record();
+    gap_check = 1;
+    raise_warning();
+    wait_until(UNTIL_WALK, 2000, "pairs in flight");
+    while (pf_done !== 1'b1 && cycle - walk_edge < 4000) begin
+      bit [63:0] flushed = tp_flush_valid & tp_flush_ready;
+      for (int p = 0; p < 64; p++) begin
+        if (flushed[p]) begin
+          int row = int'(tp_flush_data[15*p + 4 +: 7]);
+          if (row < 20 && !read_hit[p]) begin
+            read_hit[p] = 1;
+            for (int fresh = 120; fresh < 124; fresh++) dirty_line(p, fresh, fresh % 2, 1, 10);
+          end
+          if (row == 64 && !next_hit[p]) begin
+            next_hit[p] = 1;
+            dirty_line(p, 65, 1, 2, 13);
+          end
+          if (row == 77 && !queue_hit[p]) begin
+            queue_hit[p] = 1;
+            dirty_line(p, 77, 1, 3, 14);
+            for (int queued = 80; queued >= 78; queued--) dirty_line(p, queued, 0, 2, 9);
+          end
+        end
+      end
+      tick();
+    end
+    if (read_hit != '1 || next_hit != '1 || queue_hit != '1)
+      fail($sformatf("pairs in flight: no flush of rows 8 to 19 on 0x%016h, of pair 64 on 0x%016h or of pair 77 on 0x%016h",
+                     ~read_hit, ~next_hit, ~queue_hit));
+    gap_check = 0;
+    pass_record = 0;
+    wait_until(UNTIL_DONE, 10, "pairs in flight");
+    check_done(normal_outcome(), "pairs in flight");
+    end_sequence("pairs in flight");
+  endtask
+
+  // Pair 80 takes a clean update at cycle 1 of the walk, so it is marked when the bank's walk register
+  // freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled, single-line pairs
+  // at rows 1 to 12 fill the way-search queue, and pair 80 and then the unmarked pair 120 take dirtying
+  // updates while no read can issue. When the ports open, pair 120 is read before pair 80.
+  task automatic walk_marks_order(int calibration);
+    longint release_edge;
+    longint cycle0;
+    tag_pipes.answer_min = 20;
+    tag_pipes.answer_max = 20;
+    for (int p = 0; p < 64; p++) dirty_line(p, 80, 0, 0, 5);
+    settle(100, "walk marks order");
+    tick(150);
+    tag_pipes.set_ready(0);
+    start_pass_record();
+    cores.allow_ack = 0;
+    raise_warning();
+    wait_until(UNTIL_CORE_REQUESTS, 20, "walk marks order");
+    tick(10);
+    release_edge = cycle + 12;
+    cycle0 = release_edge + 1 + calibration;
+    for (int p = 0; p < 64; p++) begin
+      clean_line(p, 80, 1, 0, 6, cycle0 + 1);
+      for (int i = 0; i < 12; i++) dirty_line(p, 1 + i, i % 2, i % 4, i % 15, cycle0 + 5 + i);
+      dirty_line(p, 80, 1, 1, 7, cycle0 + 17);
+      dirty_line(p, 120, 0, 3, 8, cycle0 + 18);
+    end
+    tick(12);
+    cores.allow_ack = 1;
+    wait_until(UNTIL_WALK, 40, "walk marks order");
+    if (walk_edge != cycle0 + 1) fail($sformatf("walk marks order: walk command at %0d, predicted %0d", walk_edge - 1, cycle0));
+    while (cycle < cycle0 + 40) tick();
+    tag_pipes.set_ready(100);
+    wait_until(UNTIL_DONE, 4000, "walk marks order");
+    pass_record = 0;
+    for (int p = 0; p < 64; p++) begin
+      longint marked = first_flush_of(p, 80, 1, 1, 7);
+      longint unmarked = first_flush_of(p, 120, 0, 3, 8);
+      if (marked < 0 || unmarked < 0 || marked < unmarked)
+        fail($sformatf("pipe %0d: line of pair 80, marked at the walk's start, flushed at %0d, line of unmarked pair 120 at %0d",
+                       p, marked, unmarked));
+    end
+    check_done(normal_outcome(), "walk marks order");
+    end_sequence("walk marks order");
   endtask
 
   // review cases on the sequence: dirtying update in the drain, final drain, limits across returns
@@ -1514,6 +1725,47 @@ module kaikoura_pst_tb;
     dram.ack_max = 16;
     tick(40);
     run_sequence(4000, "walk after the walk limit");
+
+    // a new pass long after the bank's last flush
+    pass_after_holdoff();
+  endtask
+
+  // A software walk flushes one line a pipe and ends well inside the hold-off. In the next software walk,
+  // after its first pass has found nothing, a dirtying update comes more than a hold-off after the bank's
+  // last flush handshake, so it starts a pass at once and its line is offered within PASS_START_BOUND cycles.
+  task automatic pass_after_holdoff();
+    bit [63:0] waiting;
+    longint sent;
+    int waited;
+    tag_pipes.answer_min = 4;
+    tag_pipes.answer_max = 4;
+    for (int p = 0; p < 64; p++) dirty_line(p, 10, p % 2, 0, 3);
+    settle(100, "pass after the hold-off");
+    tick(150);
+    set_sw_walk(1);
+    waited = 0;
+    while (tracker.owed_total != 0 && waited < 100) begin
+      tick();
+      waited++;
+    end
+    if (tracker.owed_total != 0) fail($sformatf("pass after the hold-off: %0d lines not flushed by the first software walk", tracker.owed_total));
+    set_sw_walk(0);
+    tick(150);
+    set_sw_walk(1);
+    tick(12);
+    sent = cycle;
+    for (int p = 0; p < 64; p++) dirty_line(p, 20, p % 2, 1, 4);
+    waiting = '1;
+    while (waiting != 0 && cycle - sent <= PASS_START_BOUND + 1) begin
+      tick();
+      waiting &= ~tp_flush_valid;
+    end
+    if (waiting != 0)
+      fail($sformatf("pass after the hold-off: no flush within %0d cycles of a dirtying update on pipes 0x%016h",
+                     PASS_START_BOUND, waiting));
+    settle(200, "pass after the hold-off");
+    set_sw_walk(0);
+    tick(40);
   endtask
 
   bit started;
