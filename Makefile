@@ -18,6 +18,7 @@ $(eval $(call flow_level,part,pst_partition,flow/pst_partition/config.mk,$(PART_
 include tools/top.mk
 include tools/equiv.mk
 include tools/sim.mk
+include tools/mutants_tb.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk

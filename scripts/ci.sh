@@ -83,6 +83,9 @@ step equivalence make equiv
 step scan_shift make scan-shift scan-shift-refuses
 step reset_x make reset-x reset-x-refuses
 
+# kept partition mutants against the testbench
+step mutants_tb make mutants-tb
+
 wait
 collect top_mutants
 collect partition_mutants
