@@ -92,8 +92,14 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/grt
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
 	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_1_grt.odb $(3) $$($(1)_ROUTE_HOOKS),)
-$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/route
-	$$($(1)_ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/route
+	$$($(1)_ORFS) do-5_2_route
+
+# timing repair on the routed database, ahead of the fillers (PRE_FILLCELL_TCL)
+$$($(1)_STAMPS)/routed_repair: $$($(1)_RESULTS)/5_2_route.odb FORCE
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_2_route.odb $(3) $(5) $$($(1)_ROUTE_HOOKS) tools/routed_repair.tcl,)
+$$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/routed_repair
+	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
 $$($(1)_STAMPS)/final: $$($(1)_RESULTS)/5_route.odb FORCE
 	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_route.odb $(3) $$($(1)_ROUTE_HOOKS),)
