@@ -72,9 +72,14 @@ export MACRO_CLOCK_ADVANCE    = 55
 export MACRO_CLOCK_REACH      = 25
 export CLOCK_BRANCH_REACH     = 60
 export CLOCK_BRANCH_BUFFERS   = BUFx4f_ASAP7_75t_SL BUFx6f_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL
-export MACRO_CLOCK_CLEARANCE  = 2.5
+export MACRO_CLOCK_CLEARANCE  = 3.2
 export PARTITION_MARGIN       = 1.08
 export SETUP_SLACK_MARGIN     = 0
+
+# timing repair on the routed layout
+export PRE_FILLCELL_TCL   = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export ROUTED_REPAIR_SDC  = $(PROJECT_ROOT)/flow/pst_partition/layout.sdc
+export ROUTED_HOLD_MARGIN = 3
 
 # parasitics
 export LAYER_PARASITICS_FILE = $(FLOW_SCRIPTS)/partition_rc.tcl
