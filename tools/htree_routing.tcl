@@ -1,0 +1,7 @@
+# H-tree routing
+# The router's own net settings hold the trunks to M6 and M7 and the wires
+# of each level to one length.
+set_net_routing -layers M6-M7 [get_nets $trunk_names]
+set_net_routing -match_length 1 [get_nets [lmap net $half_nets {$net getName}]]
+set_net_routing -match_length 1 [get_nets [lmap net $row_nets {$net getName}]]
+set_net_routing -match_length 1 [get_nets [lmap net $tap_nets {$net getName}]]
