@@ -152,10 +152,7 @@ foreach iterm $spine_sinks {
 # routing
 # Trunks run on M6 and M7, and wires of one level are held to one length.
 set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets] {$net getName}]
-set_net_routing -layers M6-M7 [get_nets $trunk_names]
-set_net_routing -match_length 1 [get_nets [lmap net $half_nets {$net getName}]]
-set_net_routing -match_length 1 [get_nets [lmap net $row_nets {$net getName}]]
-set_net_routing -match_length 1 [get_nets [lmap net $tap_nets {$net getName}]]
+source [file join [file dirname [info script]] .. .. tools htree_routing.tcl]
 set_dont_touch [get_cells htree_*]
 
 # the clock tree step builds trees only below the spine branch and the
