@@ -40,7 +40,7 @@ Scan
 ----
 
 Two scan chains enter on ``scan_in[1:0]`` and leave on ``scan_out[1:0]`` on the south edge, with ``scan_en`` beside them.
-Chain 0 runs through the spine and partitions 0 to 3, and chain 1 through partitions 4 to 7.
+Chain 0 runs through partitions 0 to 3 and then through the spine, and chain 1 through partitions 4 to 7.
 Every segment ends in a lockup latch, so the chains can be joined to others on any clock tap.
 ``scan_en`` must be low in functional operation.
 While it is high, every clock gate is open and the macros are not written, and a core reset must follow shift before functional use.

@@ -145,7 +145,7 @@ Budgets are input and output delays as a share of the period of the port's clock
      - 2
      - south
      - shift
-     - chain 0 through the spine and partitions 0 to 3, chain 1 through partitions 4 to 7
+     - chain 0 through partitions 0 to 3 and then the spine, chain 1 through partitions 4 to 7
    * - ``scan_out``
      - out
      - 2

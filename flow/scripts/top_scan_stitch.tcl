@@ -4,9 +4,11 @@ set dbu [$block getDbUnitsPerMicron]
 set band [expr {round(6.0 * $dbu)}]
 
 # chain order
-# Chain 0 enters at scan_in[0] on the south edge and climbs the spine in
-# bands, alternately west and east, so that it leaves the spine's flops
-# near partition 0 at the north end. Chain 1 has no spine flops.
+# Chain 0 runs as in the RTL from scan_in[0] through partitions 0 to 3, and
+# the spine's flops join its end. They climb the west half of the spine from
+# the south, where partition 3 leaves its chain, and come back down the east
+# half in bands, so that they end near scan_out[0] on the south edge.
+# Chain 1 has no spine flops.
 set flops {}
 foreach inst [$block getInsts] {
   if {![string match SDFH* [[$inst getMaster] getName]]} continue
@@ -16,61 +18,71 @@ foreach inst [$block getInsts] {
 if {[llength $flops] == 0} {
   error "no scan flops to stitch"
 }
-set chain {}
-set eastward 1
-foreach row [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]] {
-  set members [lsort -integer -index 1 [lsearch -all -inline -index 0 -integer $flops $row]]
-  if {!$eastward} {
-    set members [lreverse $members]
+set columns [lsort -integer [lmap flop $flops {lindex $flop 1}]]
+set middle [lindex $columns [expr {[llength $columns] / 2}]]
+set west [lmap flop $flops {expr {[lindex $flop 1] < $middle ? $flop : [continue]}}]
+set east [lmap flop $flops {expr {[lindex $flop 1] >= $middle ? $flop : [continue]}}]
+
+proc bands {flops upward} {
+  set order {}
+  set rows [lsort -integer -unique [lmap flop $flops {lindex $flop 0}]]
+  if {!$upward} {
+    set rows [lreverse $rows]
   }
-  foreach member $members {
-    lappend chain [lindex $member 2]
+  set eastward 1
+  foreach row $rows {
+    set members [lsort -integer -index 1 [lsearch -all -inline -index 0 -integer $flops $row]]
+    if {!$eastward} {
+      set members [lreverse $members]
+    }
+    foreach member $members {
+      lappend order [lindex $member 2]
+    }
+    set eastward [expr {!$eastward}]
   }
-  set eastward [expr {!$eastward}]
+  return $order
+}
+set chain [concat [bands $west 1] [bands $east 0]]
+
+# A chain must not end on a synchronizer's first stage.
+if {[string match *stage1* [[lindex $chain end] getName]]} {
+  set chain [linsert [lrange $chain 0 end-1] end-1 [lindex $chain end]]
 }
 
 # stitch
-# Port buffering put buffers between scan_in[0] and partition 0, placed near
-# the partition. The first of them stays as the port's buffer and moves to
-# the port, the rest go, and the chain takes over from the port buffer.
-set first_partition [[$block findInst u_part0] findITerm scan_in]
+# Port buffering put buffers between partition 3 and scan_out[0]. The last of
+# them stays as the port's buffer, the rest go, and the spine's flops take
+# over from partition 3's scan_out.
+set last_partition [[$block findInst u_part3] findITerm scan_out]
+set entry [$last_partition getNet]
 set buffers {}
-set net [$first_partition getNet]
+set net $entry
 while {[$net getBTerms] eq ""} {
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL"} {
-    error "u_part0/scan_in has no driver"
+  set loads [lmap iterm [$net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  if {[llength $loads] != 1 || ![string match BUF* [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+    error "u_part3/scan_out reaches scan_out\[0\] through more than a string of buffers"
   }
-  set inputs [lmap iterm [[$driver getInst] getITerms] {
-    expr {[$iterm isInputSignal] ? $iterm : [continue]}
-  }]
-  if {[llength $inputs] != 1} {
-    error "u_part0/scan_in is driven by [[$driver getInst] getName], not by a buffer"
-  }
-  set buffers [linsert $buffers 0 [$driver getInst]]
-  set net [[lindex $inputs 0] getNet]
+  set buffer [[lindex $loads 0] getInst]
+  lappend buffers $buffer
+  set net [[$buffer findITerm Y] getNet]
 }
 set port [lindex [$net getBTerms] 0]
-if {[$port getName] ne {scan_in[0]}} {
-  error "u_part0/scan_in is not driven from scan_in\[0\]"
+if {[$port getName] ne {scan_out[0]}} {
+  error "u_part3/scan_out does not drive scan_out\[0\]"
 }
-$first_partition disconnect
 if {[llength $buffers] == 0} {
-  set entry $net
-} else {
-  set port_buffer [lindex $buffers 0]
-  set dead {}
-  foreach buffer [lrange $buffers 1 end] {
-    lappend dead [[$buffer getFirstOutput] getNet]
-    odb::dbInst_destroy $buffer
-  }
-  foreach net $dead {
-    odb::dbNet_destroy $net
-  }
-  set entry [[$port_buffer getFirstOutput] getNet]
-  set pin_box [[lindex [$port getBPins] 0] getBBox]
-  $port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
+  error "scan_out\[0\] has no port buffer"
 }
+set port_buffer [lindex $buffers end]
+set dead {}
+foreach buffer [lrange $buffers 0 end-1] {
+  lappend dead [[$buffer findITerm Y] getNet]
+  odb::dbInst_destroy $buffer
+}
+foreach net $dead {
+  odb::dbNet_destroy $net
+}
+[$port_buffer findITerm A] disconnect
 set previous $entry
 foreach inst $chain {
   set shift_in [$inst findITerm SI]
@@ -80,8 +92,9 @@ foreach inst $chain {
 }
 
 # lockup latch
-# The spine's part ends in a latch that is open while the clock is low, so
-# that partition 0, on its own clock tap, samples it without a hold race.
+# The spine's part ends in a latch that is open while the clock is low, as
+# every segment of the chains does, so that whatever samples scan_out[0]
+# gets half a period of hold.
 set last [lindex $chain end]
 regexp {_ASAP7_75t_[A-Z]+$} [[$last getMaster] getName] suffix
 set latch [odb::dbInst_create $block [$db findMaster "DLLx1$suffix"] scan_lockup_latch]
@@ -89,9 +102,11 @@ set latch [odb::dbInst_create $block [$db findMaster "DLLx1$suffix"] scan_lockup
 [$latch findITerm CLK] connect [[$block findBTerm clk] getNet]
 set link [odb::dbNet_create $block scan_lockup_q]
 [$latch findITerm Q] connect $link
-$first_partition connect $link
+[$port_buffer findITerm A] connect $link
 $latch setLocation {*}[$last getLocation]
 $latch setPlacementStatus PLACED
+set pin_box [[lindex [$port getBPins] 0] getBBox]
+$port_buffer setLocation [$pin_box xMin] [expr {[$pin_box yMax] + round(2.0 * $dbu)}]
 
 # the tie-off of the shift inputs is no longer read
 set low [$block findNet scan_tie_low]
@@ -100,4 +115,4 @@ if {$low ne "NULL" && [llength [$low getITerms]] == 1} {
   odb::dbNet_destroy $low
 }
 global_connect
-puts "stitched [llength $chain] spine scan flops from scan_in\[0\] through [$latch getName] to u_part0/scan_in"
+puts "stitched [llength $chain] spine scan flops from u_part3/scan_out through [$latch getName] to scan_out\[0\]"
