@@ -60,7 +60,7 @@ comma := ,
 space := $(subst ,, )
 
 $(eval $(call equiv_level,part,pst_partition,$(PART_SOURCES),$(SYNTH_CELL_LIBS) $(MACRO_LIBS),fakeregfile_128x64,,$(PART_SDC)))
-$(eval $(call equiv_level,top,kaikoura_pst,$(TOP_SOURCES),$(SYNTH_CELL_LIBS) $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib,pst_partition,u_part0/scan_in scan_in[0],$(TOP_SDC)))
+$(eval $(call equiv_level,top,kaikoura_pst,$(TOP_SOURCES),$(SYNTH_CELL_LIBS) $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib,pst_partition,,$(TOP_SDC)))
 
 .PHONY: equiv
 equiv: part-equiv top-equiv
