@@ -45,14 +45,14 @@ foreach bterm [$block getBTerms] {
 utl::info FLW 939 "input port buffers: [llength $buffered], clock ports left out: $clock_ports"
 
 # output port buffers
-# A port driven by a latch or any other cell than a buffer or an inverter
-# gets a buffer at its pin, such as scan_out behind its lockup latch.
+# A port driven by a latch or any other cell than a buffer, an inverter or a
+# tie cell gets a buffer at its pin, such as scan_out behind its lockup latch.
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "OUTPUT"} continue
   set net [$bterm getNet]
   if {$net eq "NULL"} continue
   set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [regexp {^(BUF|INV)} [[[$driver getInst] getMaster] getName]]} continue
+  if {$driver eq "NULL" || [regexp {^(BUF|INV|TIE)} [[[$driver getInst] getMaster] getName]]} continue
   set name [regsub -all {[^A-Za-z0-9_]} [$bterm getName] _]
   set inst [odb::dbInst_create $block $port_buffer port_buffer_$name]
   set inner [odb::dbNet_create $block port_buffer_${name}_net]
