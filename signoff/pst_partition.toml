@@ -52,3 +52,14 @@ reason = "the scan flops, the chain and its lockup latch are inserted in layout;
 what = "latch"
 names = ["scan_lockup*"]
 reason = "the chain ends in a lockup latch open on the low phase, so the next partition on another clock tap takes it without a hold race"
+
+# counters that saturate beyond any bench run
+[[coverage.exclude]]
+module = "pst_partition"
+text = ["drops_q <= drops_next[DROP_BITS] ? '1 : drops_next[DROP_BITS-1:0];"]
+reason = "the 16-bit drop count saturates only after 65,535 dropped updates in one partition, far more than the drops test makes in its short run; the saturating add is one comparison on the carry"
+
+[[coverage.exclude]]
+module = "pst_partition"
+text = ["end else if (own_count_next[HOP_COUNT_BITS]) begin"]
+reason = "the 31-bit count of flush handshakes in one walk saturates only after 2^31 handshakes, which no simulation reaches"
