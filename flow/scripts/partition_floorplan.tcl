@@ -72,6 +72,10 @@ initialize_floorplan -die_area [list 0 0 [expr {$width + 2 * $margin}] [expr {$h
   -core_area [list $margin $margin [expr {$width + $margin}] [expr {$height + $margin}]] \
   -site $::env(PLACE_SITE)
 source $::env(MAKE_TRACKS)
+set m5_tracks [$block findTrackGrid [[$db getTech] findLayer M5]]
+set m5_xs [$m5_tracks getGridX]
+set m5_offset [expr {[lindex $m5_xs 0] / double($dbu)}]
+set m5_pitch [expr {([lindex $m5_xs 1] - [lindex $m5_xs 0]) / double($dbu)}]
 
 # macro band
 # Each pair of banks owns a quarter of the height, north to south. Across
@@ -115,8 +119,8 @@ foreach inst $macros {
   for {set step 0} {$step <= 8} {incr step} {
     set shift [expr {$away * $step * $site_width}]
     set access [expr {$index == 0 ? $x + $shift + $macro_width - 0.018 : $x + $shift + 0.018}]
-    set phase [expr {fmod($access - 0.012 + 1000 * 0.048, 0.048)}]
-    if {min($phase, 0.048 - $phase) <= 0.0045} {
+    set phase [expr {fmod($access - $m5_offset + 1000 * $m5_pitch, $m5_pitch)}]
+    if {min($phase, $m5_pitch - $phase) <= 0.0045} {
       set x [expr {$x + $shift}]
       set aligned 1
       break
