@@ -65,4 +65,14 @@ foreach bterm [$block getBTerms] {
   place_at_pin $inst $bterm
   utl::info FLW 941 "output port buffer on [$bterm getName], driven by [[$driver getInst] getName]"
 }
+
+# port nets held
+# The repairs after this step may take a port buffer out to gain setup
+# (one did on flush_ready[7]). Each net between a port and its buffer is
+# held, so the buffer can still be sized but no longer removed.
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ni {SIGNAL}} continue
+  $net setDoNotTouch 1
+}
 global_connect
