@@ -4,6 +4,8 @@
 # short. The routed layout is extracted, the layout constraints are read
 # again so that the port budgets count from the routed tree's mean, and the
 # router's own repair loop pads, sizes and routes what it changed.
+# The filler stage sets no cells aside, unlike the stages before it.
+set_dont_use $::env(DONT_USE_CELLS)
 source $::env(LAYER_PARASITICS_FILE)
 set spef $::env(RESULTS_DIR)/5_2_route_repair.spef
 extract_parasitics -ext_model_file $::env(RCX_RULES)
