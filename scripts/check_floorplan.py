@@ -246,7 +246,19 @@ def main():
             break
     check(ended is not None, "the chain from scan_in ends in no lockup latch")
     if ended:
-        check(("PIN", "scan_out") in readers.get(drivers.get((ended, "Q")), []), "the lockup latch does not drive scan_out")
+        # scan_out may sit behind its port buffer
+        net = drivers.get((ended, "Q"))
+        source = (ended, "Q")
+        for _ in range(4):
+            loads = [terminal for terminal in readers.get(net, []) if terminal != source]
+            if ("PIN", "scan_out") in loads or len(loads) != 1:
+                break
+            inst, pin = loads[0]
+            source = (inst, "Y")
+            if not re.match(r"(BUF|INV|HB)", placed.components.get(inst, ("",))[0]) or (inst, "Y") not in drivers:
+                break
+            net = drivers[(inst, "Y")]
+        check(("PIN", "scan_out") in readers.get(net, []), "the lockup latch does not drive scan_out")
     check(flops and chained == flops, f"{len(chained)} of {len(flops)} scan flops are on the chain")
     print(f"scan chain: {len(chained)} flops, lockup latch {ended}")
 
