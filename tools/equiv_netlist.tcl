@@ -7,6 +7,7 @@ write_verilog $env(EQUIV_NETLIST_FULL)
 # copy that is compared loses them too, with the lockup latches behind them.
 foreach bterm [$block getBTerms] {
   if {[string match scan_out* [$bterm getName]]} {
+    [$bterm getNet] setDoNotTouch 0
     odb::dbBTerm_destroy $bterm
   }
 }
