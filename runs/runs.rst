@@ -259,3 +259,51 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not run
      - not read
      - every link meets hold; input budgets hold, outputs over (025_flat_final.rst)
+   * - 026
+     - 2026-12-23
+     - 0f7f7b3 to da99a0c
+     - both
+     - detailed routing
+     - -5.2
+     - -23.4
+     - -28.3
+     - not read
+     - 0
+     - not read
+     - clock trials for the tag-pipe window; routed repair kept, tree buffers 40 um apart, port leaves aimed at both corners, trunk repeaters and the spine on a row buffer dropped (026_port_window_trials.rst)
+   * - 027
+     - 2026-12-23
+     - da99a0c
+     - partition
+     - whole sign-off
+     - -7.0
+     - -90.8
+     - -24.7
+     - not read
+     - 0
+     - 9,574
+     - 77 minutes; open slack; mutants (28 of 30) and IR (0.49%) within their bars but failed on stale pending rows; electrical, LVS, DRC pass (027_partition_signoff.rst)
+   * - 028
+     - 2026-12-23
+     - da99a0c
+     - top
+     - sign-off without DRC
+     - met
+     - 0
+     - -67.1
+     - not read
+     - 0
+     - 1,130
+     - 44 minutes; open slack (hold on tp_flush_ready) and levels; electrical, equivalence, RTL, mutants (26 of 30) and IR pass; DRC not run (028_top_signoff.rst)
+   * - 029
+     - 2026-12-23
+     - da99a0c
+     - both, flat
+     - flat timing
+     - -26.5
+     - -11,327
+     - -31.1
+     - not read
+     - not run
+     - not read
+     - every link meets hold; input budgets hold, tag-pipe, spine and hop outputs over (029_flat_s3.rst)
