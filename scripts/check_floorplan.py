@@ -213,7 +213,7 @@ def main():
     check(not plain, f"{len(plain)} flops have no scan twin, such as {plain[:3]}")
     flops = {name for name, entry in placed.components.items() if entry[0].startswith("SDFH")}
     def next_link(start):
-        # the next shift input or lockup latch, through any buffers that repair put on the chain
+        # the next shift input, lockup latch or scan_out, through any buffers that repair put on the chain
         frontier = [start]
         seen = set()
         while frontier:
@@ -228,6 +228,8 @@ def main():
             for inst, pin, master in loads:
                 if master.startswith("DLL") and pin == "D":
                     return inst, "latch"
+            if ("PIN", "scan_out") in [(inst, pin) for inst, pin, master in loads]:
+                return "PIN", "port"
             for inst, pin, master in loads:
                 if re.match(r"(BUF|INV|HB)", master) and pin == "A" and (inst, "Y") in drivers:
                     frontier.append(drivers[(inst, "Y")])
@@ -242,23 +244,11 @@ def main():
             chained.add(inst)
             net = drivers.get((inst, "QN"))
         else:
-            ended = inst
+            ended = inst if kind == "latch" else None
             break
     check(ended is not None, "the chain from scan_in ends in no lockup latch")
     if ended:
-        # scan_out may sit behind its port buffer
-        net = drivers.get((ended, "Q"))
-        source = (ended, "Q")
-        for _ in range(4):
-            loads = [terminal for terminal in readers.get(net, []) if terminal != source]
-            if ("PIN", "scan_out") in loads or len(loads) != 1:
-                break
-            inst, pin = loads[0]
-            source = (inst, "Y")
-            if not re.match(r"(BUF|INV|HB)", placed.components.get(inst, ("",))[0]) or (inst, "Y") not in drivers:
-                break
-            net = drivers[(inst, "Y")]
-        check(("PIN", "scan_out") in readers.get(net, []), "the lockup latch does not drive scan_out")
+        check(next_link(drivers.get((ended, "Q")))[1] == "port", "the lockup latch does not drive scan_out")
     check(flops and chained == flops, f"{len(chained)} of {len(flops)} scan flops are on the chain")
     print(f"scan chain: {len(chained)} flops, lockup latch {ended}")
 
