@@ -7,8 +7,8 @@ PART_SDC     ?= constraints/pst_partition.sdc
 PART_LAYOUT_SDC ?= flow/pst_partition/layout.sdc
 part_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,partition_floorplan.tcl partition_pins.tcl partition_pdn.tcl scan_swap.tcl partition_rc.tcl)
 part_PLACE_HOOKS     := $(addprefix flow/scripts/,partition_port_fence.tcl scan_stitch.tcl partition_place_repair.tcl port_buffers.tcl partition_rc.tcl)
-part_CTS_HOOKS       := flow/scripts/macro_clock_detach.tcl flow/scripts/clock_gate_vt.tcl flow/scripts/partition_post_cts.tcl flow/scripts/partition_rc.tcl
-part_ROUTE_HOOKS     := flow/scripts/partition_rc.tcl
+part_CTS_HOOKS       := flow/scripts/macro_clock_detach.tcl flow/scripts/clock_gate_vt.tcl flow/scripts/partition_post_cts.tcl flow/scripts/tag_port_vt.tcl flow/scripts/partition_rc.tcl
+part_ROUTE_HOOKS     := flow/scripts/partition_rc.tcl flow/scripts/partition_routed_prepare.tcl flow/scripts/tag_port_vt.tcl
 
 .PHONY: all synth floorplan place cts grt route final views check-floorplan check-floorplan-refuses model ci clean
 all: place

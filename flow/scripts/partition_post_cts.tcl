@@ -263,6 +263,9 @@ dict for {inst pins} $macros {
     [mean_arrival [list "[$inst getName]/[lindex $pins 0]"] fast]]
 }
 
+# the tag-pipe port paths in SLVT, ahead of the repair that pads them
+source [file join [file dirname [info script]] tag_port_vt.tcl]
+
 # timing repair against the tree
 # The constraints are read again with the tree marked built, so that port
 # budgets count from the registers' mean clock arrival.
