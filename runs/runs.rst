@@ -307,3 +307,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not run
      - not read
      - every link meets hold; input budgets hold, tag-pipe, spine and hop outputs over (029_flat_s3.rst)
+   * - 030
+     - 2026-12-23
+     - f8fa628
+     - partition
+     - final database, four layouts
+     - -1.4
+     - not read
+     - -21.2
+     - not read
+     - 0
+     - not read
+     - tag-pipe port paths in SLVT with SLVT-only routed padding and a 4 ps setup margin: negative port windows 86 to 6, all on flush_ready; RVT port-leaf buffers dropped (030_tag_port_vt_trials.rst)
