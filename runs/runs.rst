@@ -319,3 +319,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not read
      - tag-pipe port paths in SLVT with SLVT-only routed padding and a 4 ps setup margin: negative port windows 86 to 6, all on flush_ready; RVT port-leaf buffers dropped (030_tag_port_vt_trials.rst)
+   * - 033
+     - 2026-12-23
+     - f8fa628
+     - both, flat
+     - flat timing
+     - -26.5
+     - -16,378
+     - -29.2
+     - not read
+     - not run
+     - not read
+     - every link meets hold; input and spine budgets hold, tag-pipe and hop outputs over (033_flat_f8fa628.rst)
