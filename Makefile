@@ -48,6 +48,21 @@ check-floorplan-refuses: $(part_RESULTS)/2_floorplan.def $(part_RESULTS)/3_place
 ci:
 	bash scripts/ci.sh
 
+# every level from the committed files to GDS, the sign-off command on each,
+# and the project's own scripts on the results; every step runs, and the
+# target fails if any of them failed
+SIGNOFF_OUT ?= build/signoff
+SIGNOFF_JOBS ?= 6
+.PHONY: signoff
+signoff:
+	@status=0; \
+	$(MAKE) part-final part-views top-final || status=1; \
+	signoff run signoff/pst_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pst_partition || status=1; \
+	signoff run signoff/kaikoura_pst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kaikoura_pst || status=1; \
+	$(MAKE) -k targets clock-targets flat scan-shift reset-x equiv || status=1; \
+	$(MAKE) top-taps TAP_STAGE=6_final || status=1; \
+	exit $$status
+
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
 else

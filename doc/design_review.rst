@@ -39,7 +39,7 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - Every macro input needs 50 ps of hold at every corner. At about five buffers an input the padding takes 8 to 10% of the cell area, over the 7% budget.
      - Macro clock pins on a branch that arrives 50 to 60 ps ahead of the bank's flops at FF.
-     - the hold-buffer area script after clock tree synthesis and after routing, at both levels. Result (b73c2e6): the partition's hold buffers take 1.16% of its cell area, with its macro clock pins 50 to 80 ps ahead of its registers.
+     - the hold-buffer area script after clock tree synthesis and after routing, at both levels. Result (f8fa628, ``make targets``): the partition's hold buffers take 1.54% of its cell area (1.16% at b73c2e6), with its macro clock pins 50 to 80 ps ahead of its registers.
    * - DR-6
      - serious
      - Sixteen macros at 1.2 mW on 0.015 mm2 give 1.28 W/mm2. A top grid fed from point sources would drop about 2.2% at that density, over a 2% share, while a partition's own drop is about 0.2%.
@@ -49,17 +49,17 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - At the top one mean clock arrival serves the port registers of eight partitions whose clocks split at the root. OCV on the unshared clock, the tap spread and the port-register window cut the 229 ps inside window to 150 to 180 ps, so a partition closed to its own budget fails at the top.
      - Partition port budgets derived from the top's worst case, port registers on ungated leaves near the mean, and a hold budget on tag-pipe inputs.
-     - flat timing at SS and FF on every tag-pipe port, the budget table of the specification. Result (run 025): every input budget holds, the tag-pipe outputs ask 571 to 575 ps outside against 530 ps, and ``tp_flush_ready`` misses hold by 30.2 ps at FF.
+     - flat timing at SS and FF on every tag-pipe port, the budget table of the specification. Result (run 033, f8fa628): every input budget holds, the tag-pipe outputs ask 564 ps outside against 530 ps, and ``tp_flush_ready`` misses hold by 29.2 ps at FF (30.2 ps in run 025).
    * - DR-8
      - serious
      - Each die edge carries 1,120 tag-pipe ports that each need a buffer, and the column ends carry the hop wiring, but the die has no cell rows outside the partitions, spine and channels.
      - Cell strips of at least 14 um on the west and east edges and margins at the north and south ends.
-     - the floorplan check script, the top's placement, the electrical check of sign-off. Result (run 024): every tag-pipe port has its buffer in the strips, and one AXI address input (``s_axi_awaddr[3]``) has none.
+     - the floorplan check script, the top's placement, the electrical check of sign-off. Result (run 032, f8fa628): every tag-pipe port has its buffer in the strips and the electrical check passes, with every port buffered (in run 024 one AXI address input, ``s_axi_awaddr[3]``, had none).
    * - DR-9
      - serious
      - Macro contents are undefined after power-up and scan shift. In four-state simulation the first walk reads X and the sequencer goes unknown. In silicon random ones become flushes, and a one in bit 15 can never be cleaned, so the walk never ends.
      - An initialization pass writes zero into every row after each reset with ``upd_ready`` low, bit 15 is masked, and macro writes are held off during shift.
-     - review_walk run (from random macro contents), drops run (way 15); the four-state reset simulation is not written yet
+     - review_walk run (from random macro contents), drops run (way 15), and the four-state reset simulation from random macro rows (``make reset-x``). Result: all three pass at the frozen RTL (CI), with no control output unknown after reset.
    * - DR-10
      - serious
      - Every flop resets at a clock edge. A master sees ``awready`` or ``rvalid`` still high at the edge at which the slave resets, or for the whole reset if ``axi_clk`` stops, and an update completing at the edge that resets its port register is lost.
