@@ -331,3 +331,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not run
      - not read
      - every link meets hold; input and spine budgets hold, tag-pipe and hop outputs over (033_flat_f8fa628.rst)
+   * - 031
+     - 2026-12-23
+     - f8fa628
+     - partition
+     - whole sign-off
+     - +0.3
+     - 0
+     - -19.4
+     - not read
+     - 0
+     - 9,599
+     - 82 minutes; SIGNOFF OPEN, 26 passed, slack open on hold only (flush_ready into the skid buffers); IR 0.49%, mutants 28 of 30, gate-level 16 of 16 (031_partition_signoff.rst)

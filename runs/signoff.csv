@@ -28,15 +28,15 @@ pst_partition,bench_walk_cycles,15360
 pst_partition,bench_walk_end_cycles,15368
 pst_partition,bench_walk_end_ns,22067
 pst_partition,bench_walk_start_ns,11101
-pst_partition,cell_area_um2,9573.77
+pst_partition,cell_area_um2,9598.98
 pst_partition,core_area_um2,21888.2
 pst_partition,die_area_um2,22545.3
 pst_partition,excepted_endpoints,0
 pst_partition,exceptions,1
-pst_partition,hold_slack_ns,-0.024686
+pst_partition,hold_slack_ns,-0.019358
 pst_partition,period_ns,0.714
-pst_partition,power_mw,170.094
-pst_partition,setup_slack_ns,-0.006972
+pst_partition,power_mw,170.274
+pst_partition,setup_slack_ns,0.00034
 pst_partition,synth_cells,65643
 pst_partition,timed_endpoints,46972
-pst_partition,wire_length_um,379473
+pst_partition,wire_length_um,379672
