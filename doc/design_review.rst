@@ -44,7 +44,7 @@ Test runs are named as in the testbench, and layout checks by the script or sign
      - serious
      - Sixteen macros at 1.2 mW on 0.015 mm2 give 1.28 W/mm2. A top grid fed from point sources would drop about 2.2% at that density, over a 2% share, while a partition's own drop is about 0.2%.
      - IR split as 0.5% for the partition and 2.5% for the top, with pad-sized sources on M9 at 50 um pitch or less.
-     - signoff ir at both levels with the workload's power. Result: the partition read 1.19% with M5 straps every 5.4 um (run 021) and 0.60% on VDD and 0.67% on VSS with every 2.7 um (run 023), both at the macros' clock buffers, against 0.5%; the top passes its 2.5% (run 024), fed from its M9 pins rather than a bump array.
+     - signoff ir at both levels with the workload's power. Result: the partition read 1.19% with M5 straps every 5.4 um (run 021) and 0.60% on VDD and 0.67% on VSS with every 2.7 um (run 023), both at the macros' clock buffers, against 0.5%; the partition now reads 0.490% and 0.482% with the macros' clock buffers 3.2 um from their pins (runs 027 and 031, f8fa628), and the top 0.515% and 0.497% against its 2.5% (run 032), fed from its M9 pins rather than a bump array.
    * - DR-7
      - serious
      - At the top one mean clock arrival serves the port registers of eight partitions whose clocks split at the root. OCV on the unshared clock, the tap spread and the port-register window cut the 229 ps inside window to 150 to 180 ps, so a partition closed to its own budget fails at the top.

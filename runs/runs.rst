@@ -343,3 +343,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,599
      - 82 minutes; SIGNOFF OPEN, 26 passed, slack open on hold only (flush_ready into the skid buffers); IR 0.49%, mutants 28 of 30, gate-level 16 of 16 (031_partition_signoff.rst)
+   * - 032
+     - 2026-12-23
+     - e588f37
+     - top
+     - whole sign-off
+     - +9.0
+     - 0
+     - -68.4
+     - not read
+     - 0
+     - 1,174
+     - 122 minutes on the partition views of f8fa628; SIGNOFF OPEN, 27 passed, slack (hold on tp_flush_ready) and levels open; DRC passes again (032_top_signoff.rst)

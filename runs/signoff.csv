@@ -7,19 +7,19 @@ kaikoura_pst,bench_walk_cycles,15360
 kaikoura_pst,bench_walk_end_cycles,15368
 kaikoura_pst,bench_walk_end_ns,22067
 kaikoura_pst,bench_walk_start_ns,11101
-kaikoura_pst,cell_area_um2,1096.78
+kaikoura_pst,cell_area_um2,1174.13
 kaikoura_pst,core_area_um2,238678
 kaikoura_pst,die_area_um2,241065
 kaikoura_pst,excepted_endpoints,30
 kaikoura_pst,exceptions,5
-kaikoura_pst,hold_slack_ns,-0.061959
+kaikoura_pst,hold_slack_ns,-0.06844
 kaikoura_pst,max_delays_ns,0.714
 kaikoura_pst,period_ns,0.714
-kaikoura_pst,power_mw,3.45351
-kaikoura_pst,setup_slack_ns,0.007707
-kaikoura_pst,synth_cells,2714
+kaikoura_pst,power_mw,3.64034
+kaikoura_pst,setup_slack_ns,0.009013
+kaikoura_pst,synth_cells,2719
 kaikoura_pst,timed_endpoints,8450
-kaikoura_pst,wire_length_um,180703
+kaikoura_pst,wire_length_um,187191
 pst_partition,bench_first_flush_cycles,8
 pst_partition,bench_repeated_flushes,0
 pst_partition,bench_sparse_repeated_flushes_150,128
