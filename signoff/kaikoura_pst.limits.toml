@@ -54,3 +54,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_walk_cycles"
 max = 15370
+
+# outline at RTL freeze: 2 x 4 partitions, channels at most 12 um
+[[goal]]
+figure = "die_area_um2"
+max = 241100

@@ -23,3 +23,8 @@ top_supply_layer = "M6"
 
 [power]
 macro_mw.fakeregfile_128x64 = 1.2
+
+# outline at RTL freeze: 62% starting utilization, 1:1.5 tall
+[[goal]]
+figure = "die_area_um2"
+max = 22600
