@@ -184,16 +184,22 @@ Budgets are input and output delays as a share of the period of the port's clock
 Tag-pipe ports
 --------------
 
-Pipe ``n`` is served by bank ``n mod 8`` of partition ``n / 8``.
+Pipe ``n`` is served by bank ``n mod 8`` of partition ``n / 8``, through a register slice at the die edge that holds up to two updates and two flushes of the pipe (see Tag-pipe slices in :doc:`plan`).
 Both ports of a pipe use the valid and ready handshake, and a transfer takes place at an edge where both are high.
+Every tag-pipe output is driven by a register of the slice, and every input goes straight into the slice's registers.
 
-``tp_upd_ready`` is registered and stays high from the end of the initialization pass until the next core reset, so a tag pipe can send one update every cycle.
+``tp_upd_ready`` is registered.
+It is high while the slice has room for two updates after the edge and the partition's ``upd_ready`` was high one cycle before, so it rises one cycle after the end of the initialization pass and then stays high until the next core reset, and a tag pipe can send one update every cycle.
+An update reaches the partition's port one cycle after its handshake at the pins.
 An update whose way is 15 or whose set bit 0 differs from ``n mod 2`` is accepted, ignored and counted in the partition's ``DROPS`` register.
 Every other update takes effect as described under Sets, ways and banks in :doc:`plan`.
 
 While the walk command is high, the tracker offers one flush request for every line it holds as dirty.
 ``tp_flush_valid`` stays high and ``tp_flush_data`` stays stable until the transfer, and a pipe can take one flush every cycle.
-No flush is offered while the walk command is low.
+A flush is offered at the pins one cycle after it leaves the partition.
+No new flush is picked while the walk command is low.
+A flush picked before the walk command falls stays offered until it is taken, so a pipe can still offer up to five flushes after the fall (one in the bank's pick register, two in its skid buffer and two in the slice).
+The tag pipe answers them like repeated flushes.
 The order of the flushes of one pipe is free.
 The tag pipe must answer each flush by writing the line back if it is dirty and sending a clean update for it.
 A line whose clean update arrives later than the pass hold-off is flushed again, and a flush of a line that is already clean must be answered without a write-back.
@@ -239,7 +245,7 @@ A read that is accepted after the response of a write has been given returns the
      - CTRL
      - RW
      - 0
-     - bit 0 ``sw_walk`` raises the walk command while the sequencer is in IDLE, other bits read 0
+     - bit 0 ``sw_walk`` requests a software walk, which the walk command follows in IDLE, other bits read 0
    * - 0x008
      - STATUS
      - RO
@@ -361,7 +367,7 @@ Its budgets are given under Port budgets in :doc:`plan`.
      - in
      - 8
      - outer
-     - update valid of pipe ``p``
+     - update valid of pipe ``p``, from the slice's registers
    * - ``upd_ready``
      - out
      - 8
@@ -381,7 +387,12 @@ Its budgets are given under Port budgets in :doc:`plan`.
      - in
      - 8
      - outer
-     - reaches only the enables of the skid buffer's head and skid registers
+     - the slice's registered ready, reaches only the enables of the skid buffer's head and skid registers
+   * - ``flush_empty``
+     - in
+     - 8
+     - outer
+     - the pipe's slice holds no flush, from the slice's registers
    * - ``flush_data``
      - out
      - 120
@@ -423,7 +434,7 @@ Its budgets are given under Port budgets in :doc:`plan`.
      - inner
      - chain output (0 in RTL), ending in a lockup latch in layout
 
-Partition ``k`` connects its pipe ``p`` to top pipe ``8k + p``.
+Partition ``k`` connects its pipe ``p`` to the slice of top pipe ``8k + p``.
 The spine drives ``hop_in`` of partitions 0 and 4, partition ``k`` drives ``hop_in`` of partition ``k + 1`` within a column, and ``hop_out`` of partitions 3 and 7 returns to the spine.
 
 Ports in reset
@@ -439,9 +450,9 @@ No port accepts a transfer while the logic behind it is in reset.
      - while ``axi_rst_n`` alone is low
      - after the reset
    * - ``tp_upd_ready``
-     - low from the partition's first reset stage
+     - low from the slice's first reset stage
      - unchanged
-     - rises when the initialization pass ends
+     - rises one cycle after the partition's ``upd_ready``, when the initialization pass ends
    * - ``tp_flush_valid``
      - low
      - unchanged
@@ -493,7 +504,13 @@ Where requests meet
    * - A reset during an AXI transfer
      - The transfer is aborted without a response. Under ``axi_rst_n`` alone a write whose address and data were both accepted may or may not have taken effect, and every other register keeps its value.
    * - A core reset during tag-pipe traffic
-     - Updates accepted before the reset are lost with the tracked state. An offered flush is withdrawn without a transfer. The LLC must be reset with the tracker.
+     - Updates accepted before the reset, also those held in a slice, are lost with the tracked state. An offered flush is withdrawn without a transfer. The LLC must be reset with the tracker.
+   * - A software walk cleared and requested again
+     - The walk command rises again only after it has been low for ``WALK_REST`` (130) cycles, so that the scrub clears every mark first. A request that ends earlier is not seen.
+   * - A walk command that falls while flushes are held
+     - Each held flush stays offered until it is taken, up to five a pipe, and no new flush is picked.
+   * - A flush still held in a slice when a pass could restart
+     - The bank's hold-off restarts when the slice empties, no pass restarts before the slice is empty, and the bank is not done while the slice holds a flush.
    * - A core reset during a core or drain handshake
      - The requests fall. The partner must still drop its acknowledge, and one that is still high when the next sequence raises its request counts as an acknowledge.
    * - Address and write data of one write

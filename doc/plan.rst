@@ -166,12 +166,13 @@ A scrub read that is still in flight when the walk starts is left out of the fir
 A dirtying update that reaches a pair during a pass makes the pair pending again, and so does a read that ends clean with its sticky flag set, so such a line is flushed in the same pass.
 
 A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
-The next pass starts over the summary bits still set once the skid buffer is empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake.
-The hold-off must cover the tag pipe's round trip from a flush handshake to the clean update of that line at the update port.
+The next pass starts over the summary bits still set once the skid buffer and the pipe's slice are empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake and since the slice was last seen holding a flush.
+The hold-off therefore counts from the last flush's handshake at the die pins, and it must cover the tag pipe's round trip from that handshake to the clean update of the line at the die pins.
+The partition registers the slice's ``flush_empty`` and sees it one cycle late, so the bank also waits for the cycle after its own flush handshake, in which the register cannot yet show the flush in the slice.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
 
-A bank is done when it is walking, its summary is zero and its read pipeline, queue and skid buffer are empty.
+A bank is done when it is walking, its summary is zero and its read pipeline, queue, skid buffer and slice are empty.
 The partition is done when its eight banks are done.
 The walker keeps walking while the command is high, so a dirtying update that arrives between passes starts a new pass after the hold-off.
 
@@ -202,11 +203,14 @@ Cycle 0 is the edge at which the sequencer's walk register rises.
    * - 7
      - way search
    * - 8
-     - flush port register (head of the skid buffer)
+     - partition's flush port register (head of the skid buffer)
+   * - 9
+     - slice head register, ``tp_flush_valid`` at the die pins
 
-The specification requires the first flush on every flush port of a bank with dirty lines by cycle 11, and the pipeline reaches it at cycle 8.
-The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the three spare cycles allow three clean marked pairs to be read first.
+The specification requires the first flush on every tag-pipe flush port of a bank with dirty lines by cycle 11 at the die pins, and the pipeline reaches it at cycle 9.
+The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the two spare cycles allow two clean marked pairs to be read first.
 Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked pairs do not pile up.
+A walk that ends and starts again at once would find the marks of the earlier walk still set, so the walk command stays low for ``WALK_REST`` (130) cycles after every fall (see Walk rest), which lets the scrub read all 128 pairs of a bank and clear their marks.
 
 A fully dirty partition walks at one flush a cycle on every port.
 With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
@@ -246,7 +250,7 @@ A partition is never done while ``spine_walk`` is low.
 
 A column is done when its token has been high at the spine for 16 consecutive cycles (``TOKEN_HOLD``).
 The hold count runs while the walk command is high and is held at zero during CORE_FLUSH, so that no token seen before the cores have acknowledged can end the walk.
-The hold must exceed the delay from a partition's update pin to the token at the spine, which is 10 cycles (estimate): 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
+The hold must exceed the delay from a tag-pipe update pin to the token at the spine, which is 12 cycles (estimate): 1 in the slice and 1 more for an update held in its second entry, 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
 
 Sequencer
 ---------
@@ -330,9 +334,60 @@ A later warning then starts a full new sequence, which clears the status and mis
 Software walk
 ~~~~~~~~~~~~~
 
-``CTRL.sw_walk`` raises the walk command while the sequencer is in IDLE.
+``CTRL.sw_walk`` raises the walk command while the sequencer is in IDLE, and clearing it in IDLE ends the software walk.
 A warning during a software walk starts the normal sequence, and the walk command stays high from the software walk through to DONE, so the partitions' flush counts include the flushes of the software walk.
+Once the walk command is high outside IDLE, it stays high until DONE.
 
+Walk rest
+~~~~~~~~~
+
+After the walk command falls it stays low for at least ``WALK_REST`` (130) cycles, counted by a timer in the sequencer that a core reset clears.
+A software walk requested during the rest starts when the rest ends, and so does the walk command of LLC_WALK, whose phase timer runs meanwhile.
+The rest covers the scrub of all 128 pairs of a bank at one a cycle and the two cycles of the walk command's way to the banks.
+
+
+Tag-pipe slices
+---------------
+
+Each tag pipe meets the die pins through ``pst_tag_stage``, which stands in the top's west or east strip beside the pipe's pins and holds an update slice and a flush slice.
+Each slice holds two entries and has registered ready and valid on both sides, so it passes one transfer a cycle and adds one cycle of latency in each direction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - slice
+     - takes
+     - drives
+   * - ``upd_capture_valid_q``, ``upd_capture_data_q``
+     - update
+     - ``tp_upd_valid`` and ``tp_upd_data`` when ``tp_upd_ready`` was high, else its own value
+     - the partition's ``upd_valid`` and ``upd_data`` when the second entry is empty
+   * - ``upd_held_valid_q``, ``upd_held_data_q``
+     - update
+     - the capture entry when the partition's ``upd_ready`` is low
+     - the partition's port, ahead of the capture entry
+   * - ``upd_ready_q``
+     - update
+     - room for two entries after the edge and the partition's ``upd_ready``
+     - ``tp_upd_ready``
+   * - skid buffer head
+     - flush
+     - the partition's flush, selected by ``tp_flush_ready``
+     - ``tp_flush_valid`` and ``tp_flush_data``
+   * - skid buffer second entry
+     - flush
+     - the partition's flush while the head waits
+     - the partition's ``flush_ready`` (low when full) and, with the head, ``flush_empty``
+
+``tp_flush_ready`` only selects between terms that the slice prepares a cycle ahead, as in the partition's skid buffer.
+The update slice captures the pins under the registered ready alone, so an update pin reaches its register through one multiplexer.
+An update in the capture entry that the partition does not take moves to the second entry, and ``tp_upd_ready`` is low while both entries are full.
+The partition's ``upd_ready`` is low only in reset and during the initialization pass, so the second entry fills only then.
+
+Each slice takes the synchronised core reset through a repeater register of its side in the spine and a two-stage reset pipeline of its own, the same depth as a partition's.
+``upd_ready_q`` is cleared from the first stage and the entries from the second, so ``tp_upd_ready`` is low before the slice's logic resets.
+An update held in a slice at a reset is lost like one in the partition's port register.
 
 Clocks, modes and resets
 ------------------------
@@ -369,7 +424,7 @@ Resets
 ``rst_n`` is the core reset and resets both domains.
 ``pst_reset_sync`` on ``clk`` clears two kit flops at once (``rst_async_n``) and releases them after two edges.
 A third, ordinary flop gives ``rst_sync_n``, so every flop behind it sees the assertion on the same edge.
-Each partition receives ``rst_sync_n`` through one repeater register in the spine and passes it through a two-stage reset pipeline.
+Each partition, and each side's tag-pipe slices, receives ``rst_sync_n`` through one repeater register in the spine and passes it through a two-stage reset pipeline.
 ``upd_ready`` is cleared from the first stage and the bank logic from the second, so the port refuses updates before the logic behind it is reset.
 The divider forces ``phase_q`` to 0 in the first cycle of reset and again in the first cycle after it, which gives a known phase even from an unknown power-up state.
 ``axi_clk`` keeps running through the reset, so the synchronous resets of the ``axi_clk`` domain act.
