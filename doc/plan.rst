@@ -159,7 +159,8 @@ Issuing a read clears the pair's pending bit.
 Marks that change after the walk started do not change the order of that walk.
 
 A clean result is dropped.
-A dirty result enters the way-search queue, which holds at least two pairs of 120 bits with their row.
+A dirty result enters the way-search queue, which holds three pairs of 120 bits with their row (``QUEUE_DEPTH``).
+The way search takes its next pair from the queue's head, or straight from the read data register when the queue is empty, and holds the pair that it is searching in a register of its own.
 The way search emits one flush a cycle into the flush port's skid buffer, and the order of the flushes of a bank is free.
 The search issues a read only while the queue has room for it and for every read already in flight.
 A scrub read that is still in flight when the walk starts is left out of the first pass's pending bits and ends like a walk read, so a dirty result is queued for flushing.
@@ -414,6 +415,8 @@ Clocks, modes and resets
 
 The mode func has ``scan_en`` low.
 The mode shift has ``scan_en`` high, which opens every bank clock gate and the divider's gate and holds every macro write enable off.
+In func, each bank's clock gate is open only while the bank has work: in reset and during the initialization pass, while an update is in its port or write register, while the walk command is high at the bank's input or its walk register, while a mark waits for the scrub, while a read is in flight or a pair waits in the pick register, while the hold-off runs, in the cycle after a flush handshake, and while the pipe's slice holds a flush.
+In every other cycle the bank's gated clock has no edge.
 Every flop is a scan flop except the two kit stages of each reset synchroniser, and no scan chain ends on the first stage of a synchroniser.
 Every reset is synchronous behind the synchronisers.
 The AXI registers sit on ``clk`` and are written from the ``axi_clk`` domain, which is the same clock gated, so those paths are timed as synchronous.
