@@ -45,6 +45,14 @@ module kaikoura_pst (
 );
 
   logic [7:0]   part_rst_n;
+  logic [1:0]   stage_rst_n;
+  logic [63:0]  part_upd_valid;
+  logic [63:0]  part_upd_ready;
+  logic [1023:0] part_upd_data;
+  logic [63:0]  part_flush_valid;
+  logic [63:0]  part_flush_ready;
+  logic [959:0] part_flush_data;
+  logic [63:0]  part_flush_empty;
   logic [7:0]   part_walk;
   logic [127:0] part_drops;
   logic [31:0]  hop_left_out;
@@ -84,6 +92,7 @@ module kaikoura_pst (
     .s_axi_rdata(s_axi_rdata),
     .s_axi_rresp(s_axi_rresp),
     .part_rst_n(part_rst_n),
+    .stage_rst_n(stage_rst_n),
     .part_walk(part_walk),
     .part_drops(part_drops),
     .hop_left_out(hop_left_out),
@@ -92,16 +101,38 @@ module kaikoura_pst (
     .hop_right_in(hop_out[7])
   );
 
+  // tag-pipe slices at the die edge, pipes 0 to 31 west and 32 to 63 east
+  for (genvar n = 0; n < 64; n++) begin : g_stage
+    pst_tag_stage u_stage (
+      .clk(clk),
+      .rst_n(stage_rst_n[n / 32]),
+      .pin_upd_valid(tp_upd_valid[n]),
+      .pin_upd_ready(tp_upd_ready[n]),
+      .pin_upd_data(tp_upd_data[16*n +: 16]),
+      .pin_flush_valid(tp_flush_valid[n]),
+      .pin_flush_ready(tp_flush_ready[n]),
+      .pin_flush_data(tp_flush_data[15*n +: 15]),
+      .part_upd_valid(part_upd_valid[n]),
+      .part_upd_ready(part_upd_ready[n]),
+      .part_upd_data(part_upd_data[16*n +: 16]),
+      .part_flush_valid(part_flush_valid[n]),
+      .part_flush_ready(part_flush_ready[n]),
+      .part_flush_data(part_flush_data[15*n +: 15]),
+      .part_flush_empty(part_flush_empty[n])
+    );
+  end
+
   // left column, north to south, on scan chain 0
   pst_partition u_part0 (
     .clk(clk),
     .rst_n(part_rst_n[0]),
-    .upd_valid(tp_upd_valid[7:0]),
-    .upd_ready(tp_upd_ready[7:0]),
-    .upd_data(tp_upd_data[127:0]),
-    .flush_valid(tp_flush_valid[7:0]),
-    .flush_ready(tp_flush_ready[7:0]),
-    .flush_data(tp_flush_data[119:0]),
+    .upd_valid(part_upd_valid[7:0]),
+    .upd_ready(part_upd_ready[7:0]),
+    .upd_data(part_upd_data[127:0]),
+    .flush_valid(part_flush_valid[7:0]),
+    .flush_ready(part_flush_ready[7:0]),
+    .flush_data(part_flush_data[119:0]),
+    .flush_empty(part_flush_empty[7:0]),
     .spine_walk(part_walk[0]),
     .spine_drops(part_drops[15:0]),
     .hop_in(hop_left_out),
@@ -114,12 +145,13 @@ module kaikoura_pst (
   pst_partition u_part1 (
     .clk(clk),
     .rst_n(part_rst_n[1]),
-    .upd_valid(tp_upd_valid[15:8]),
-    .upd_ready(tp_upd_ready[15:8]),
-    .upd_data(tp_upd_data[255:128]),
-    .flush_valid(tp_flush_valid[15:8]),
-    .flush_ready(tp_flush_ready[15:8]),
-    .flush_data(tp_flush_data[239:120]),
+    .upd_valid(part_upd_valid[15:8]),
+    .upd_ready(part_upd_ready[15:8]),
+    .upd_data(part_upd_data[255:128]),
+    .flush_valid(part_flush_valid[15:8]),
+    .flush_ready(part_flush_ready[15:8]),
+    .flush_data(part_flush_data[239:120]),
+    .flush_empty(part_flush_empty[15:8]),
     .spine_walk(part_walk[1]),
     .spine_drops(part_drops[31:16]),
     .hop_in(hop_out[0]),
@@ -132,12 +164,13 @@ module kaikoura_pst (
   pst_partition u_part2 (
     .clk(clk),
     .rst_n(part_rst_n[2]),
-    .upd_valid(tp_upd_valid[23:16]),
-    .upd_ready(tp_upd_ready[23:16]),
-    .upd_data(tp_upd_data[383:256]),
-    .flush_valid(tp_flush_valid[23:16]),
-    .flush_ready(tp_flush_ready[23:16]),
-    .flush_data(tp_flush_data[359:240]),
+    .upd_valid(part_upd_valid[23:16]),
+    .upd_ready(part_upd_ready[23:16]),
+    .upd_data(part_upd_data[383:256]),
+    .flush_valid(part_flush_valid[23:16]),
+    .flush_ready(part_flush_ready[23:16]),
+    .flush_data(part_flush_data[359:240]),
+    .flush_empty(part_flush_empty[23:16]),
     .spine_walk(part_walk[2]),
     .spine_drops(part_drops[47:32]),
     .hop_in(hop_out[1]),
@@ -150,12 +183,13 @@ module kaikoura_pst (
   pst_partition u_part3 (
     .clk(clk),
     .rst_n(part_rst_n[3]),
-    .upd_valid(tp_upd_valid[31:24]),
-    .upd_ready(tp_upd_ready[31:24]),
-    .upd_data(tp_upd_data[511:384]),
-    .flush_valid(tp_flush_valid[31:24]),
-    .flush_ready(tp_flush_ready[31:24]),
-    .flush_data(tp_flush_data[479:360]),
+    .upd_valid(part_upd_valid[31:24]),
+    .upd_ready(part_upd_ready[31:24]),
+    .upd_data(part_upd_data[511:384]),
+    .flush_valid(part_flush_valid[31:24]),
+    .flush_ready(part_flush_ready[31:24]),
+    .flush_data(part_flush_data[479:360]),
+    .flush_empty(part_flush_empty[31:24]),
     .spine_walk(part_walk[3]),
     .spine_drops(part_drops[63:48]),
     .hop_in(hop_out[2]),
@@ -169,12 +203,13 @@ module kaikoura_pst (
   pst_partition u_part4 (
     .clk(clk),
     .rst_n(part_rst_n[4]),
-    .upd_valid(tp_upd_valid[39:32]),
-    .upd_ready(tp_upd_ready[39:32]),
-    .upd_data(tp_upd_data[639:512]),
-    .flush_valid(tp_flush_valid[39:32]),
-    .flush_ready(tp_flush_ready[39:32]),
-    .flush_data(tp_flush_data[599:480]),
+    .upd_valid(part_upd_valid[39:32]),
+    .upd_ready(part_upd_ready[39:32]),
+    .upd_data(part_upd_data[639:512]),
+    .flush_valid(part_flush_valid[39:32]),
+    .flush_ready(part_flush_ready[39:32]),
+    .flush_data(part_flush_data[599:480]),
+    .flush_empty(part_flush_empty[39:32]),
     .spine_walk(part_walk[4]),
     .spine_drops(part_drops[79:64]),
     .hop_in(hop_right_out),
@@ -187,12 +222,13 @@ module kaikoura_pst (
   pst_partition u_part5 (
     .clk(clk),
     .rst_n(part_rst_n[5]),
-    .upd_valid(tp_upd_valid[47:40]),
-    .upd_ready(tp_upd_ready[47:40]),
-    .upd_data(tp_upd_data[767:640]),
-    .flush_valid(tp_flush_valid[47:40]),
-    .flush_ready(tp_flush_ready[47:40]),
-    .flush_data(tp_flush_data[719:600]),
+    .upd_valid(part_upd_valid[47:40]),
+    .upd_ready(part_upd_ready[47:40]),
+    .upd_data(part_upd_data[767:640]),
+    .flush_valid(part_flush_valid[47:40]),
+    .flush_ready(part_flush_ready[47:40]),
+    .flush_data(part_flush_data[719:600]),
+    .flush_empty(part_flush_empty[47:40]),
     .spine_walk(part_walk[5]),
     .spine_drops(part_drops[95:80]),
     .hop_in(hop_out[4]),
@@ -205,12 +241,13 @@ module kaikoura_pst (
   pst_partition u_part6 (
     .clk(clk),
     .rst_n(part_rst_n[6]),
-    .upd_valid(tp_upd_valid[55:48]),
-    .upd_ready(tp_upd_ready[55:48]),
-    .upd_data(tp_upd_data[895:768]),
-    .flush_valid(tp_flush_valid[55:48]),
-    .flush_ready(tp_flush_ready[55:48]),
-    .flush_data(tp_flush_data[839:720]),
+    .upd_valid(part_upd_valid[55:48]),
+    .upd_ready(part_upd_ready[55:48]),
+    .upd_data(part_upd_data[895:768]),
+    .flush_valid(part_flush_valid[55:48]),
+    .flush_ready(part_flush_ready[55:48]),
+    .flush_data(part_flush_data[839:720]),
+    .flush_empty(part_flush_empty[55:48]),
     .spine_walk(part_walk[6]),
     .spine_drops(part_drops[111:96]),
     .hop_in(hop_out[5]),
@@ -223,12 +260,13 @@ module kaikoura_pst (
   pst_partition u_part7 (
     .clk(clk),
     .rst_n(part_rst_n[7]),
-    .upd_valid(tp_upd_valid[63:56]),
-    .upd_ready(tp_upd_ready[63:56]),
-    .upd_data(tp_upd_data[1023:896]),
-    .flush_valid(tp_flush_valid[63:56]),
-    .flush_ready(tp_flush_ready[63:56]),
-    .flush_data(tp_flush_data[959:840]),
+    .upd_valid(part_upd_valid[63:56]),
+    .upd_ready(part_upd_ready[63:56]),
+    .upd_data(part_upd_data[1023:896]),
+    .flush_valid(part_flush_valid[63:56]),
+    .flush_ready(part_flush_ready[63:56]),
+    .flush_data(part_flush_data[959:840]),
+    .flush_empty(part_flush_empty[63:56]),
     .spine_walk(part_walk[7]),
     .spine_drops(part_drops[127:112]),
     .hop_in(hop_out[6]),

@@ -26,6 +26,7 @@ module pst_bank
   input  logic [WORD_BITS-1:0]   read_data_b,
 
   input  logic                   walk,
+  input  logic                   slice_empty,
   output logic                   done,
   output logic                   drop,
   output logic                   flush_fire
@@ -210,7 +211,7 @@ module pst_bank
   // bank clock gate
   assign bank_enable = ~rst_n | init_q | port_valid_q | write_busy | walk | walk_q | scrub_any_q
                      | read_valid_q | read2_valid_q | read3_valid_q | pick_valid_q
-                     | (holdoff_q != '0) | skid_fire;
+                     | (holdoff_q != '0) | skid_fire | ~slice_empty;
 
   pst_clock_gate u_clock_gate (
     .clk       (clk),
@@ -256,7 +257,7 @@ module pst_bank
   assign summary_any = |summary_q;
   assign pending_any = |pending_q;
   assign pipes_empty = ~read_valid_q & ~read2_valid_q & ~read3_valid_q & ~queue_any & ~current_held_q;
-  assign pass_restart = walk_q & ~pass_active_q & ~restart_q & summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~skid_fire & (holdoff_q == '0);
+  assign pass_restart = walk_q & ~pass_active_q & ~restart_q & summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~skid_fire & slice_empty & (holdoff_q == '0);
   assign pass_end = pass_active_q & ~pending_any & pipes_empty & ~port_pends;
 
   always_ff @(posedge bank_clk) begin
@@ -270,7 +271,7 @@ module pst_bank
       walk_q <= walk;
       restart_q <= walk & pass_restart;
       pass_active_q <= walk & (walk_start | restart_q | (pass_active_q & ~pass_end));
-      done_q <= walk & walk_q & ~summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~port_sets_dirty & ~init_q;
+      done_q <= walk & walk_q & ~summary_any & pipes_empty & ~pick_valid_q & ~skid_busy & ~skid_fire & slice_empty & ~port_sets_dirty & ~init_q;
       scrub_any_q <= |marks_q;
     end
   end
@@ -284,11 +285,11 @@ module pst_bank
     end
   end
 
-  // a flush handshake restarts the hold-off
+  // the hold-off restarts at a flush handshake and until the slice is empty
   always_ff @(posedge bank_clk) begin
     if (!rst_n) begin
       holdoff_q <= '0;
-    end else if (skid_fire) begin
+    end else if (skid_fire | ~slice_empty) begin
       holdoff_q <= 7'(HOLDOFF);
     end else if (holdoff_q != '0) begin
       holdoff_q <= holdoff_q - 1'b1;

@@ -11,6 +11,7 @@ module pst_partition
   output logic [PIPES-1:0]              flush_valid,
   input  logic [PIPES-1:0]              flush_ready,
   output logic [PIPES*FLUSH_BITS-1:0]   flush_data,
+  input  logic [PIPES-1:0]              flush_empty,
 
   input  logic                          spine_walk,
   output logic [DROP_BITS-1:0]          spine_drops,
@@ -37,6 +38,7 @@ module pst_partition
   logic                       rst_stage1_q;
   logic                       rst_stage2_q;
   logic                       walk_q;
+  logic [PIPES-1:0]           flush_empty_q;
   logic [BANK_COUNT-1:0]      bank_done;
   logic [BANK_COUNT-1:0]      bank_drop;
   logic [BANK_COUNT-1:0]      bank_fire;
@@ -63,6 +65,15 @@ module pst_partition
       walk_q <= 1'b0;
     end else begin
       walk_q <= spine_walk;
+    end
+  end
+
+  // slice state, seen a cycle late
+  always_ff @(posedge clk) begin
+    if (!rst_stage2_q) begin
+      flush_empty_q <= '1;
+    end else begin
+      flush_empty_q <= flush_empty;
     end
   end
 
@@ -98,6 +109,7 @@ module pst_partition
       .read_data_a  (read_data[0]),
       .read_data_b  (read_data[1]),
       .walk         (walk_q),
+      .slice_empty  (flush_empty_q[p]),
       .done         (bank_done[p]),
       .drop         (bank_drop[p]),
       .flush_fire   (bank_fire[p])

@@ -27,6 +27,7 @@ package pst_pkg;
   localparam int PAIR_BITS = PAIR_SETS * WAYS;
   localparam int QUEUE_DEPTH = 3;
   localparam int HOLDOFF = 64;
+  localparam int WALK_REST = 130;
 
   // port words
   localparam int UPDATE_BITS = 16;

@@ -46,6 +46,8 @@ module pst_sequencer (
   logic        final_q;
   logic        walk_q;
   logic        walk_d;
+  logic        walk_want;
+  logic [7:0]  rest_q;
   logic        running_q;
   logic        done_q;
   logic [4:0]  hold_left_q;
@@ -196,7 +198,22 @@ module pst_sequencer (
   end
 
   // the walk command stays high from LLC_WALK to DONE, and for a software walk outside DONE
-  assign walk_d = (state_d == LLC_WALK) | (state_d == DRAM_DRAIN) | (sw_walk & (state_d != DONE));
+  assign walk_want = (state_d == LLC_WALK) | (state_d == DRAM_DRAIN) | (sw_walk & (state_d != DONE))
+                   | (walk_q & (state_d == CORE_FLUSH));
+
+  // After a fall the walk command rests, so that the scrub clears every mark
+  // before the next walk freezes them.
+  assign walk_d = walk_want & (walk_q | (rest_q == '0));
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      rest_q <= '0;
+    end else if (walk_q & ~walk_d) begin
+      rest_q <= 8'(pst_pkg::WALK_REST);
+    end else if (rest_q != '0) begin
+      rest_q <= rest_q - 1'b1;
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

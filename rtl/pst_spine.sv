@@ -33,6 +33,7 @@ module pst_spine (
   output logic [1:0]   s_axi_rresp,
 
   output logic [7:0]   part_rst_n,
+  output logic [1:0]   stage_rst_n,
   output logic [7:0]   part_walk,
   input  logic [127:0] part_drops,
   output logic [31:0]  hop_left_out,
@@ -75,6 +76,7 @@ module pst_spine (
 
   logic [7:0]   walk_repeat_q;
   logic [7:0]   reset_repeat_q;
+  logic [1:0]   stage_reset_repeat_q;
   logic [31:0]  hop_left_q;
   logic [31:0]  hop_right_q;
   logic [30:0]  flush_left_q;
@@ -162,14 +164,17 @@ module pst_spine (
 
   assign pf_miss = miss;
 
-  // repeaters, one of each near every partition's inner edge
+  // repeaters, one of each near every partition's inner edge, and one reset
+  // for each side's tag-pipe slices
   always_ff @(posedge clk) begin
     walk_repeat_q <= {8{walk}};
     reset_repeat_q <= {8{core_rst_n}};
+    stage_reset_repeat_q <= {2{core_rst_n}};
   end
 
   assign part_walk = walk_repeat_q;
   assign part_rst_n = reset_repeat_q;
+  assign stage_rst_n = stage_reset_repeat_q;
 
   // hop chains, the token enters with each column's walk command
   assign hop_left_out = {walk_repeat_q[0], 31'd0};
