@@ -100,3 +100,43 @@ Each is now a rule of the specification.
      - Handled in the specification (Walk and drain, Limits, deadline and DONE). Covered by the review_sequence run.
    * - A walk search that picks a pair whose read is in flight, or whose order changes as marks change during the walk.
      - Handled in the specification (Walk passes). The review_walk run found the first flush at cycle 12 with four pairs cleaned just after the marks were frozen; the walk now ranks pairs marked since the freeze behind the set, unmarked ones, and the run passes with its worst first flush at cycle 9.
+
+Review of the tag-pipe slices
+-----------------------------
+
+The tag-pipe slices at the die edge (Tag-pipe slices in :doc:`plan`) change the architecture after the first full layout, so they were reviewed in the same way, against the requirements, the plan with the slices, the specification and the run records.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 36 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - DR-14
+     - serious
+     - A software walk is in its hold-off with pairs 0 to 2 cleaned and marked and pair 3 dirty. Software drops and raises the walk command within two cycles, so the scrub reads nothing, and the walk reads pairs 0, 1 and 2 before pair 3. Pair 3's flush reaches the partition's flush register at cycle 11 and the die pins at 12. Without the slice the same case fails with four such pairs.
+     - The walk command stays high from its rise to DONE outside IDLE, and after a fall stays low for ``WALK_REST`` (130) cycles, so the scrub clears every mark. The margin is two clean marked pairs at the pins.
+     - review_walk run (walk command dropped and raised with marked clean pairs ahead of a dirty one), first flush at the die pins on every port
+   * - DR-15
+     - serious
+     - With every strip register on one leaf as early as the skew limit allows (about 340 ps at SS against a mean near 430 ps), ``tp_flush_data`` launches about 100 ps early and misses the outputs' minimum of 0 on 1,088 outputs, which brings the top's hold padding back. The strips also hold most of the top's registers and would move the reference of every spine port budget by 48 to 76 ps.
+     - Capturing registers on an early leaf, launching registers at or after the reference, balanced so that the strips' mean equals the partitions'. The early offset is carried in the partition's tag-pipe input hold margin.
+     - flat timing and the top's sign-off timing at SS and FF on every ``tp_`` and spine port, the hold-buffer share at the top
+   * - DR-16
+     - minor
+     - The hold-off restarts at the partition's handshake. A flush that waits 30 cycles in the slice behind a low ``tp_flush_ready`` is answered 40 cycles after its pin handshake, later than the hold-off, so the pass reads the pair again and flushes the line a second time.
+     - A registered ``flush_empty`` from each flush slice. The hold-off restarts when the slice empties, and a pass restarts only with it empty.
+     - review_walk run (sparse bank with ``tp_flush_ready`` held low, repeated flushes counted), bank pipeline model check
+   * - DR-17
+     - minor
+     - A repeated flush waits in the slice while the first clean update clears its summary bit. The bank and its column finish, the sequence reaches DONE, and ``tp_flush_valid`` stays high with the walk command low.
+     - A bank is done only with its slice empty.
+     - warning run with ``tp_flush_ready`` low at the end of the walk, message model check
+   * - DR-18
+     - minor
+     - The pick register and skid buffer keep a flush that was offered when the walk command fell, and the slice adds two more entries, so up to five stale flushes stay offered with the walk command low. This predates the slices.
+     - The interface states the exception: held flushes stay offered until taken, at most five a pipe, and no new flush is picked.
+     - review_walk run (walk command dropped with flushes held at a port that is not ready)
