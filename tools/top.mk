@@ -1,7 +1,7 @@
 # top level: the spine, with the partition as a black box by its views
 TOP_SOURCES ?= $(RTL_PACKAGES) $(addprefix rtl/,pst_clock_gate.sv pst_sync.sv pst_reset_sync.sv \
 	pst_clock_divider.sv pst_phase_timer.sv pst_deadline_timer.sv pst_sequencer.sv pst_axi_regs.sv \
-	pst_spine.sv kaikoura_pst.sv)
+	pst_spine.sv pst_flush_skid.sv pst_tag_stage.sv kaikoura_pst.sv)
 TOP_SDC         ?= constraints/kaikoura_pst.sdc
 TOP_LAYOUT_SDC  ?= flow/kaikoura_pst/layout.sdc
 PARTITION_VIEWS ?= build/flow/pst_partition/views
