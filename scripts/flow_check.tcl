@@ -36,6 +36,23 @@ proc judge {name pass figure row} {
 source [file join [file dirname [info script]] pending_rows.tcl]
 set pending [pending_rows $::env(CHECK_PENDING)]
 
+# parasitics
+# They come before the constraints, as in sign-off's sessions, so that the
+# port budgets count from the mean clock arrival on the layout's wires. The
+# extraction reaches the timer through its SPEF, read for each corner.
+source $::env(LAYER_PARASITICS_FILE)
+if {$routed} {
+  set spef $::env(RESULTS_DIR)/${stage}_check.spef
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+  file delete $spef
+} else {
+  estimate_parasitics -placement
+}
+
 # constraints
 # Every warning while the SDC is read counts, because an object that is not
 # found only warns and the constraint is then dropped.
@@ -52,12 +69,6 @@ item constraints [expr {[llength $sdc_faults] == 0}] "[llength $sdc_faults] obje
 
 if {[string index $stage 0] >= 4} {
   set_propagated_clock [all_clocks]
-}
-source $::env(LAYER_PARASITICS_FILE)
-if {$routed} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-} else {
-  estimate_parasitics -placement
 }
 
 # macros
