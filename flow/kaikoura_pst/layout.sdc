@@ -14,3 +14,37 @@ set shift_ends [concat [get_pins */SI] [get_pins u_part*/scan_in] [get_ports sca
 set_input_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_in]
 set_output_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_out]
 set_max_delay $shift_period -to $shift_ends
+
+# outputs against a register's clock pin
+# For an output timed against a register's clock pin, the router's timer
+# takes that pin's early clock arrival for setup and its late one for hold,
+# with credit for the clock path that the pin shares with the launch;
+# sign-off's timer takes the late arrival for setup and the early one for
+# hold, with no credit. The flow's maximum on these outputs is lowered and
+# its minimum raised by the difference, which is the reference pin's spread
+# less the spread at the H-tree root, at the corner where each check binds
+# (setup at the slow, hold at the fast), so that the flow's repairs and
+# checks read them as sign-off does. Before the tree there is no reference
+# pin.
+if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside] > 2} {
+    proc clock_spread {pin scene} {
+        with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+        if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+            error "layout.sdc: no clock arrival at [get_full_name $pin] in $scene"
+        }
+        expr {$late - $early}
+    }
+    # a session with one corner takes both from it
+    set scenes [lmap scene [sta::scenes] {$scene name}]
+    set slow [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
+    set fast [expr {"fast" in $scenes ? "fast" : [lindex $scenes 0]}]
+    set reference [lindex $outside end]
+    set root [get_pins htree_root/Y]
+    set setup_shift [expr {[clock_spread $reference $slow] - [clock_spread $root $slow]}]
+    set hold_shift [expr {[clock_spread $reference $fast] - [clock_spread $root $fast]}]
+    foreach {ports share} [list $tag_outputs 0.65 [get_ports core_flush_req] 0.55 \
+                               [get_ports dram_drain_req] 0.50 $status_outputs 0.50] {
+        set_output_delay {*}$outside -max [expr {$share * 714 - $setup_shift}] $ports
+        set_output_delay {*}$outside -min $hold_shift $ports
+    }
+}
