@@ -7,37 +7,32 @@ set die_south [expr {[$die yMin] / double($dbu)}]
 set die_north [expr {[$die yMax] / double($dbu)}]
 set centre [expr {($die_west + $die_east) / 2}]
 
-# partition pin behind a port, through at most one buffer
-proc partition_pin {bterm} {
-  set net [$bterm getNet]
-  if {$net eq "NULL"} { return "" }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {[[$inst getMaster] getName] eq "pst_partition"} { return $iterm }
+# partition pin of a tag-pipe port
+# Pipe n is served by bank n mod 8 of partition n / 8, through its slice; the
+# port stands at the height of the partition pin of the same signal.
+proc partition_pin {name} {
+  if {![regexp {^tp_(upd|flush)_(valid|ready|data)\[(\d+)\]$} $name -> kind signal index]} {
+    return ""
   }
-  foreach iterm [$net getITerms] {
-    set inst [$iterm getInst]
-    if {![[$inst getMaster] isCore]} continue
-    foreach other [$inst getITerms] {
-      if {$other eq $iterm || [$other isInputSignal] == [$iterm isInputSignal]} continue
-      set next [$other getNet]
-      if {$next eq "NULL"} continue
-      foreach far [$next getITerms] {
-        if {[[[$far getInst] getMaster] getName] eq "pst_partition"} { return $far }
-      }
-    }
+  set width [expr {$signal ne "data" ? 1 : ($kind eq "upd" ? 16 : 15)}]
+  set pipe [expr {$index / $width}]
+  set bit [expr {$index % $width + ($pipe % 8) * $width}]
+  set inst [[ord::get_db_block] findInst u_part[expr {$pipe / 8}]]
+  if {$inst eq "NULL"} {
+    return ""
   }
-  return ""
+  set iterm [$inst findITerm "${kind}_$signal\[$bit\]"]
+  expr {$iterm eq "NULL" ? "" : $iterm}
 }
 
 # tag-pipe ports
-# Each port sits at the height of the partition pin that it feeds, on that
-# pin's layer, so that its buffer and wire run straight along the row.
+# Each port faces the partition pin of its signal, on that pin's layer, so
+# that its slice stands in the strip between the two.
 set unplaced {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
   if {![string match tp_* $name]} continue
-  set iterm [partition_pin $bterm]
+  set iterm [partition_pin $name]
   if {$iterm eq ""} {
     lappend unplaced $name
     continue
@@ -49,7 +44,7 @@ foreach bterm [$block getBTerms] {
   place_pin -pin_name $name -layer $layer -location [list $x [expr {$y / double($dbu)}]] -force_to_die_boundary
 }
 if {[llength $unplaced]} {
-  error "tag-pipe ports that reach no partition pin: [lrange $unplaced 0 9]"
+  error "tag-pipe ports without a partition pin: [lrange $unplaced 0 9]"
 }
 
 # clock

@@ -4,9 +4,27 @@ set core [$block getCoreArea]
 set reach [expr {round(40.0 * $dbu)}]
 set inset [expr {round(3.0 * $dbu)}]
 
+# hop registers
+# Their regions only steer global placement to the column ends. They go
+# before any repair, because a buffer that the repair puts on a register's
+# net joins its group, and one held at the column end turned the token's
+# wire to the sequencer back on itself.
+foreach name {hop_left hop_right} {
+  set region [$block findRegion $name]
+  if {$region eq "NULL"} continue
+  foreach group [$region getGroups] {
+    foreach inst [$group getInsts] {
+      $group removeInst $inst
+    }
+    odb::dbGroup_destroy $group
+  }
+  odb::dbRegion_destroy $region
+}
+
 # output port registers
-# A register that misses the budget of the output ports that it drives, while
-# its input has time to spare, is moved to its ports. The placement's
+# A spine register that misses the budget of the output ports that it
+# drives, while its input has time to spare, is moved to its ports. The
+# slices' registers keep to their regions beside their pins. The placement's
 # repeaters between them go, and the inverters move with it, so that the
 # repair that follows buffers the new wire.
 estimate_parasitics -placement
@@ -34,7 +52,7 @@ foreach bterm [$block getBTerms] {
     lappend path $inst
     set net [[lindex $inputs 0] getNet]
   }
-  if {$driver eq ""} continue
+  if {$driver eq "" || [string match g_stage* [$driver getName]]} continue
   set output_slack [pin_slack [$driver getName]/QN]
   set input_slack [pin_slack [$driver getName]/D]
   if {$output_slack >= 0 || $input_slack - $output_slack < 100} continue
