@@ -87,7 +87,7 @@ reason = "the scan flops, the chains and their lockup latches are inserted in la
 [[allow]]
 what = "latch"
 names = ["scan_lockup*"]
-reason = "the spine's part of chain 0 ends in a lockup latch open on the low phase, so partition 0 on another clock tap takes it without a hold race"
+reason = "the top's part of each chain (a strip and half of the spine) ends in a lockup latch open on the low phase, so whatever samples scan_out takes it without a hold race"
 
 # the feed points on M9 follow the die and its bump pitch of 50 um, and are entered with the floorplan
 [power]
