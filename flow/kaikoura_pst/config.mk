@@ -55,7 +55,10 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 # placement
+# The slices and the spine's hop registers are placed in regions of their
+# own, found by name.
 export PLACE_DENSITY_LB_ADDON = 0.10
+export PRE_GLOBAL_PLACE_TCL   = $(FLOW_SCRIPTS)/top_regions.tcl
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_SCRIPTS)/top_scan_stitch.tcl
 export PRE_RESIZE_TCL         = $(FLOW_SCRIPTS)/top_port_registers.tcl
 export POST_RESIZE_TCL        = $(FLOW_SCRIPTS)/top_place_repair.tcl
@@ -72,6 +75,21 @@ export HTREE_FEED_SPACING      = 210
 export HTREE_FEED_OFFSET       = 4
 export HTREE_SINK_SLEW         = 50
 export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_SL
+export HTREE_STRIP_SPACING     = 100
+# The strips' early leaf takes the registers of the update slice's two
+# entries, which capture the die pins; every other slice register is on
+# the late leaf, which launches the tag-pipe outputs and comes this many ps
+# after the early one at the fast corner. Both stand about half of it from
+# the strips' mean.
+export TOP_EARLY_LEAF          = upd_capture_ upd_held_
+export TOP_STRIP_LEAF_OFFSET   = 52
+export TOP_STRIP_LEAD          = 31
+# padding of the ready pins' short legs: the cell, its delay at FF and SS
+# in ps, and the setup slack that the padded legs keep
+export TOP_PAD_CELL            = BUFx2_ASAP7_75t_R
+export TOP_PAD_CELL_FAST       = 11
+export TOP_PAD_CELL_SLOW       = 19
+export TOP_PAD_SETUP_KEEP      = 10
 export PRE_CTS_TCL             = $(FLOW_SCRIPTS)/htree.tcl
 # The trunks, the spine's tree and its clock gates are built in SLVT, as in
 # the partition, to keep insertion and its on-chip variation down.

@@ -54,12 +54,28 @@ set centre_y [expr {([lindex $rows 0] + [lindex $rows 3]) / 2}]
 set halves [list [expr {([lindex $rows 0] + [lindex $rows 1]) / 2}] \
                  [expr {([lindex $rows 2] + [lindex $rows 3]) / 2}]]
 
-# sinks that stay with the spine
+# sinks of the spine and of the strips
+# A slice register joins the strip of its partition's side in its row. Those
+# of the update slice's two entries, which capture the die pins, go on the
+# early leaf (TOP_EARLY_LEAF names them), the rest on the late one.
 set spine_sinks {}
+set strip_sinks {}
+set early_pattern "^([join $::env(TOP_EARLY_LEAF) |])"
 foreach iterm [$clock_net getITerms] {
-  if {[[[$iterm getInst] getMaster] getName] ne "pst_partition" && [$iterm isInputSignal]} {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] getName] eq "pst_partition" || ![$iterm isInputSignal]} continue
+  set name [string map {\\ {}} [$inst getName]]
+  if {[regexp {^g_stage\[(\d+)\]\.u_stage\.(.*)$} $name -> pipe register]} {
+    set side [expr {$pipe / 32 == 0 ? "west" : "east"}]
+    set row [expr {($pipe / 8) % 4}]
+    set leaf [expr {[regexp $early_pattern $register] ? "early" : "late"}]
+    dict lappend strip_sinks [list $side $row $leaf] $iterm
+  } else {
     lappend spine_sinks $iterm
   }
+}
+if {[dict size $strip_sinks] != 16} {
+  error "expected slice registers on both leaves of eight strip branches, found [dict size $strip_sinks] leaves"
 }
 
 # feed from the port to the root
@@ -96,7 +112,7 @@ for {set step 1} {$step < $segments} {incr step} {
   set feed [add_buffer htree_feed_[expr {$step + 1}] $trunk_master $x $y $feed]
   lappend feed_nets $feed
 }
-foreach iterm [concat $spine_sinks [lmap entry [dict values $pins] {lindex $entry 0}]] {
+foreach iterm [concat $spine_sinks {*}[dict values $strip_sinks] [lmap entry [dict values $pins] {lindex $entry 0}]] {
   $iterm disconnect
 }
 
@@ -122,6 +138,57 @@ dict for {index entry} $pins {
     [lindex $row_nets [expr {$index % 4}]]]
   $iterm connect $net
   lappend tap_nets $net
+}
+
+# strip branches
+# Each half buffer, which stands at the height of the row channel between
+# its two rows, feeds a branch for each of them to each strip: along the
+# channel, since the partitions block M6 and
+# below, and then up or down the strip to the row's middle, where the
+# branch root drives the early and the late leaf. Every row's branch has
+# the same shape. Repeaters at most HTREE_STRIP_SPACING apart keep the
+# branch's delay in cells, as the partitions' trees are, so that the two
+# scale alike between corners; with a few long wires the strips came 20 ps
+# later than the partitions at FF when level at SS. The delays in front of
+# the late leaf and of the branch root are set after the clock tree step.
+proc leg {name x0 y0 x1 y1 input} {
+  set length [expr {abs($x1 - $x0) + abs($y1 - $y0)}]
+  set count [expr {max(1, int(ceil($length / $::env(HTREE_STRIP_SPACING))))}]
+  set net $input
+  set nets {}
+  for {set step 1} {$step <= $count} {incr step} {
+    set x [expr {$x0 + ($x1 - $x0) * $step / $count}]
+    set y [expr {$y0 + ($y1 - $y0) * $step / $count}]
+    set suffix [expr {$step == $count ? "" : "_$step"}]
+    set net [add_buffer $name$suffix [[ord::get_db] findMaster $::env(HTREE_TRUNK_CELL)] $x $y $net]
+    lappend nets $net
+  }
+  return $nets
+}
+set strip_nets {}
+set leaf_nets {}
+for {set row 0} {$row < 4} {incr row} {
+  set row_y [lindex $rows $row]
+  set channel_y [lindex $halves [expr {$row / 2}]]
+  foreach side {west east} partition [list u_part$row u_part[expr {$row + 4}]] {
+    set outline [[$block findInst $partition] getBBox]
+    if {$side eq "west"} {
+      set strip_x [expr {($core_west + [microns [$outline xMin]]) / 2}]
+    } else {
+      set strip_x [expr {($core_east + [microns [$outline xMax]]) / 2}]
+    }
+    set channel [leg htree_strip_${side}_${row}_channel $centre_x $channel_y $strip_x $channel_y \
+      [lindex $half_nets [expr {$row / 2}]]]
+    set climb [leg htree_strip_${side}_${row}_root $strip_x $channel_y $strip_x $row_y [lindex $channel end]]
+    lappend strip_nets {*}$channel {*}$climb
+    foreach leaf {early late} offset {1.08 -1.08} {
+      set net [add_buffer htree_strip_${side}_${row}_$leaf $tap_master $strip_x [expr {$row_y + $offset}] [lindex $climb end]]
+      foreach iterm [dict get $strip_sinks [list $side $row $leaf]] {
+        $iterm connect $net
+      }
+      lappend leaf_nets $net
+    }
+  }
 }
 
 # spine branch
@@ -150,8 +217,9 @@ foreach iterm $spine_sinks {
 }
 
 # routing
-# Trunks run on M6 and M7, and wires of one level are held to one length.
-set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets] {$net getName}]
+# Trunks and strip branches run on M6 and M7, and wires of one level are
+# held to one length.
+set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets $strip_nets] {$net getName}]
 source [file join [file dirname [info script]] .. .. tools htree_routing.tcl]
 set_dont_touch [get_cells htree_*]
 
@@ -163,7 +231,8 @@ foreach iterm $spine_sinks {
   if {![string match ICG* [[$inst getMaster] getName]]} continue
   lappend gated [[$inst findITerm GCLK] getNet]
 }
-set ::env(CTS_ARGS) [list -clk_nets [lmap net [concat [list $spine_net] $gated] {$net getName}] \
-  -repair_clock_nets -max_sink_slew $::env(HTREE_SINK_SLEW)]
-puts [format "H-tree: root at %.2f %.2f, %d feed repeaters, %d spine sinks, trees below %s" \
-  $centre_x $centre_y [llength $feed_nets] [llength $spine_sinks] [lindex $::env(CTS_ARGS) 1]]
+set ::env(CTS_ARGS) [list -clk_nets [lmap net [concat [list $spine_net] $gated $leaf_nets] {$net getName}] \
+  -repair_clock_nets -max_sink_slew $::env(HTREE_SINK_SLEW) -buf_list $::env(CTS_BUF_LIST)]
+puts [format "H-tree: root at %.2f %.2f, %d feed repeaters, %d spine sinks, %d strip sinks, trees below %s" \
+  $centre_x $centre_y [llength $feed_nets] [llength $spine_sinks] [llength [concat {*}[dict values $strip_sinks]]] \
+  [lindex $::env(CTS_ARGS) 1]]

@@ -1,62 +1,232 @@
 # constraints against the built tree
-# Port budgets now count from the spine registers' mean clock arrival.
+# Port budgets now count from the top registers' mean clock arrival.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-proc slow_arrival {pin} {
-  with_output_to_variable text {report_arrival -scene slow -digits 3 $pin}
+# clk's arrival at a pin, midway between early and late; empty where
+# another clock or edge comes
+proc arrival {pin scene} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
   if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
-    error "no clock arrival at $pin"
+    return ""
   }
   expr {($early + $late) / 2}
 }
 
-# spine branch delay
-# Repeaters go in front of the spine branch and the divider's gate until
-# the registers' mean arrival at the slow corner comes within half a
-# repeater of the taps' mean plus the partition's own tree.
-set block [ord::get_db_block]
-set taps [lmap index {0 1 2 3 4 5 6 7} {slow_arrival u_part$index/clk}]
-set target [expr {[tcl::mathop::+ {*}$taps] / 8.0 + $::env(TOP_PARTITION_INSERTION)}]
-set branch [$block findInst htree_spine]
-set delay_master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
-set step 20.0
-set added 0
-set mean [mean_clock_arrival clk slow]
-unset_dont_touch [get_cells htree_spine]
-while {$target - $mean > $step / 2} {
-  if {$added == 60} {
-    puts [format "WARNING: spine branch still %.1f ps early after %d repeaters" [expr {$target - $mean}] $added]
-    break
-  }
-  set input [$branch findITerm A]
-  set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
-  set upstream [$input getNet]
-  set name htree_delay_$added
-  set repeater [odb::dbInst_create $block $delay_master $name]
-  lassign [$branch getLocation] x y
+proc mean_arrival {pins scene} {
+  set values [lmap pin $pins {arrival $pin $scene}]
+  expr {[tcl::mathop::+ {*}$values] / [llength $values]}
+}
+
+# a delay cell ahead of a branch buffer, in its place
+proc insert_delay {buffer name} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
+  set input [$buffer findITerm A]
+  set repeater [odb::dbInst_create $block $master $name]
+  lassign [$buffer getLocation] x y
   $repeater setLocation $x $y
   $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $upstream
+  [$repeater findITerm A] connect [$input getNet]
   set link [odb::dbNet_create $block ${name}_net]
   $link setSigType CLOCK
   [$repeater findITerm Y] connect $link
   $input disconnect
   $input connect $link
-  $gate_clock disconnect
-  $gate_clock connect $link
   set_dont_touch [get_cells $name]
   estimate_parasitics -placement
+  return $link
+}
+
+# register clock pins by branch
+set block [ord::get_db_block]
+set spine_pins {}
+set strip_pins {}
+set early_pattern "^([join $::env(TOP_EARLY_LEAF) |])"
+foreach pin [all_registers -clock_pins] {
+  set name [get_full_name $pin]
+  if {[string match u_part* $name] || [arrival $pin slow] eq ""} continue
+  if {[regexp {^g_stage\[(\d+)\]\.u_stage\.(.*)$} $name -> pipe register]} {
+    set side [expr {$pipe / 32 == 0 ? "west" : "east"}]
+    set leaf [expr {[regexp $early_pattern $register] ? "early" : "late"}]
+    dict lappend strip_pins [list $side [expr {($pipe / 8) % 4}] $leaf] $pin
+  } else {
+    lappend spine_pins $pin
+  }
+}
+
+# target
+# Every branch of the top aims at the taps' mean plus the partition's own
+# mean register arrival, at the slow corner.
+set taps [lmap index {0 1 2 3 4 5 6 7} {arrival [get_pins u_part$index/clk] slow}]
+set target [expr {[tcl::mathop::+ {*}$taps] / 8.0 + $::env(TOP_PARTITION_INSERTION)}]
+set limit 60
+
+# strip branches
+# Delay cells go ahead of the late leaf until it comes TOP_STRIP_LEAF_OFFSET
+# after the early leaf at the fast corner, within half a cell, and then
+# ahead of the branch root until the branch's mean at the slow corner
+# comes within half a cell of the target.
+foreach side {west east} {
+  for {set row 0} {$row < 4} {incr row} {
+    set prefix htree_strip_${side}_$row
+    set early [dict get $strip_pins [list $side $row early]]
+    set late [dict get $strip_pins [list $side $row late]]
+    set offset [expr {[mean_arrival $late fast] - [mean_arrival $early fast]}]
+    set step 12.0
+    set delays 0
+    set buffer [$block findInst ${prefix}_late]
+    unset_dont_touch [get_cells ${prefix}_late]
+    while {$::env(TOP_STRIP_LEAF_OFFSET) - $offset > $step / 2 && $delays < $limit} {
+      insert_delay $buffer ${prefix}_late_delay_$delays
+      set before $offset
+      set offset [expr {[mean_arrival $late fast] - [mean_arrival $early fast]}]
+      set step [expr {max(3.0, $offset - $before)}]
+      incr delays
+    }
+    set_dont_touch [get_cells ${prefix}_late]
+
+    set pins [concat $early $late]
+    set mean [mean_arrival $pins slow]
+    set aim [expr {$target - $::env(TOP_STRIP_LEAD)}]
+    set step 20.0
+    set added 0
+    set buffer [$block findInst ${prefix}_root]
+    unset_dont_touch [get_cells ${prefix}_root]
+    while {$aim - $mean > $step / 2 && $added < $limit} {
+      insert_delay $buffer ${prefix}_delay_$added
+      set before $mean
+      set mean [mean_arrival $pins slow]
+      set step [expr {max(5.0, $mean - $before)}]
+      incr added
+    }
+    set_dont_touch [get_cells ${prefix}_root]
+    puts [format "strip branch %s %d: %d late and %d common delay cells, late leaf %.1f ps after the early at FF, mean %.1f ps at SS, aim %.1f ps, early %.1f and late %.1f ps at FF" \
+      $side $row $delays $added $offset $mean $aim [mean_arrival $early fast] [mean_arrival $late fast]]
+    if {abs($aim - $mean) > $step / 2 || $::env(TOP_STRIP_LEAF_OFFSET) - $offset > 6.0} {
+      puts "WARNING: strip branch $side $row missed its aim"
+    }
+  }
+}
+
+# spine branch delay
+# Delay cells go in front of the spine branch and the divider's gate until
+# the spine registers' mean arrival at the slow corner comes within half a
+# cell of the target.
+set branch [$block findInst htree_spine]
+set step 20.0
+set added 0
+set mean [mean_arrival $spine_pins slow]
+unset_dont_touch [get_cells htree_spine]
+while {$target - $mean > $step / 2 && $added < $limit} {
+  set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
+  set link [insert_delay $branch htree_delay_$added]
+  $gate_clock disconnect
+  $gate_clock connect $link
+  estimate_parasitics -placement
   set before $mean
-  set mean [mean_clock_arrival clk slow]
+  set mean [mean_arrival $spine_pins slow]
   set step [expr {max(5.0, $mean - $before)}]
   incr added
 }
 set_dont_touch [get_cells htree_spine]
-puts [format "spine branch: %d repeaters, registers at %.1f ps, taps at %.1f ps, aim %.1f ps" \
-  $added $mean [expr {$target - $::env(TOP_PARTITION_INSERTION)}] $target]
+puts [format "spine branch: %d delay cells, registers at %.1f ps, taps at %.1f ps, aim %.1f ps; at FF registers %.1f ps, taps %.1f ps" \
+  $added $mean [expr {$target - $::env(TOP_PARTITION_INSERTION)}] $target [mean_arrival $spine_pins fast] \
+  [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3 4 5 6 7} {arrival [get_pins u_part$index/clk] fast}]] / 8.0}]]
+if {$target - $mean > $step / 2} {
+  puts "WARNING: spine branch still [format %.1f [expr {$target - $mean}]] ps early"
+}
+
+# the port budgets follow the branches
+read_sdc $::env(TOP_SDC)
+
+# ready padding
+# tp_flush_ready selects the flush slice's next head on the late leaf, so
+# its hold at FF is short by about the leaf's offset, while its setup at SS
+# goes through the select's inverted, buffered leg and has little to spare.
+# Padding at the registers, as the repair puts it, delays both. Instead, on
+# each net from the ready pin to the select gates, the loads whose paths
+# miss hold but keep setup get a chain of padding cells of their own, and
+# the others stay on the net, so that the chain delays only the short legs.
+set pad_master [[ord::get_db] findMaster $::env(TOP_PAD_CELL)]
+set hold_aim $::env(HOLD_SLACK_MARGIN)
+proc pin_slacks {iterm} {
+  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  list [get_property $pin slack_min] [get_property $pin slack_max]
+}
+proc pad_loads {net name loads cells} {
+  set block [ord::get_db_block]
+  set master [[ord::get_db] findMaster $::env(TOP_PAD_CELL)]
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL"} {
+    set driver [lindex $loads 0]
+  }
+  lassign [[$driver getInst] getLocation] x y
+  set upstream $net
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set pad [odb::dbInst_create $block $master ${name}_$cell]
+    $pad setLocation $x $y
+    $pad setPlacementStatus PLACED
+    [$pad findITerm A] connect $upstream
+    set upstream [odb::dbNet_create $block ${name}_${cell}_net]
+    [$pad findITerm Y] connect $upstream
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $upstream
+  }
+  set_dont_touch [get_cells ${name}_*]
+}
+set padded 0
+foreach bterm [$block getBTerms] {
+  if {![string match tp_flush_ready* [$bterm getName]]} continue
+  regexp {\[(\d+)\]} [$bterm getName] -> pipe
+  # the net between the pin and its port buffer stays as it is
+  set frontier {}
+  foreach iterm [[$bterm getNet] getITerms] {
+    set output [[$iterm getInst] getFirstOutput]
+    if {[$iterm isInputSignal] && $output ne "NULL"} {
+      lappend frontier [$output getNet]
+    }
+  }
+  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+    set next {}
+    foreach net $frontier {
+      set short {}
+      set worst_hold 1e30
+      set worst_setup 1e30
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} continue
+        lassign [pin_slacks $iterm] hold setup
+        if {$hold < $hold_aim && $setup > $::env(TOP_PAD_SETUP_KEEP) + $::env(TOP_PAD_CELL_SLOW)} {
+          lappend short $iterm
+          set worst_hold [expr {min($worst_hold, $hold)}]
+          set worst_setup [expr {min($worst_setup, $setup)}]
+        } elseif {$hold < $hold_aim} {
+          set output [$inst getFirstOutput]
+          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {![llength $short]} continue
+      # cells at the fast corner's delay; setup keeps TOP_PAD_SETUP_KEEP
+      set cells [expr {int(ceil(($hold_aim - $worst_hold) / $::env(TOP_PAD_CELL_FAST)))}]
+      set room [expr {int(floor(($worst_setup - $::env(TOP_PAD_SETUP_KEEP)) / $::env(TOP_PAD_CELL_SLOW)))}]
+      set cells [expr {min($cells, $room)}]
+      if {$cells < 1} continue
+      pad_loads $net ready_pad_${pipe}_$padded $short $cells
+      incr padded
+      estimate_parasitics -placement
+    }
+    set frontier $next
+  }
+}
+puts "ready padding: $padded chains on the tp_flush_ready nets"
 
 # timing repair against the tree
 repair_timing_helper
