@@ -35,9 +35,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside
         expr {$late - $early}
     }
     # a session with one corner takes both from it
-    set scenes [lmap scene [sta::scenes] {$scene name}]
-    set slow [expr {"slow" in $scenes ? "slow" : [lindex $scenes 0]}]
-    set fast [expr {"fast" in $scenes ? "fast" : [lindex $scenes 0]}]
+    proc corner_named {name} {
+        set names [lmap corner [sta::scenes] {$corner name}]
+        expr {$name in $names ? $name : [lindex $names 0]}
+    }
+    set slow [corner_named slow]
+    set fast [corner_named fast]
     set reference [lindex $outside end]
     set root [get_pins htree_root/Y]
     set setup_shift [expr {[clock_spread $reference $slow] - [clock_spread $root $slow]}]
