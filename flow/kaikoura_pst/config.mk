@@ -82,11 +82,11 @@ export HTREE_STRIP_SPACING     = 100
 # after the early one at the fast corner. Both stand about half of it from
 # the strips' mean.
 export TOP_EARLY_LEAF          = upd_capture_ upd_held_
-export TOP_STRIP_LEAF_OFFSET   = 52
-export TOP_STRIP_LEAD          = 31
-# padding of the ready pins' short legs: the cell, its delay at FF and SS
-# in ps, and the setup slack that the padded legs keep
-export TOP_PAD_CELL            = BUFx2_ASAP7_75t_R
+export TOP_STRIP_LEAF_OFFSET   = 46
+export TOP_STRIP_LEAD          = 20
+# padding ahead of fanouts: the cell, its delay at FF and SS in ps, and
+# the setup slack that the padded legs keep
+export TOP_PAD_CELL            = BUFx2_ASAP7_75t_SL
 export TOP_PAD_CELL_FAST       = 11
 export TOP_PAD_CELL_SLOW       = 19
 export TOP_PAD_SETUP_KEEP      = 10
@@ -97,5 +97,17 @@ export CTS_BUF_LIST            = BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_A
 export CLOCK_GATE_CELL         = ICGx1_ASAP7_75t_SL
 export SKIP_CTS_REPAIR_TIMING  = 1
 export POST_CTS_TCL            = $(FLOW_SCRIPTS)/top_post_cts.tcl
-export HOLD_SLACK_MARGIN       = 10
+export HOLD_SLACK_MARGIN       = 3
 export SETUP_SLACK_MARGIN      = 0
+
+# routing
+# Hold and setup are repaired again on the routed, extracted layout, where
+# the flow now reads them as sign-off does, so the margin after the tree
+# stays small. The repair after global routing is left out: on the route's
+# estimates it padded 4,300 slice inputs that the tree's repair had left
+# within 3 ps.
+export SKIP_INCREMENTAL_REPAIR = 1
+export PRE_FILLCELL_TCL    = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export ROUTED_REPAIR_SDC   = $(PROJECT_ROOT)/flow/kaikoura_pst/layout.sdc
+export ROUTED_HOLD_MARGIN  = 2
+export ROUTED_SETUP_MARGIN = 2

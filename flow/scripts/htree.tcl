@@ -220,7 +220,6 @@ foreach iterm $spine_sinks {
 # Trunks and strip branches run on M6 and M7, and wires of one level are
 # held to one length.
 set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets $strip_nets] {$net getName}]
-source [file join [file dirname [info script]] .. .. tools htree_routing.tcl]
 set_dont_touch [get_cells htree_*]
 
 # the clock tree step builds trees only below the spine branch and the
@@ -233,6 +232,9 @@ foreach iterm $spine_sinks {
 }
 set ::env(CTS_ARGS) [list -clk_nets [lmap net [concat [list $spine_net] $gated $leaf_nets] {$net getName}] \
   -repair_clock_nets -max_sink_slew $::env(HTREE_SINK_SLEW) -buf_list $::env(CTS_BUF_LIST)]
+
+# the router's and the tree builder's own settings
+source [file join [file dirname [info script]] .. .. tools htree_routing.tcl]
 puts [format "H-tree: root at %.2f %.2f, %d feed repeaters, %d spine sinks, %d strip sinks, trees below %s" \
   $centre_x $centre_y [llength $feed_nets] [llength $spine_sinks] [llength [concat {*}[dict values $strip_sinks]]] \
   [lindex $::env(CTS_ARGS) 1]]

@@ -87,5 +87,6 @@ dict for {name points} $moves {
     }
   }
   incr moved
+  puts "moved $name to its ports"
 }
 puts "moved $moved output port registers to their ports, removed [dict size $repeaters] repeaters"

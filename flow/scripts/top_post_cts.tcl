@@ -15,6 +15,11 @@ proc arrival {pin scene} {
   expr {($early + $late) / 2}
 }
 
+proc arrival_range {pins scene} {
+  set values [lmap pin $pins {arrival $pin $scene}]
+  format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
+}
+
 proc mean_arrival {pins scene} {
   set values [lmap pin $pins {arrival $pin $scene}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
@@ -105,6 +110,7 @@ foreach side {west east} {
     set_dont_touch [get_cells ${prefix}_root]
     puts [format "strip branch %s %d: %d late and %d common delay cells, late leaf %.1f ps after the early at FF, mean %.1f ps at SS, aim %.1f ps, early %.1f and late %.1f ps at FF" \
       $side $row $delays $added $offset $mean $aim [mean_arrival $early fast] [mean_arrival $late fast]]
+    puts "  early leaf [arrival_range $early fast] ps, late leaf [arrival_range $late fast] ps at FF"
     if {abs($aim - $mean) > $step / 2 || $::env(TOP_STRIP_LEAF_OFFSET) - $offset > 6.0} {
       puts "WARNING: strip branch $side $row missed its aim"
     }
@@ -114,13 +120,15 @@ foreach side {west east} {
 # spine branch delay
 # Delay cells go in front of the spine branch and the divider's gate until
 # the spine registers' mean arrival at the slow corner comes within half a
-# cell of the target.
+# cell of the strips' aim, so that the spine's ports count from its own
+# registers' clock.
 set branch [$block findInst htree_spine]
 set step 20.0
 set added 0
 set mean [mean_arrival $spine_pins slow]
+set aim [expr {$target - $::env(TOP_STRIP_LEAD)}]
 unset_dont_touch [get_cells htree_spine]
-while {$target - $mean > $step / 2 && $added < $limit} {
+while {$aim - $mean > $step / 2 && $added < $limit} {
   set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
   set link [insert_delay $branch htree_delay_$added]
   $gate_clock disconnect
@@ -133,25 +141,27 @@ while {$target - $mean > $step / 2 && $added < $limit} {
 }
 set_dont_touch [get_cells htree_spine]
 puts [format "spine branch: %d delay cells, registers at %.1f ps, taps at %.1f ps, aim %.1f ps; at FF registers %.1f ps, taps %.1f ps" \
-  $added $mean [expr {$target - $::env(TOP_PARTITION_INSERTION)}] $target [mean_arrival $spine_pins fast] \
+  $added $mean [expr {$target - $::env(TOP_PARTITION_INSERTION)}] $aim [mean_arrival $spine_pins fast] \
   [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3 4 5 6 7} {arrival [get_pins u_part$index/clk] fast}]] / 8.0}]]
-if {$target - $mean > $step / 2} {
-  puts "WARNING: spine branch still [format %.1f [expr {$target - $mean}]] ps early"
+if {$aim - $mean > $step / 2} {
+  puts "WARNING: spine branch still [format %.1f [expr {$aim - $mean}]] ps early"
 }
 
 # the port budgets follow the branches
 read_sdc $::env(TOP_SDC)
 
-# ready padding
+# padding ahead of fanouts
 # tp_flush_ready selects the flush slice's next head on the late leaf, so
 # its hold at FF is short by about the leaf's offset, while its setup at SS
 # goes through the select's inverted, buffered leg and has little to spare.
-# Padding at the registers, as the repair puts it, delays both. Instead, on
-# each net from the ready pin to the select gates, the loads whose paths
-# miss hold but keep setup get a chain of padding cells of their own, and
-# the others stay on the net, so that the chain delays only the short legs.
-set pad_master [[ord::get_db] findMaster $::env(TOP_PAD_CELL)]
-set hold_aim $::env(HOLD_SLACK_MARGIN)
+# The partitions' flush and ready outputs reach two entries of the slice
+# each, and the update pins one register each. Padding at the registers,
+# as the repair puts it, delays every leg of a gate and pads each entry on
+# its own. Instead, on each net from such a pin forward, the loads whose
+# paths miss hold but keep setup get a chain of padding cells of their
+# own, ahead of their fanout, and the others stay on the net and are
+# followed further. A level of all nets is decided on one timing.
+set ::hold_aim $::env(HOLD_SLACK_MARGIN)
 proc pin_slacks {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
   list [get_property $pin slack_min] [get_property $pin slack_max]
@@ -177,56 +187,113 @@ proc pad_loads {net name loads cells} {
     $iterm disconnect
     $iterm connect $upstream
   }
-  set_dont_touch [get_cells ${name}_*]
-}
-set padded 0
-foreach bterm [$block getBTerms] {
-  if {![string match tp_flush_ready* [$bterm getName]]} continue
-  regexp {\[(\d+)\]} [$bterm getName] -> pipe
-  # the net between the pin and its port buffer stays as it is
-  set frontier {}
-  foreach iterm [[$bterm getNet] getITerms] {
-    set output [[$iterm getInst] getFirstOutput]
-    if {[$iterm isInputSignal] && $output ne "NULL"} {
-      lappend frontier [$output getNet]
+  # the chain stands in its loads' region, if they have one
+  set group [[[lindex $loads 0] getInst] getGroup]
+  if {$group ne "NULL"} {
+    foreach cell [get_cells ${name}_*] {
+      $group addInst [$block findInst [get_full_name $cell]]
     }
   }
-  for {set depth 0} {$depth < 4 && [llength $frontier]} {incr depth} {
+  set_dont_touch [get_cells ${name}_*]
+}
+proc pad_level {nets prefix} {
+  set plans {}
+  set next {}
+  foreach net $nets {
+    set short {}
+    set worst_hold 1e30
+    set worst_setup 1e30
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      set inst [$iterm getInst]
+      if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
+      lassign [pin_slacks $iterm] hold setup
+      if {$hold >= $::hold_aim} continue
+      if {$setup > $::env(TOP_PAD_SETUP_KEEP) + $::env(TOP_PAD_CELL_SLOW)} {
+        lappend short $iterm
+        set worst_hold [expr {min($worst_hold, $hold)}]
+        set worst_setup [expr {min($worst_setup, $setup)}]
+      } else {
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
+        }
+      }
+    }
+    if {![llength $short]} continue
+    # cells at the fast corner's delay; setup keeps TOP_PAD_SETUP_KEEP
+    set cells [expr {int(ceil(($::hold_aim - $worst_hold) / $::env(TOP_PAD_CELL_FAST)))}]
+    set room [expr {int(floor(($worst_setup - $::env(TOP_PAD_SETUP_KEEP)) / $::env(TOP_PAD_CELL_SLOW)))}]
+    set cells [expr {min($cells, $room)}]
+    if {$cells >= 1} {
+      lappend plans [list $net $short $cells]
+    }
+  }
+  foreach plan $plans {
+    lassign $plan net short cells
+    pad_loads $net ${prefix}_[incr ::pad_count] $short $cells
+  }
+  if {[llength $plans]} {
+    estimate_parasitics -placement
+  }
+  list [llength $plans] [lsort -unique $next]
+}
+proc pad_from {nets prefix depths} {
+  set chains 0
+  for {set depth 0} {$depth < $depths && [llength $nets]} {incr depth} {
+    lassign [pad_level $nets $prefix] count nets
+    incr chains $count
+  }
+  return $chains
+}
+# nets behind the port buffers of the ports that match a pattern; the net
+# between a pin and its port buffer stays as it is
+proc port_nets {pattern} {
+  set nets {}
+  foreach bterm [[ord::get_db_block] getBTerms] {
+    if {![string match $pattern [$bterm getName]]} continue
+    foreach iterm [[$bterm getNet] getITerms] {
+      set output [[$iterm getInst] getFirstOutput]
+      if {[$iterm isInputSignal] && $output ne "NULL"} {
+        lappend nets [$output getNet]
+      }
+    }
+  }
+  return $nets
+}
+set ::pad_count 0
+set ready_chains [pad_from [port_nets tp_flush_ready*] pad_ready 4]
+puts "padding: $ready_chains chains on the tp_flush_ready nets"
+
+# The window between setup at SS and hold at FF on these paths is short of
+# what padding can give, and the repairs that follow pad at the registers'
+# inputs, which breaks setup on every leg at once. The nets of each ready
+# pin's cone are held from here on; the repairs may still size its gates.
+set held 0
+foreach bterm [$block getBTerms] {
+  if {![string match tp_flush_ready* [$bterm getName]]} continue
+  set frontier [list [$bterm getNet]]
+  for {set depth 0} {$depth < 6 && [llength $frontier]} {incr depth} {
     set next {}
     foreach net $frontier {
-      set short {}
-      set worst_hold 1e30
-      set worst_setup 1e30
+      if {![$net isDoNotTouch]} {
+        $net setDoNotTouch 1
+        incr held
+      }
       foreach iterm [$net getITerms] {
         if {![$iterm isInputSignal]} continue
         set inst [$iterm getInst]
         if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]]} continue
-        lassign [pin_slacks $iterm] hold setup
-        if {$hold < $hold_aim && $setup > $::env(TOP_PAD_SETUP_KEEP) + $::env(TOP_PAD_CELL_SLOW)} {
-          lappend short $iterm
-          set worst_hold [expr {min($worst_hold, $hold)}]
-          set worst_setup [expr {min($worst_setup, $setup)}]
-        } elseif {$hold < $hold_aim} {
-          set output [$inst getFirstOutput]
-          if {$output ne "NULL" && [$output getNet] ne "NULL"} {
-            lappend next [$output getNet]
-          }
+        set output [$inst getFirstOutput]
+        if {$output ne "NULL" && [$output getNet] ne "NULL"} {
+          lappend next [$output getNet]
         }
       }
-      if {![llength $short]} continue
-      # cells at the fast corner's delay; setup keeps TOP_PAD_SETUP_KEEP
-      set cells [expr {int(ceil(($hold_aim - $worst_hold) / $::env(TOP_PAD_CELL_FAST)))}]
-      set room [expr {int(floor(($worst_setup - $::env(TOP_PAD_SETUP_KEEP)) / $::env(TOP_PAD_CELL_SLOW)))}]
-      set cells [expr {min($cells, $room)}]
-      if {$cells < 1} continue
-      pad_loads $net ready_pad_${pipe}_$padded $short $cells
-      incr padded
-      estimate_parasitics -placement
     }
-    set frontier $next
+    set frontier [lsort -unique $next]
   }
 }
-puts "ready padding: $padded chains on the tp_flush_ready nets"
+puts "ready cones: $held nets held"
 
 # timing repair against the tree
 repair_timing_helper

@@ -126,8 +126,9 @@ if {[lsort [dict keys $hops]] ne {left right}} {
 # Each slice stands in its strip between its pipe's die pins and the
 # partition pins that face them, from the lowest to the highest of its pins.
 # The placer keeps every other cell out of a region, so a lane along the
-# die edge stays free for the port buffers and the hold padding of the pins.
-set lane [expr {round(3.0 * $dbu)}]
+# die edge stays free for the port buffers, the padding and the repair's
+# buffers; at 3 um it filled, and legalisation threw them into the spine.
+set lane [expr {round(7.0 * $dbu)}]
 foreach pipe $pipes {
   set partition [$block findInst u_part[expr {$pipe / 8}]]
   set y_low 1e12
