@@ -76,13 +76,17 @@ export HTREE_FEED_OFFSET       = 4
 export HTREE_SINK_SLEW         = 50
 export HTREE_DELAY_CELL        = BUFx4_ASAP7_75t_SL
 export HTREE_STRIP_SPACING     = 100
+# the strips' delays come in smaller steps than the spine's
+export TOP_STRIP_DELAY_CELL    = BUFx2_ASAP7_75t_SL
 # The strips' early leaf takes the registers of the update slice's two
 # entries, which capture the die pins; every other slice register is on
 # the late leaf, which launches the tag-pipe outputs and comes this many ps
 # after the early one at the fast corner. Both stand about half of it from
-# the strips' mean.
+# the strips' mean. Sign-off holds every port register within 5% of the
+# period (35.7 ps) of the mean at every corner, which binds at SS, where
+# the offset is about 1.6 times that at FF.
 export TOP_EARLY_LEAF          = upd_capture_ upd_held_
-export TOP_STRIP_LEAF_OFFSET   = 46
+export TOP_STRIP_LEAF_OFFSET   = 28
 export TOP_STRIP_LEAD          = 20
 # padding ahead of fanouts: the cell, its delay at FF and SS in ps, and
 # the setup slack that the padded legs keep

@@ -26,9 +26,9 @@ proc mean_arrival {pins scene} {
 }
 
 # a delay cell ahead of a branch buffer, in its place
-proc insert_delay {buffer name} {
+proc insert_delay {buffer name {cell ""}} {
   set block [ord::get_db_block]
-  set master [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)]
+  set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::env(HTREE_DELAY_CELL) : $cell}]]
   set input [$buffer findITerm A]
   set repeater [odb::dbInst_create $block $master $name]
   lassign [$buffer getLocation] x y
@@ -80,12 +80,12 @@ foreach side {west east} {
     set early [dict get $strip_pins [list $side $row early]]
     set late [dict get $strip_pins [list $side $row late]]
     set offset [expr {[mean_arrival $late fast] - [mean_arrival $early fast]}]
-    set step 12.0
+    set step 8.0
     set delays 0
     set buffer [$block findInst ${prefix}_late]
     unset_dont_touch [get_cells ${prefix}_late]
     while {$::env(TOP_STRIP_LEAF_OFFSET) - $offset > $step / 2 && $delays < $limit} {
-      insert_delay $buffer ${prefix}_late_delay_$delays
+      insert_delay $buffer ${prefix}_late_delay_$delays $::env(TOP_STRIP_DELAY_CELL)
       set before $offset
       set offset [expr {[mean_arrival $late fast] - [mean_arrival $early fast]}]
       set step [expr {max(3.0, $offset - $before)}]
@@ -101,7 +101,7 @@ foreach side {west east} {
     set buffer [$block findInst ${prefix}_root]
     unset_dont_touch [get_cells ${prefix}_root]
     while {$aim - $mean > $step / 2 && $added < $limit} {
-      insert_delay $buffer ${prefix}_delay_$added
+      insert_delay $buffer ${prefix}_delay_$added $::env(TOP_STRIP_DELAY_CELL)
       set before $mean
       set mean [mean_arrival $pins slow]
       set step [expr {max(5.0, $mean - $before)}]
