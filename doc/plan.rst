@@ -556,8 +556,8 @@ The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in
      - sequencer, registers, repeaters and the trunks of the clock tree along the column height
      - about 20 um wide
    * - west and east strips
-     - 1,120 tag-pipe port buffers a side (32 pipes of 35 signals), in rows wide enough for well taps
-     - at least 14 um
+     - 32 tag-pipe slices a side with their 1,120 port buffers, in rows wide enough for well taps
+     - at least 14 um (15 um with the 1 um halo)
    * - north and south margins (estimate)
      - buffers of the spine's ports and the hop wiring to partitions 0, 3, 4 and 7
      - about 20 um
@@ -566,7 +566,10 @@ The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in
      - about 244 by 664 um
 
 Signals route up to M7, the clock tree's trunks use M6 and M7, and M8 and M9 carry power to the partitions' M6 pins.
-The tag-pipe pins on the die's west and east edges face the partitions' outer-edge pins.
+The tag-pipe pins on the die's west and east edges face the partitions' outer-edge pins of the same signals.
+Each slice is placed in a region of its strip that spans the height of its pipe's pins, so that it stands between the die pins and the partition pins it joins.
+A lane of 7 um along the die edge is left outside the regions for the port buffers, padding and repair buffers, because the placer keeps every other cell out of a region.
+The spine's hop registers are placed in the end margin under the hop outputs of partitions 3 and 7.
 
 Clock tree
 ----------
@@ -575,8 +578,18 @@ The top's own script builds an H-tree.
 Its root is at the die centre, a trunk runs north and south to the centre of each half and then of each row, and branches run east and west to the eight partition clock pins, which sit on the inner edges at mid-height.
 The eight tap buffers have identical wiring, and their arrivals must lie within 20 ps of each other at SS.
 The tap spread is reported at SS and FF.
-The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it.
+The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it, less the strips' lead below.
 The divider's clock gate stands beside that branch's buffer and takes the same clock, so that the ``axi_clk`` registers arrive level with the ``clk`` registers.
+
+Each half buffer also drives a branch for each of its two rows to each strip, along the row channel beside it and then up or down the strip to the row's middle, with a repeater at least every 100 um so that the branch's delay is mostly in cells and scales with the partitions' trees between corners.
+The branch ends in two leaves.
+The early leaf clocks the update slice's two entries, which capture the die pins, and the late leaf clocks every other slice register, including the flush slice, which launches the flush pins.
+The late leaf comes 28 ps after the early one at FF (about 45 ps at SS), because every register on a port path must stay within 5% of the period (35.7 ps) of the mean at every corner.
+Each branch's mean arrival, and the spine's, are set 20 ps ahead of the partitions' mean at SS after the tree.
+The partitions hold their flush outputs only 25 ps past their own mean, so a late leaf behind the partitions' mean would need padding on every flush input of the slices.
+The lead is limited by the skew over both levels and by the setup of the update pins.
+``tp_flush_ready`` selects the flush slice's next head on the late leaf.
+Its window between setup at SS and hold at FF is 30 ps or more short of what padding can give, so only the short legs of its select are padded and the rest of its hold stays open.
 
 The clock enters on the west edge at mid-height, in the row channel between the second and third rows of partitions, which is the edge point nearest the root.
 One repeater stands just inside the die and the feed runs along the channel to the root, and the feed and the trunks route on M6 and M7.
