@@ -355,3 +355,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,174
      - 122 minutes on the partition views of f8fa628; SIGNOFF OPEN, 27 passed, slack (hold on tp_flush_ready) and levels open; DRC passes again (032_top_signoff.rst)
+   * - 040
+     - 2026-12-24
+     - 35a96ff
+     - top
+     - routed (77f25d1, before the slices)
+     - +7.2
+     - not read
+     - -57.1
+     - not read
+     - 0
+     - not read
+     - the flow check against sign-off: SPEF read for each corner, outputs against a register clock pin as sign-off times them; -49.1 ps became +7.2 against +9.0 (040_top_flow_correlation.rst)
+   * - 041
+     - 2026-12-24
+     - e4318a7
+     - top
+     - routed, sign-off timing only
+     - +3.8
+     - 0
+     - -48.5
+     - not read
+     - 0
+     - 3,717
+     - tag-pipe slices in the strips, strips 20 ps ahead of the partitions, leaves 28 ps apart at FF; clocks pass, skew 94.6 ps, hold buffers 6.92%, hold open on tp_flush_ready (041_top_tag_strips.rst)
