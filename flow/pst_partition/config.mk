@@ -35,6 +35,8 @@ export CORE_ASPECT_RATIO = 1.5
 export CORE_MARGIN       = 0
 export PARTITION_UTILIZATION = 0.62
 export PARTITION_ASPECT      = 1.5
+# frozen at the first synthesis with the macro band (122.796 x 183.6 um die)
+export PARTITION_CORE_WIDTH  = 120.636
 export PARTITION_OUTER_STRIP = 16
 export PARTITION_CHANNEL     = 18
 export PARTITION_INNER_STRIP = 12

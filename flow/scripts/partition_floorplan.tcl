@@ -50,6 +50,11 @@ set width [expr {sqrt($core_area / $aspect)}]
 set back_gap [expr {8 * $site_width}]
 set band_width [expr {4 * $macro_width + 2 * $channel + $back_gap}]
 set least_width [expr {$outer_strip + $band_width + $inner_strip}]
+# The top is floorplanned around this outline, so a frozen core width wins
+# over the one that the netlist's area gives.
+if {[info exists ::env(PARTITION_CORE_WIDTH)]} {
+  set width $::env(PARTITION_CORE_WIDTH)
+}
 if {$width < $least_width} {
   set width $least_width
 }
@@ -58,7 +63,7 @@ set least_height [expr {4 * ($macro_height + 2 * $halo_y + 2 * $row_height)}]
 if {$height < $least_height} {
   set height $least_height
 }
-set width [expr {ceil($width / $site_width) * $site_width}]
+set width [expr {ceil($width / $site_width - 1e-6) * $site_width}]
 set rows [expr {4 * int(ceil($height / $row_height / 4.0))}]
 set height [expr {$rows * $row_height}]
 

@@ -26,15 +26,33 @@ proc place_row {names layer y x_right pitch} {
 
 # tag-pipe ports on the outer (west) edge
 # Pipe p sits in the quarter of its bank pair, the even pipe in the upper half.
-set half_quarter [expr {$height / 8.0}]
-foreach pipe {0 1 2 3 4 5 6 7} {
-  set names [list "upd_valid\[$pipe\]" "upd_ready\[$pipe\]"]
-  for {set bit 0} {$bit < 16} {incr bit} {
-    lappend names "upd_data\[[expr {16 * $pipe + $bit}]\]"
+# Each pipe's pins are found in the block, every bus in eight equal slices,
+# and a tag-pipe port that the order below lacks stops the floorplan.
+set pipes 8
+set tag_order {upd_valid upd_ready upd_data flush_valid flush_ready flush_empty flush_data}
+set widths {}
+foreach bterm [$block getBTerms] {
+  if {[regexp {^((?:upd|flush)_[a-z]+)\[(\d+)\]$} [$bterm getName] -> base bit]} {
+    if {$base ni $tag_order} {
+      utl::error FLW 906 "tag-pipe port [$bterm getName] has no place in the pin order"
+    }
+    dict incr widths $base
   }
-  lappend names "flush_valid\[$pipe\]" "flush_ready\[$pipe\]"
-  for {set bit 0} {$bit < 15} {incr bit} {
-    lappend names "flush_data\[[expr {15 * $pipe + $bit}]\]"
+}
+foreach base $tag_order {
+  if {![dict exists $widths $base] || [dict get $widths $base] % $pipes != 0} {
+    utl::error FLW 907 "tag-pipe port $base is missing or not $pipes pipes wide"
+  }
+}
+
+set half_quarter [expr {$height / 8.0}]
+for {set pipe 0} {$pipe < $pipes} {incr pipe} {
+  set names {}
+  foreach base $tag_order {
+    set per_pipe [expr {[dict get $widths $base] / $pipes}]
+    for {set bit 0} {$bit < $per_pipe} {incr bit} {
+      lappend names "$base\[[expr {$per_pipe * $pipe + $bit}]\]"
+    }
   }
   set pitch [expr {$half_quarter / ([llength $names] + 1)}]
   set y_top [expr {$height - $pipe * $half_quarter - $pitch}]

@@ -98,7 +98,7 @@ foreach pipe {0 1 2 3 4 5 6 7} {
   set bterms {}
   foreach bterm [$block getBTerms] {
     set name [$bterm getName]
-    if {[regexp {^(upd|flush)_(valid|ready)\[(\d+)\]$} $name -> kind signal index] && $index == $pipe} {
+    if {[regexp {^(upd|flush)_(valid|ready|empty)\[(\d+)\]$} $name -> kind signal index] && $index == $pipe} {
       lappend bterms $bterm
     } elseif {[regexp {^upd_data\[(\d+)\]$} $name -> bit] && $bit / 16 == $pipe} {
       lappend bterms $bterm
