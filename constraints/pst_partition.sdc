@@ -36,14 +36,15 @@ set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeregfile_128x64]
 set outside [at_mean_arrival clk]
 
 # tag-pipe ports, outer edge
-set tag_inputs [get_ports {upd_valid upd_data flush_ready}]
+# The slice registers that drive the inputs sit on a leaf up to 40 ps ahead of
+# the mean at FF, so the inputs' hold margin carries that lead besides the
+# clock that the strip and the tap do not share.
+set tag_inputs [get_ports {upd_valid upd_data flush_ready flush_empty}]
 set tag_outputs [get_ports {upd_ready flush_valid flush_data}]
-set_input_delay {*}$outside -max 530 $tag_inputs
-set_input_delay {*}$outside -min -5 $tag_inputs
-set_output_delay {*}$outside -max 530 $tag_outputs
-# The outputs are held 25 ps past the mean clock here, where the padding is
-# cheap, instead of at the top's port buffers.
-set_output_delay {*}$outside -min -25 $tag_outputs
+set_input_delay {*}$outside -max 215 $tag_inputs
+set_input_delay {*}$outside -min -85 $tag_inputs
+set_output_delay {*}$outside -max 290 $tag_outputs
+set_output_delay {*}$outside -min 0 $tag_outputs
 
 # spine ports, inner edge
 set spine_inputs [get_ports {rst_n spine_walk}]

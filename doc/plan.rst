@@ -611,47 +611,92 @@ Flat timing across both levels on extracted parasitics at SS and FF confirms it.
 Port budgets
 ------------
 
-Each partition port has its own budget, derived from the top's worst case and counted from the partition's mean clock arrival.
+Each partition port has its own budget, counted from the partition's mean clock arrival.
 Port registers sit on ungated leaves within 30 ps of that mean.
-For a tag-pipe input the top allows 464 ps outside, and the flat run of the first full pass (run 020) measured the top's port buffer and wire at about 20 ps more, 528 ps at the worst partition pin with the on-chip variation of the top's clock.
-The partition therefore sees 530 ps outside and keeps 163 ps inside after the setup uncertainty.
-On the hold side the same run found the tag-pipe inputs changing at least 6.5 ps after the partition's mean clock at FF, so the partition assumes -5 ps.
-An input window of 545 and -15 ps, the first estimate, left the port registers and skid buffers no delay that met SS setup and FF hold at once, because the on-chip variation between the reference register and a port register is about 16% of the insertion delay at each corner.
-A tag-pipe output has the same 530 ps outside, and a minimum of -25 ps, so that the partition holds its outputs 25 ps past its mean clock.
-That padding then stands in the partition, where it is a small share of the cell area, rather than at the top, where hold buffers on these outputs and inputs took 22% of the top's cell area.
+Every port path runs from a register on one side to a register on the other, so each budget divides the period less the setup uncertainty, 693 ps, into the sender's share, the wire between the two sides, the on-chip variation of the clock that the two ends do not share and the receiver's share.
+The branches to the taps split near the root, which costs a path 25 ps of OCV and up to 20 ps of tap spread (see Clock tree).
+
 A path between partitions, or between the spine and a partition, gives each end 400 ps outside and 293 ps inside.
 The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread add up to 358 ps, so each budget keeps 42 ps in hand.
+
+The tag-pipe ports face the slices in the top's strips (see Tag-pipe slices).
+The strips' registers are aimed at the partitions' mean, and their branch leaves the tree near the root like a tap's, so a tag-pipe path carries the same 45 ps.
+A slice sends through one register and one gate and receives through at most four gates, about 110 ps at SS either way, so its share is 150 ps on both sides.
+The capture entries and the skid buffers' second entries stand on a leaf 30 to 40 ps ahead of the reference at FF, and about 75 ps ahead at SS (estimate), as the clock buffers' delay grows from FF to SS.
+They drive every tag-pipe input, so the inputs' hold margin is 25 ps of OCV, 20 ps of spread and 40 ps of lead, 85 ps in all.
+Their early launch also helps setup, and that gain is left in hand.
+An input's maximum is the slice's 150 ps, 20 ps of wire (estimate) and 45 ps, 215 ps in all, so the partition keeps 478 ps inside for its port buffer, the hold padding and the logic to its register.
+The padding for 85 ps at FF costs about twice that at SS, which this leaves room for.
+The same entries also take every tag-pipe output, and their lead at SS shortens the slice's time to receive.
+An output's maximum is therefore 150 ps, 20 ps of wire, 45 ps and 75 ps of lead, 290 ps in all, and the partition keeps 403 ps inside.
+The launching registers (``upd_ready_q`` and the skid buffers' heads) stand at or slightly after the reference, and the top pads its own inputs behind them, so the outputs keep a minimum of 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - ports
-     - input max / min (ps)
-     - output max / min (ps)
-   * - update
-     - ``upd_valid``, ``upd_data``, ``upd_ready``
-     - 530 / -5
-     - 530 / -25
-   * - flush
-     - ``flush_ready``, ``flush_valid``, ``flush_data``
-     - 530 / -5
-     - 530 / -25
-   * - spine
-     - ``spine_walk``, ``rst_n``, ``spine_drops``
+   * - port
+     - dir
+     - other end
+     - max / min (ps)
+   * - ``upd_valid``
+     - in
+     - slice's held or capture valid, through an OR gate
+     - 215 / -85
+   * - ``upd_data``
+     - in
+     - slice's held or capture entry, through a multiplexer
+     - 215 / -85
+   * - ``flush_ready``
+     - in
+     - slice's ``skid_valid_q``, through an inverter
+     - 215 / -85
+   * - ``flush_empty``
+     - in
+     - slice's ``head_valid_q`` and ``skid_valid_q``, through a NOR gate
+     - 215 / -85
+   * - ``upd_ready``
+     - out
+     - slice's ``upd_ready_q``, held entry and ``upd_capture_valid_q``, through up to four gates
+     - 290 / 0
+   * - ``flush_valid``
+     - out
+     - slice's ``head_valid_q`` and ``skid_valid_q``, through up to three gates
+     - 290 / 0
+   * - ``flush_data``
+     - out
+     - slice's ``head_data_q`` through two multiplexers, ``skid_data_q`` through one
+     - 290 / 0
+   * - ``spine_walk``
+     - in
+     - spine's walk repeater register
      - 400 / -45
-     - 400 / 0
-   * - hop
-     - ``hop_in``, ``hop_out``
+   * - ``rst_n``
+     - in
+     - spine's reset repeater register
      - 400 / -45
+   * - ``spine_drops``
+     - out
+     - spine's ``drops_q``
      - 400 / 0
-   * - scan (shift, 10 ns period)
-     - ``scan_in``, ``scan_out``
+   * - ``hop_in``
+     - in
+     - northern neighbour's or the spine's hop register
+     - 400 / -45
+   * - ``hop_out``
+     - out
+     - southern neighbour's or the spine's hop register
+     - 400 / 0
+   * - ``scan_in``
+     - in
+     - previous chain segment's lockup latch (shift, 10 ns period)
      - 6,000 / 0
+   * - ``scan_out``
+     - out
+     - next chain segment (shift, 10 ns period)
      - 3,000 / 0
 
 A negative minimum makes the partition hold its input that much beyond its own mean clock.
-The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0, except the tag-pipe outputs, which the partition pads itself.
+The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0.
 ``scan_en`` is constant in each mode and has no budget.
 Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
 The next segment's input therefore arrives after half a period, and its budget is 60% of the period.

@@ -29,8 +29,8 @@ load_ff = 4
 
 [[timing.port]]
 name = ["upd_*", "flush_*"]
-input_ns = [-0.005, 0.530]
-output_ns = [-0.025, 0.530]
+input_ns = [-0.085, 0.215]
+output_ns = [0.0, 0.290]
 
 [[timing.port]]
 name = ["spine_*", "rst_n", "hop_*"]
