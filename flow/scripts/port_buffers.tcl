@@ -23,6 +23,7 @@ proc place_at_pin {inst bterm} {
 # port buffering already gave one is left alone; at the top it skips a few
 # inputs without saying why (s_axi_awaddr[3] among them).
 set buffered {}
+set held {}
 foreach bterm [$block getBTerms] {
   if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} continue
   set net [$bterm getNet]
@@ -41,6 +42,7 @@ foreach bterm [$block getBTerms] {
   [$inst findITerm Y] connect $output
   place_at_pin $inst $bterm
   lappend buffered [$bterm getName]
+  lappend held $net
 }
 utl::info FLW 939 "input port buffers: [llength $buffered], clock ports left out: $clock_ports"
 
@@ -63,16 +65,18 @@ foreach bterm [$block getBTerms] {
   [$inst findITerm A] connect $inner
   [$inst findITerm Y] connect $net
   place_at_pin $inst $bterm
+  lappend held $net
   utl::info FLW 941 "output port buffer on [$bterm getName], driven by [[$driver getInst] getName]"
 }
 
 # port nets held
 # The repairs after this step may take a port buffer out to gain setup
-# (one did on flush_ready[7]). Each net between a port and its buffer is
-# held, so the buffer can still be sized but no longer removed.
-foreach bterm [$block getBTerms] {
-  set net [$bterm getNet]
-  if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ni {SIGNAL}} continue
+# (one did on flush_ready[7]). Each net between a port and a buffer placed
+# here is held, so the buffer can still be sized but no longer removed. A
+# port driven straight from the logic keeps a free net, which the repairs
+# may buffer and pad.
+foreach net $held {
   $net setDoNotTouch 1
 }
+utl::info FLW 942 "port nets held: [llength $held]"
 global_connect

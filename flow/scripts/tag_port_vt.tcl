@@ -11,7 +11,7 @@
 # the padding that the repair after the tree added, before the routed repair
 # pads what is left with SLVT buffers only.
 
-set tag_inputs {upd_valid* upd_data* flush_ready*}
+set tag_inputs {upd_valid* upd_data* flush_ready* flush_empty*}
 set tag_outputs {upd_ready* flush_valid* flush_data*}
 set ::tag_depth 8
 
@@ -65,27 +65,28 @@ set block [ord::get_db_block]
 set tag_cells {}
 foreach bterm [$block getBTerms] {
   set name [$bterm getName]
-  set side ""
+  set tag_port 0
   foreach pattern [concat $tag_inputs $tag_outputs] {
     if {[string match $pattern $name]} {
-      set side $pattern
+      set tag_port 1
+      break
     }
   }
-  if {$side eq ""} {
-    continue
+  if {$tag_port} {
+    set tag_cells [dict merge $tag_cells [tag_cone $bterm]]
   }
-  set tag_cells [dict merge $tag_cells [tag_cone $bterm]]
 }
 if {[dict size $tag_cells] == 0} {
   utl::error FLW 940 "no tag-pipe port paths found"
 }
 
 set swapped 0
-set kept 0
+set no_twin 0
+set no_suffix 0
 dict for {name inst} $tag_cells {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
-    incr kept
+    incr no_suffix
     continue
   }
   if {$vt eq "SL"} {
@@ -93,10 +94,10 @@ dict for {name inst} $tag_cells {
   }
   set twin [[ord::get_db] findMaster ${stem}SL]
   if {$twin eq "NULL"} {
-    incr kept
+    incr no_twin
     continue
   }
   $inst swapMaster $twin
   incr swapped
 }
-utl::info FLW 941 "tag-pipe port paths: [dict size $tag_cells] cells, $swapped swapped to SLVT, $kept without an SLVT twin"
+utl::info FLW 941 "tag-pipe port paths: [dict size $tag_cells] cells, $swapped swapped to SLVT, $no_twin without an SLVT twin, $no_suffix without a threshold suffix"
