@@ -4,8 +4,7 @@
 # short. The routed layout is extracted, the layout constraints are read
 # again so that the port budgets count from the routed tree's mean, and the
 # router's own repair loop pads, sizes and routes what it changed.
-# The filler stage sets no cells aside, unlike the stages before it.
-set_dont_use $::env(DONT_USE_CELLS)
+
 # a level's own preparation: cells swapped or set aside before the repair
 if {[info exists ::env(ROUTED_REPAIR_PREPARE_TCL)]} {
   source $::env(ROUTED_REPAIR_PREPARE_TCL)
@@ -21,6 +20,8 @@ set_propagated_clock [all_clocks]
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
+# The filler stage sets no cells aside, unlike the stages before it.
+set_dont_use $::env(DONT_USE_CELLS)
 set setup_margin 0
 if {[info exists ::env(ROUTED_SETUP_MARGIN)]} {
   set setup_margin $::env(ROUTED_SETUP_MARGIN)
