@@ -82,8 +82,6 @@ export SETUP_SLACK_MARGIN     = 0
 export PRE_FILLCELL_TCL   = $(PROJECT_ROOT)/tools/routed_repair.tcl
 export ROUTED_REPAIR_SDC  = $(PROJECT_ROOT)/flow/pst_partition/layout.sdc
 export ROUTED_HOLD_MARGIN = 3
-# padding keeps this much setup in hand, so that rerouting it loses none
-export ROUTED_SETUP_MARGIN = 4
 export ROUTED_REPAIR_PREPARE_TCL = $(FLOW_SCRIPTS)/partition_routed_prepare.tcl
 
 # parasitics

@@ -263,7 +263,7 @@ dict for {inst pins} $macros {
     [mean_arrival [list "[$inst getName]/[lindex $pins 0]"] fast]]
 }
 
-# the tag-pipe port paths in SLVT, ahead of the repair that pads them
+# input port paths in SLVT, ahead of the repair that pads them
 source [file join [file dirname [info script]] tag_port_vt.tcl]
 
 # timing repair against the tree

@@ -1,56 +1,40 @@
-# tag-pipe port paths in SLVT
-# A tag-pipe port's window is its setup slack at SS plus its hold slack at
-# FF times what hold padding costs at SS for each picosecond that it gains
-# at FF. SLVT cells slow down less from FF to SS than RVT ones (about 1.6
-# times against 1.9 for a small buffer), and an SLVT scan flop needs about
-# 20 ps of setup at SS against 35 ps in RVT, for the same hold. The timing
-# repair sizes the cells that drive a path but never its capturing register.
-# So every cell between a tag-pipe port and its register, and that register,
-# is swapped to its SLVT twin of the same size and footprint. The script runs
-# after the clock tree and again on the routed layout, where it also catches
-# the padding that the repair after the tree added, before the routed repair
-# pads what is left with SLVT buffers only.
+# input port paths in SLVT
+# The tag-pipe and hop inputs carry a large hold margin, and the padding for
+# it grows about 2.5 times from FF to SS in RVT against about 1.9 times in
+# SLVT. An SLVT scan flop also needs about 15 ps less setup at SS. So every
+# cell between such an input and its register, and the register, is swapped
+# to its SLVT twin of the same size. The script runs after the clock tree and
+# again before the routed repair, to catch the padding added in between.
 
-set tag_inputs {upd_valid* upd_data* flush_ready* flush_empty*}
-set tag_outputs {upd_ready* flush_valid* flush_data*}
-set ::tag_depth 8
+set port_inputs {upd_valid* upd_data* flush_ready* flush_empty* hop_in*}
+set ::port_depth 8
 
-proc tag_is_register {inst} {
+proc port_is_register {inst} {
   return [regexp {^(SDF|DFF|DHL|DLL|ICG)} [[$inst getMaster] getName]]
 }
 
-# instances between a port and the registers on its side, the registers too
-proc tag_cone {bterm} {
+# instances between an input and its registers, the registers too
+proc port_cone {bterm} {
   set found {}
   set net [$bterm getNet]
   if {$net eq "NULL"} {
     return $found
   }
   set frontier [list $net]
-  for {set level 0} {$level < $::tag_depth && [llength $frontier] > 0} {incr level} {
+  for {set level 0} {$level < $::port_depth && [llength $frontier] > 0} {incr level} {
     set next {}
     foreach net $frontier {
       foreach iterm [$net getITerms] {
         set inst [$iterm getInst]
-        if {[$bterm getIoType] eq "INPUT"} {
-          if {![$iterm isInputSignal]} {
-            continue
-          }
-        } elseif {![$iterm isOutputSignal]} {
-          continue
-        }
-        if {[dict exists $found [$inst getName]]} {
+        if {![$iterm isInputSignal] || [dict exists $found [$inst getName]]} {
           continue
         }
         dict set found [$inst getName] $inst
-        if {[tag_is_register $inst]} {
+        if {[port_is_register $inst]} {
           continue
         }
         foreach other [$inst getITerms] {
-          if {[$other getNet] eq "NULL" || [[$other getNet] getSigType] ne "SIGNAL"} {
-            continue
-          }
-          if {[$bterm getIoType] eq "INPUT" ? [$other isOutputSignal] : [$other isInputSignal]} {
+          if {[$other isOutputSignal] && [$other getNet] ne "NULL" && [[$other getNet] getSigType] eq "SIGNAL"} {
             lappend next [$other getNet]
           }
         }
@@ -62,28 +46,27 @@ proc tag_cone {bterm} {
 }
 
 set block [ord::get_db_block]
-set tag_cells {}
+set port_cells {}
 foreach bterm [$block getBTerms] {
-  set name [$bterm getName]
-  set tag_port 0
-  foreach pattern [concat $tag_inputs $tag_outputs] {
-    if {[string match $pattern $name]} {
-      set tag_port 1
+  set swapped_port 0
+  foreach pattern $port_inputs {
+    if {[string match $pattern [$bterm getName]]} {
+      set swapped_port 1
       break
     }
   }
-  if {$tag_port} {
-    set tag_cells [dict merge $tag_cells [tag_cone $bterm]]
+  if {$swapped_port} {
+    set port_cells [dict merge $port_cells [port_cone $bterm]]
   }
 }
-if {[dict size $tag_cells] == 0} {
-  utl::error FLW 940 "no tag-pipe port paths found"
+if {[dict size $port_cells] == 0} {
+  utl::error FLW 943 "no input port paths found"
 }
 
 set swapped 0
 set no_twin 0
 set no_suffix 0
-dict for {name inst} $tag_cells {
+dict for {name inst} $port_cells {
   set master [[$inst getMaster] getName]
   if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} {
     incr no_suffix
@@ -100,4 +83,4 @@ dict for {name inst} $tag_cells {
   $inst swapMaster $twin
   incr swapped
 }
-utl::info FLW 941 "tag-pipe port paths: [dict size $tag_cells] cells, $swapped swapped to SLVT, $no_twin without an SLVT twin, $no_suffix without a threshold suffix"
+utl::info FLW 944 "input port paths: [dict size $port_cells] cells, $swapped swapped to SLVT, $no_twin without an SLVT twin, $no_suffix without a threshold suffix"
