@@ -4,12 +4,18 @@ foreach lef $::env(PICTURE_LEFS) {
 }
 read_def $::env(PICTURE_DEF)
 
-# the supply straps hide the cells, so the picture leaves them out
-foreach net [[ord::get_db_block] getNets] {
-  if {[$net isSpecial]} {
-    foreach swire [$net getSWires] {
-      odb::dbSWire_destroy $swire
-    }
-  }
+# placement view
+# Signal routing and the supply straps cover the whole core at this scale, so
+# the picture shows the placed cells, macros, fences and pins without them.
+# Fill and tap cells are left out too, so the channels and strips stand out.
+set options {}
+foreach {control value} {
+  "Shape Types/Routing/*" false
+  "Nets/Power" false
+  "Nets/Ground" false
+  "Instances/Physical/*" false
+  "Misc/Detailed view" true
+} {
+  lappend options -display_option [list $control $value]
 }
-save_image -resolution $::env(PICTURE_RESOLUTION) $::env(PICTURE_PNG)
+save_image -resolution $::env(PICTURE_RESOLUTION) {*}$options $::env(PICTURE_PNG)
