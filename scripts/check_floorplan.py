@@ -187,7 +187,7 @@ def main():
     for name, (x, y, _layer) in placed.pins.items():
         base = name.split("[")[0]
         index = int(re.search(r"\[(\d+)\]", name).group(1)) if "[" in name else 0
-        if base in ("upd_valid", "upd_ready", "flush_valid", "flush_ready", "upd_data", "flush_data"):
+        if base in ("upd_valid", "upd_ready", "flush_valid", "flush_ready", "flush_empty", "upd_data", "flush_data"):
             pipe = {"upd_data": index // 16, "flush_data": index // 15}.get(base, index)
             check(abs(x - x_low) < tolerance, f"{name} is not on the outer (west) edge")
             quarter = pipe // 2
