@@ -355,3 +355,39 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,174
      - 122 minutes on the partition views of f8fa628; SIGNOFF OPEN, 27 passed, slack (hold on tp_flush_ready) and levels open; DRC passes again (032_top_signoff.rst)
+   * - 050
+     - 2026-12-23
+     - 9c37dbd
+     - partition
+     - final, sign-off slack
+     - +3.6
+     - 0
+     - +2.5
+     - not read
+     - 0
+     - 9,651
+     - tag-pipe ports budgeted against the slices (215 / -85 ps in, 290 / 0 ps out), flush_empty pins, frozen outline; every old port measure kept; the pending hold row is gone (050_partition_tag_ports.rst)
+   * - 051
+     - 2026-12-23
+     - 98170f6
+     - partition
+     - final, sign-off timing
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - old port measures taken out one at a time: SLVT swap kept on the input paths and extended to hop_in, setup margin and SLVT-only padding dropped, port-net holds kept; hold buffers 2.68%, SLVT 7.59% (051_partition_port_measures.rst)
+   * - 052
+     - 2026-12-23
+     - 77f25d1
+     - partition
+     - final, timing probes
+     - +0.3
+     - 0
+     - -19.4
+     - not read
+     - 0
+     - 9,599
+     - f8fa628's layout rebuilt: the flow check times without wires (mean clock 84 ps at FF against 147 ps); the flow's timer on its SPEF lies within 3 ps of sign-off (052_flow_signoff_correlation.rst)
