@@ -22,6 +22,7 @@ include tools/mutants_tb.mk
 include scripts/checks.mk
 include scripts/targets.mk
 include scripts/flat.mk
+include scripts/handoff.mk
 
 synth: part-synth
 floorplan: part-floorplan
