@@ -1,20 +1,45 @@
 Integration notes
 =================
 
-``kaikoura_pst`` is delivered as one hardened top with eight placed copies of the hardened partition ``pst_partition``.
-Its ports, registers and handshake rules are given in :doc:`interface`, and its sizes and budgets in :doc:`plan`.
+``kaikoura_pst`` is delivered as one hardened top with eight placed copies of the hardened partition ``pst_partition`` and 64 tag-pipe slices (``pst_tag_stage``) along its west and east edges.
+Its ports, registers and handshake rules are given in the *Kaikoura-PST interface*, and its sizes and budgets in the *Kaikoura-PST specification*.
+Sections named below without a document are those of the specification.
 
 Clocks
 ------
 
-``clk`` enters on the north edge and is the only clock input.
-It runs at 1.4 GHz in functional operation and at 100 MHz during scan shift.
-The AXI4-Lite slave runs on ``axi_clk``, which the spine divides from ``clk`` by two and forwards on ``axi_clk_out``.
+``clk`` is the only clock input.
+It runs at 1.4 GHz (714 ps) in functional operation and at 100 MHz during scan shift, and must keep running through both resets.
+
+.. list-table::
+   :header-rows: 1
+
+   * - point
+     - place
+     - role
+   * - root pin ``clk``
+     - west die edge at mid-height, on M4, in the row channel between the second and third rows of partitions
+     - one repeater inside the die, then a feed along the channel to the H-tree's root at the die centre
+   * - H-tree taps
+     - eight tap buffers in the spine, each beside the clock pin of its partition on the partition's inner edge at mid-height
+     - identical wiring, arrivals within 20 ps of each other at SS (Clock tree)
+   * - spine branch
+     - a separate branch from the root
+     - delay matched to a tap plus the partition's mean register arrival, so that the spine's and the slices' registers and the partitions' registers share one mean
+   * - ``axi_clk``
+     - the divider's clock gate beside the spine branch's buffer
+     - ``clk`` divided by two (edges 1, 2 and 5 of ``clk``), for the AXI4-Lite slave
+   * - ``axi_clk_out``
+     - output on the north edge
+     - ``axi_clk`` forwarded to the bus master
+
 The bus master must take ``axi_clk_out`` as its clock, because the AXI budgets count from that pin.
 The core handshake, the DRAM drain handshake and the tag-pipe ports are synchronous to ``clk``.
+Insertion from the root to any register of either level may reach 646 ps and the skew over both levels 120 ps (Clock tree).
+The partition's views carry its own insertion, and the top's tree allows for it.
 
-Resets and asynchronous inputs
-------------------------------
+Resets
+------
 
 ``rst_n``, ``axi_rst_n`` and ``pwr_fail_warn`` are the only asynchronous inputs.
 Each is synchronised inside the spine and is constrained only by a maximum delay of one ``clk`` period from its pin.
@@ -26,15 +51,88 @@ Each is synchronised inside the spine and is constrained only by a maximum delay
      - resets
      - minimum low time
    * - ``rst_n``
-     - both clock domains, the tracked state and every register
+     - both clock domains, the tracked state, the slices and every register
      - 8 ``clk`` cycles
    * - ``axi_rst_n``
      - the AXI slave's ``axi_clk`` logic, keeping every register
-     - 4 ``axi_clk`` cycles
+     - 4 ``axi_clk`` cycles (8 ``clk`` cycles)
 
-The LLC must be reset together with ``rst_n``, because a core reset clears the tracked dirty state.
+The lengths are derived under Reset lengths.
+The synchronised core reset reaches each partition through its own repeater register in the spine, and the slices of each side through one more, and each then passes a two-stage reset pipeline.
+``tp_upd_ready`` falls from the slice's first reset stage, before the slice's entries are cleared.
+An update held in a slice when the reset arrives is lost with the tracked state, so the LLC must be reset together with ``rst_n``.
 ``tp_upd_ready`` stays low after a core reset until every bank has cleared its macros, and the tag pipes must hold their updates until it rises.
-``clk`` must keep running during both resets.
+The partition's ``upd_ready`` rises within 140 cycles of the rise of ``rst_n`` at the pin (Initialization pass), and ``tp_upd_ready`` one cycle later.
+
+Port budgets at the die pins
+----------------------------
+
+Every budget is an input or output delay counted from the mean clock arrival at the top's registers, which the slices' registers mostly set.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - clock
+     - max (share of the period)
+     - min
+   * - ``tp_upd_valid``, ``tp_upd_data``, ``tp_flush_ready`` in, ``tp_upd_ready``, ``tp_flush_valid``, ``tp_flush_data`` out
+     - ``clk``
+     - 464.1 ps (65%)
+     - 0
+   * - ``core_flush_ack`` in, ``core_flush_req`` out
+     - ``clk``
+     - 392.7 ps (55%)
+     - 0
+   * - ``dram_drain_ack`` in, ``dram_drain_req`` out
+     - ``clk``
+     - 357 ps (50%)
+     - 0
+   * - ``pf_active``, ``pf_done``, ``pf_miss`` out
+     - ``clk``
+     - 357 ps (50%)
+     - 0
+   * - ``s_axi_*``
+     - ``axi_clk_out``
+     - 571.2 ps (40% of 1,428 ps)
+     - 0
+   * - ``scan_in`` in, ``scan_out`` out (shift only)
+     - ``clk``
+     - 2,500 ps (25% of 10 ns)
+     - 0
+   * - ``rst_n``, ``axi_rst_n``, ``pwr_fail_warn``
+     - none
+     - 714 ps from the pin, without clock latency
+     - no hold check
+
+The budgets assume that the partner's registers are clocked at the die's mean clock arrival, that each input is driven as by a ``BUFx4_ASAP7_75t_R`` and that each output drives 4 fF.
+Inside the die they count 21 ps of setup and 10 ps of hold uncertainty and 5% on-chip variation, early and late.
+Every tag-pipe input reaches its slice register through one multiplexer, and every tag-pipe output leaves a slice register, so these budgets do not depend on the partitions.
+
+Tag-pipe slices
+---------------
+
+Each tag pipe meets the die through its own slice in a 15 um strip along the west (pipes 0 to 31) or east edge (32 to 63), between its pins and the partition's outer edge.
+A slice holds two updates and two flushes with registered ready and valid on both sides, and adds one cycle of latency in each direction (Tag-pipe slices).
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - latency
+   * - update handshake at the pins to the partition's ``upd_valid``
+     - 1 cycle
+   * - flush leaving the partition to ``tp_flush_valid``
+     - 1 cycle
+   * - partition's ``upd_ready`` to ``tp_upd_ready``
+     - 1 cycle
+   * - walk command to the first flush at the pins
+     - 9 cycles, against the specification's 11 (Walk command to first flush)
+
+A pipe can take one update and offer one flush every cycle.
+Up to five flushes of a pipe stay offered after the walk command falls, two of them in the slice, and the tag pipe answers them like repeated flushes.
+The walk command stays low for 130 cycles after each fall (Walk rest).
+Each slice tells its partition through ``flush_empty`` whether it still holds a flush, and a bank is neither done nor restarts a pass until its slice is empty.
 
 Scan
 ----
@@ -49,9 +147,9 @@ Placement
 ---------
 
 The partitions form two columns of four, 0 to 3 on the left from north to south in orientation R0 and 4 to 7 on the right in orientation MY.
-Their outer edges face the west and east die edges, where the tag-pipe pins of pipes 0 to 31 and 32 to 63 sit.
+Their outer edges face the west and east die edges, where the tag-pipe pins of pipes 0 to 31 and 32 to 63 sit behind the slices.
 The spine runs between the columns, and its ports sit on the north and south edges.
-The partition's clock pin is on its inner edge at mid-height, and the top's H-tree drives all eight.
+The die is 297.8 by 809.5 um and each partition 122.8 by 183.6 um.
 
 Power
 -----
@@ -60,33 +158,80 @@ The partition brings its supplies out as M6 straps.
 The top carries power on M8 and M9 down to those pins and must be fed from pad-sized sources on M9.
 The static IR drop is shared out between the levels as the specification gives, and both shares assume ideal sources at the top's M9.
 
-Hand-off views
---------------
+Abstracts
+---------
 
-The Makefile builds the views of both levels from a clean checkout.
+The top is built and signed off on the partition's abstract: its LEF and one Liberty view at each of SS, TT and FF.
+Each view is written by ``write_timing_model`` in a session with only its own corner loaded, because a session with several corners gives every view the slow corner's clock-to-output.
+The views are written from the partition's constraints without their driving cells, so that the clock port's driver is not counted into every arc, and with no source latency.
+The top's timing then counts the partition by these arcs alone and leaves out the paths inside it, so the paths between the levels are confirmed by flat timing of both layouts (``make flat``), whose results follow.
+The top's own abstract for the chip is written the same way from the top's constraints.
+It leaves out the exceptions that the top's constraints give with ``-to`` (the func cut of the scan links), so it may be tighter than the top itself.
 
-.. list-table::
-   :header-rows: 1
+Links between the levels
+------------------------
 
-   * - view
-     - contents
-   * - GDS
-     - the partition and the top, each merged with the kit's cells and macros
-   * - LEF
-     - the partition's abstract for the top, and the top's abstract for the chip
-   * - Liberty
-     - timing models at the slow and fast corners
-   * - netlist
-     - the final Verilog of each level
-   * - SPEF
-     - extracted parasitics of each level at the slow and fast corners
-   * - SDC
-     - the constraints of each level for the func and shift modes
-
-The top's clock-tree script, its tap report at SS and FF and the flat timing results across both levels come with the views.
+Every hop link, every link between the spine and a partition or the slices, and every path between a slice and its partition is timed flat on the extracted parasitics of both levels, with one session for each corner.
+A link counts as met only with setup met at SS and hold met at SS and FF, and ``make flat`` fails on any link that is not.
+The partition's own budgets are checked against the same timing in the table under Port budgets.
 
 .. generated by scripts/flat_tables.py: link table
 
 ``make flat`` writes this table.
 
 .. end of the generated link table
+
+Estimates
+---------
+
+The register file ``fakeregfile_128x64`` has a typical Liberty view only, which serves at SS and FF with a 10% derate, early and late.
+Every figure that rests on it is an estimate: the timing of each path into and out of a macro at every corner, the 50 ps of hold that its inputs need, the clock advance of 50 to 60 ps that the macros' branch gets for it, the 1.2 mW of each macro, and the power density and IR drop that follow from them.
+The macro's view stands in the partition's views and in flat timing in the same way.
+
+Hand-off views
+--------------
+
+``make handoff`` builds both levels from a clean checkout to their final stage and views, and collects the views in ``build/handoff/pst_partition`` and ``build/handoff/kaikoura_pst`` with a manifest of hashes and the commit they were built from.
+None of them is committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - file
+     - contents
+     - made by
+   * - GDS
+     - ``NAME.gds``
+     - the level's layout merged with the kit's cells, and at the top with the partition's GDS (the register file stays an empty cell, since the kit has no layout for it)
+     - the final stage of the level's flow (``make part-final``, ``make top-final``)
+   * - LEF
+     - ``NAME.lef``
+     - the level's abstract with its occupied layers blocked, the partition's for the top and the top's for the chip
+     - the slow view's session (``make part-views``, ``make top-views``) on the final database
+   * - Liberty
+     - ``NAME_slow.lib``, ``NAME_typical.lib``, ``NAME_fast.lib``
+     - timing models at SS, TT and FF, on the final database and its parasitics
+     - one session a corner with only that corner loaded (``make part-views``, ``make top-views``)
+   * - netlist
+     - ``NAME.v``
+     - the final Verilog of the level, without fill, tap and decap cells
+     - the final stage of the level's flow
+   * - SPEF
+     - ``NAME.spef``
+     - the parasitics extracted from the final layout, one set for every corner since the kit has one
+     - the final stage of the level's flow
+   * - SDC
+     - ``NAME.sdc``
+     - the level's constraints for func and shift (``SIGNOFF_MODE``), which source the sign-off command's ``sdc.tcl`` for the mean clock arrival
+     - committed in ``constraints``
+
+The tap report of the top's H-tree (``make top-taps``) and the flat timing reports (``make flat``) are made by their own targets and stay in ``build``.
+
+Not signed off
+--------------
+
+Neither level has passed the sign-off command, and every open item stands in ``signoff/pending`` with its figure and cause.
+The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above.
+The top can pass its levels check only once the partition passes its own run on the same GDS.
+The top's IR drop is fed from its M9 pin shapes, not from the chip's bumps, and the figures of the Estimates section above are not signed off at any corner.
