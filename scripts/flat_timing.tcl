@@ -459,7 +459,7 @@ foreach port $ports {
   }
   dict for {limits indices} $groups {
     lassign $limits max_budget min_budget
-    set bits [expr {[dict size $groups] > 1 ? "[tcl::mathfunc::min {*}$indices]..[tcl::mathfunc::max {*}$indices] ([llength $indices])" : "all [llength $indices]"}]
+    set bits [expr {[dict size $groups] > 1 ? "[tcl::mathfunc::min {*}$indices] to [tcl::mathfunc::max {*}$indices] ([llength $indices])" : [llength $indices]}]
     set worst {max {} min {}}
     set untimed {}
     set constants 0
