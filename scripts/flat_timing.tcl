@@ -145,8 +145,12 @@ foreach {name value tns} [list setup $setup $setup_tns hold $hold $hold_tns] {
 foreach side {max min} file {setup hold} {
   report_checks -path_delay $side -group_path_count 5 -endpoint_path_count 1 -format full_clock_expanded \
     -fields {input_pin slew cap} -digits 1 > $reports/$file.rpt
-  report_checks -path_delay $side -format full_clock_expanded -digits 1 > $reports/${file}_worst.rpt
   set paths [find_timing_paths -path_delay $side -group_path_count 10 -sort_by_slack]
+  # the worst path over every clock's group, for the excerpt
+  if {[llength $paths]} {
+    report_checks -path_delay $side -through [get_property [lindex $paths 0] startpoint] \
+      -to [get_property [lindex $paths 0] endpoint] -format full_clock_expanded -digits 1 > $reports/${file}_worst.rpt
+  }
   foreach path [lrange $paths 0 9] {
     note [format "  %s %7.1f %s -> %s" $file [get_property $path slack] \
       [get_full_name [get_property $path startpoint]] [get_full_name [get_property $path endpoint]]]
