@@ -17,6 +17,7 @@
     "rtl/pst_deadline_timer.sv",
     "rtl/pst_axi_regs.sv",
     "rtl/pst_spine.sv",
+    "rtl/pst_tag_stage.sv",
     "rtl/kaikoura_pst.sv"
   ],
   "inc": [],
@@ -45,8 +46,7 @@
       "tb/pst_tb_pkg.sv",
       "model/pst_ref_model.sv",
       "tb/pst_tb_axi_master.sv",
-      "tb/pst_tb_cores.sv",
-      "tb/pst_tb_dram.sv",
+      "tb/pst_tb_handshake.sv",
       "tb/pst_tb_port_checker.sv",
       "tb/pst_tb_tag_pipes.sv",
       "tb/kaikoura_pst_tb.sv"

@@ -11,6 +11,37 @@ package pst_ref_model;
   localparam int CORES = 32;
   localparam int CHANNELS = 8;
 
+  // bounds of the specification, each under its heading in the plan or the interface
+  // Walk command to first flush: the bank's walk register, the pipeline's first flush at the die pins and the bound
+  localparam int BANK_WALK_DELAY = 3;
+  localparam int FIRST_FLUSH_PIPELINE = 9;
+  localparam int FIRST_FLUSH_BOUND = 11;
+  localparam int WALK_END_BOUND = 15370;
+  // Walk passes: the pass hold-off and the way-search queue's depth in pairs
+  localparam int HOLDOFF = 64;
+  localparam int QUEUE_DEPTH = 3;
+  // Walker: stages from the read row register to the read data register
+  localparam int READ_STAGES = 2;
+  // Walk rest
+  localparam int WALK_REST = 130;
+  // Tag-pipe ports: flushes that a pipe may still offer after the walk command falls
+  localparam int HELD_FLUSHES = 5;
+  // Tag-pipe slices: one cycle of latency in each direction
+  localparam int SLICE_LATENCY = 1;
+  // Update pipeline: port register to write register, where the summary bit or the mark is set
+  localparam int UPDATE_TO_SUMMARY = 1;
+  // Sequencer: the sequence starts at most this many cycles after the warning rises at the pin
+  localparam int SEQUENCE_START_BOUND = 4;
+  // Initialization pass: rows written, and the rise of upd_ready after the rise of rst_n at the pin
+  localparam int INIT_ROWS = 128;
+  localparam int INIT_READY_BOUND = 140;
+  // Hop word: cycles that a column's token must stay high
+  localparam int TOKEN_HOLD = 16;
+  // Resets: the core reset's path, a synchronised-assertion stage, the spine's repeater and two pipeline stages
+  localparam int RESET_ASSERT_STAGE = 1;
+  localparam int RESET_REPEATER = 1;
+  localparam int RESET_PIPELINE = 2;
+
   // register map
   localparam bit [11:0] ADDR_ID = 12'h000;
   localparam bit [11:0] ADDR_CTRL = 12'h004;
@@ -301,6 +332,58 @@ package pst_ref_model;
         ADDR_DEADLINE: return deadline;
         default: return 32'b0;
       endcase
+    endfunction
+
+  endclass
+
+  // The sequencer's walk command as the ports show it. Edges are those at which the sequencer's walk register
+  // changes. A write to CTRL reaches the register a fixed number of edges after the write's address and data
+  // have both been accepted, which the bench measures once (software_delay).
+  class pst_walk_command;
+
+    bit high;
+    longint rise_edge;
+    longint fall_edge;
+    int software_delay;
+    bit software;
+    bit software_pending;
+    bit software_next;
+    longint software_edge;
+
+    function new();
+      software_delay = -1;
+      reset();
+    endfunction
+
+    // a core reset clears the rest's timer and CTRL
+    function void reset();
+      high = 0;
+      rise_edge = -1;
+      fall_edge = -longint'(WALK_REST) - 1;
+      software = 0;
+      software_pending = 0;
+    endfunction
+
+    function void write_software(bit value, longint accept_edge);
+      software_pending = 1;
+      software_next = value;
+      software_edge = accept_edge + software_delay;
+    endfunction
+
+    // the state after the edge; returns 1 when the command changes on it
+    function bit step(longint at, bit in_core, bit in_walk, bit in_done);
+      bit want;
+      if (software_pending && at >= software_edge) begin
+        software = software_next;
+        software_pending = 0;
+      end
+      want = in_done ? 1'b0 : in_walk ? 1'b1 : (in_core && high) ? 1'b1 : software;
+      if (want && !high && at < fall_edge + WALK_REST) want = 0;
+      if (want == high) return 0;
+      high = want;
+      if (want) rise_edge = at;
+      else fall_edge = at;
+      return 1;
     endfunction
 
   endclass

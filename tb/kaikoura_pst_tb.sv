@@ -5,16 +5,7 @@ module kaikoura_pst_tb;
   import pst_tb_pkg::*;
   import pst_ref_model::*;
 
-  // first flush on every port with dirty lines, in cycles after the walk command
-  localparam int FIRST_FLUSH_BOUND = 11;
-
-  // last flush of a fully dirty bank with flush_ready high, in cycles after the walk command
-  localparam int WALK_END_BOUND = 15370;
-
-  // pass hold-off after a bank's last flush handshake
-  localparam int HOLDOFF = 64;
-
-  // flush of a dirtying update that starts a pass, in cycles after its handshake
+  // flush of a dirtying update that starts a pass, in cycles after its handshake at the die pins
   localparam int PASS_START_BOUND = 16;
 
   // design ports
@@ -108,17 +99,19 @@ module kaikoura_pst_tb;
     .flush_data  (tp_flush_data)
   );
 
-  pst_tb_cores cores (
-    .clk       (clk),
-    .flush_req (core_flush_req),
-    .flush_ack (core_flush_ack)
+  pst_tb_handshake #(.LINES(CORES), .STREAM(STREAM_CORES), .ACK_MIN(2), .ACK_MAX(12)) cores (
+    .clk     (clk),
+    .req     (core_flush_req),
+    .ack     (core_flush_ack),
+    .flushed ('0)
   );
 
-  pst_tb_dram dram (
-    .clk       (clk),
-    .drain_req (dram_drain_req),
-    .drain_ack (dram_drain_ack),
-    .flushed   (tp_flush_valid & tp_flush_ready)
+  // a channel's ack waits for the write-backs of the flushes already taken
+  pst_tb_handshake #(.LINES(CHANNELS), .STREAM(STREAM_DRAM), .ACK_MIN(4), .ACK_MAX(16)) dram (
+    .clk     (clk),
+    .req     (dram_drain_req),
+    .ack     (dram_drain_ack),
+    .flushed (tp_flush_valid & tp_flush_ready)
   );
 
   pst_tb_axi_master axi (
@@ -177,6 +170,7 @@ module kaikoura_pst_tb;
 
   pst_tracker tracker;
   pst_registers registers;
+  pst_walk_command walk_command;
 
   string test_name;
   longint watchdog_cycles;
@@ -199,25 +193,26 @@ module kaikoura_pst_tb;
 
   // sequence as the ports show it
   //
-  // Cycle 0 of a walk is the edge at which the sequencer leaves CORE_FLUSH. The walk command register
-  // and the request registers change on that edge, so cycle 0 is the edge after which core_flush_req is
-  // all low. The monitor samples before each edge, so walk_edge (the first sample with the requests
-  // low) is cycle 1, and a flush_valid first sampled at edge s was registered at s - 1: its latency
-  // from the walk command is s - walk_edge.
+  // Edges are numbered by cycle. The monitor samples before each edge, so a register that changes on edge e
+  // is first seen in the sample of edge e + 1. The sequencer's state, pf_active, pf_done and the request
+  // registers change on the same edge, and walk_edge is the first sample with the core requests low after
+  // CORE_FLUSH. The walk command itself is modelled from these and from the writes to CTRL (walk_command),
+  // because the walk rest can hold its rise back. walk_rise_sample is the sample after its rise, so a flush
+  // first sampled at s left the slice's head register at s - 1 and its latency from the walk command is
+  // s - walk_rise_sample.
   bit seq_running;
   bit walk_seen;
   longint seq_count;
   longint done_count;
   longint seq_start_edge;
   longint walk_edge;
+  longint walk_rise_sample;
   longint drain_edge;
   longint last_drain_edge;
   longint done_edge;
-  longint done_fall_edge;
   longint miss_edge;
   longint warn_edge;
   bit warn_raised;
-  longint walk_quiet_edge;
   int drain_attempts;
   longint flushes_left;
   longint flushes_right;
@@ -225,7 +220,6 @@ module kaikoura_pst_tb;
   bit [63:0] first_flush_due;
   bit [63:0] late_flush;
   bit [63:0] missed_first_flush;
-  bit [63:0] leftover;
   int first_flush_worst;
   bit first_flush_check;
   int first_flush_bound;
@@ -234,6 +228,19 @@ module kaikoura_pst_tb;
   longint last_flush_edge;
   longint pipe_last_flush[64];
   bit gap_check;
+
+  // held flushes: offers counted per pipe from the sample after the bank's walk register fell
+  longint held_from;
+  longint held_until;
+  int held_offers[64];
+  int held_most;
+
+  // bank activity seen at the pins, for the clock-gate check
+  longint last_update[64];
+  longint last_clean[64];
+  longint last_offer[64];
+  bit [63:0] ready_seen;
+  bit [63:0] bank_idle;
 
   // pass record: flush handshakes of each line and dirtying updates of each pair, from start_pass_record on
   bit pass_record;
@@ -244,6 +251,7 @@ module kaikoura_pst_tb;
   realtime last_flush_time;
   longint reset_release_edge;
   bit in_core_reset;
+  int ctrl_writes_seen;
 
   logic [31:0] last_core_req;
   logic last_pf_active;
@@ -263,14 +271,13 @@ module kaikoura_pst_tb;
     done_count = 0;
     seq_start_edge = 0;
     walk_edge = 0;
+    walk_rise_sample = 0;
     drain_edge = 0;
     last_drain_edge = 0;
     done_edge = 0;
-    done_fall_edge = -1000;
     miss_edge = 0;
     warn_edge = 0;
     warn_raised = 0;
-    walk_quiet_edge = -1000;
     drain_attempts = 0;
     flushes_left = 0;
     flushes_right = 0;
@@ -278,17 +285,26 @@ module kaikoura_pst_tb;
     first_flush_due = 0;
     late_flush = 0;
     missed_first_flush = 0;
-    leftover = 0;
     first_flush_worst = 0;
     first_flush_check = 1;
     first_flush_bound = FIRST_FLUSH_BOUND;
     expect_complete = 1;
     first_flush_edge = -1;
     last_flush_edge = -1;
+    held_from = -1;
+    held_until = -1;
+    held_most = 0;
+    foreach (held_offers[p]) held_offers[p] = 0;
+    foreach (last_update[p]) last_update[p] = 0;
+    foreach (last_clean[p]) last_clean[p] = 0;
+    foreach (last_offer[p]) last_offer[p] = 0;
+    ready_seen = 0;
+    bank_idle = 0;
     first_flush_time = 0;
     last_flush_time = 0;
     reset_release_edge = 0;
     in_core_reset = 1;
+    ctrl_writes_seen = 0;
     last_core_req = 0;
     last_pf_active = 0;
     last_pf_done = 0;
@@ -299,8 +315,8 @@ module kaikoura_pst_tb;
   end
 
   // Within a pass a pair is read once unless a dirtying update reaches it, and the next pass waits out the
-  // hold-off after the bank's last flush handshake, so a line of a pair that no dirtying update reached is not
-  // flushed twice within the hold-off.
+  // hold-off after the bank's last flush handshake at the die pins, so a line of a pair that no dirtying update
+  // reached is not flushed twice within the hold-off.
   function automatic void record_flush(int pipe, bit [14:0] word);
     int line;
     int pair = pipe * ROWS + int'(word[10:4]);
@@ -328,11 +344,11 @@ module kaikoura_pst_tb;
   always @(posedge clk) begin : monitor
     bit [63:0] accepted;
     bit [63:0] flushed;
-    bit [63:0] fresh;
-    bit walk_possible;
+    bit [63:0] offered;
     bit dropped;
     accepted = tp_upd_valid & tp_upd_ready;
     flushed = tp_flush_valid & tp_flush_ready;
+    offered = tp_flush_valid & (~last_flush_valid | last_flushed);
 
     // the tracker forgets everything in a core reset
     if (!rst_n) begin
@@ -340,11 +356,13 @@ module kaikoura_pst_tb;
       seq_running = 0;
       walk_seen = 0;
       first_flush_due = 0;
+      ready_seen = 0;
+      held_from = -1;
+      if (walk_command != null) walk_command.reset();
     end else if (in_core_reset) begin
       in_core_reset = 0;
       reset_release_edge = cycle;
       if (tracker != null) tracker.reset();
-      leftover = 0;
     end
 
     if (rst_n && tracker != null) begin
@@ -354,28 +372,43 @@ module kaikoura_pst_tb;
         walk_seen = 0;
         seq_count++;
         seq_start_edge = cycle;
-        if (warn_raised && cycle - warn_edge > 6)
-          fail($sformatf("sequence started %0d cycles after the warning rose", cycle - warn_edge));
+        if (warn_raised && cycle - warn_edge > SEQUENCE_START_BOUND + 1)
+          fail($sformatf("sequence started %0d cycles after the warning rose", cycle - warn_edge - 1));
         warn_raised = 0;
         drain_attempts = 0;
         core_req_seen = 0;
-        flushes_left = 0;
-        flushes_right = 0;
       end
       if (pf_active === 1'b1 && !walk_seen) core_req_seen |= core_flush_req;
       if ((core_flush_req & ~registers.core_mask) != 0)
         fail($sformatf("core_flush_req 0x%08h outside CORE_MASK 0x%08h", core_flush_req, registers.core_mask));
 
-      // walk command
+      // end of CORE_FLUSH
       if (pf_active === 1'b1 && !walk_seen && last_core_req != 0 && core_flush_req == 0) begin
         walk_seen = 1;
         walk_edge = cycle;
-        flushes_left = 0;
-        flushes_right = 0;
         if (core_req_seen != registers.core_mask)
           fail($sformatf("core requests 0x%08h in CORE_FLUSH, CORE_MASK 0x%08h", core_req_seen, registers.core_mask));
-        if (first_flush_check && !registers.sw_walk && cycle - walk_quiet_edge > 24) begin
-          for (int p = 0; p < 64; p++) first_flush_due[p] = tracker.dirty_count[p] > 0;
+      end
+
+      // walk command, and the writes to CTRL that the AXI master has had accepted
+      if (axi.writes_accepted != ctrl_writes_seen) begin
+        ctrl_writes_seen = axi.writes_accepted;
+        if (axi.accepted_addr == ADDR_CTRL && axi.accepted_strobe[0] && walk_command.software_delay >= 0)
+          walk_command.write_software(axi.accepted_data[0], axi.write_accept_edge);
+      end
+      if (!in_core_reset
+          && walk_command.step(cycle - 1, pf_active === 1'b1 && !walk_seen, pf_active === 1'b1 && walk_seen, pf_done === 1'b1)) begin
+        if (walk_command.high) begin
+          walk_rise_sample = cycle;
+          flushes_left = 0;
+          flushes_right = 0;
+          held_until = walk_command.rise_edge + BANK_WALK_DELAY + 3;
+          if (first_flush_check) for (int p = 0; p < 64; p++) first_flush_due[p] = tracker.dirty_count[p] > 0;
+        end else begin
+          held_from = walk_command.fall_edge + BANK_WALK_DELAY + 1;
+          held_until = -1;
+          foreach (held_offers[p]) held_offers[p] = 0;
+          first_flush_due = 0;
         end
       end
 
@@ -390,7 +423,8 @@ module kaikoura_pst_tb;
         seq_running = 0;
         done_count++;
         done_edge = cycle;
-        leftover |= tp_flush_valid;
+        if (expect_complete && tp_flush_valid !== '0)
+          fail($sformatf("DONE reached while pipes 0x%016h hold a flush", tp_flush_valid));
         if (expect_complete && tracker.owed_total != 0) begin
           int lines[$];
           tracker.owed_lines(lines, 4);
@@ -398,7 +432,6 @@ module kaikoura_pst_tb;
           foreach (lines[i]) $display("  not flushed: %s", line_name(lines[i]));
         end
       end
-      if (pf_done !== 1'b1 && last_pf_done === 1'b1) done_fall_edge = cycle;
     end
 
     // +trace_pipe=N lists one pipe's handshakes and the sequencer's outputs
@@ -408,6 +441,8 @@ module kaikoura_pst_tb;
       if ({pf_active, pf_done, dram_drain_req[0], core_flush_req != 0} !== {last_pf_active, last_pf_done, last_drain_req[0], last_core_req != 0})
         $display("trace %0d active %b done %b core requests %b drain request %b", cycle, pf_active, pf_done,
                  core_flush_req != 0, dram_drain_req[0]);
+      if (walk_command != null && walk_command.rise_edge == cycle - 1) $display("trace %0d walk command rose", cycle);
+      if (walk_command != null && walk_command.fall_edge == cycle - 1) $display("trace %0d walk command fell", cycle);
     end
 
     // updates count before the flushes of the same edge; handshakes in reset are lost with the state
@@ -416,6 +451,8 @@ module kaikoura_pst_tb;
         for (int p = 0; p < 64; p++)
           if (accepted[p]) begin
             dropped = tracker.update(p, tp_upd_data[16*p +: 16], cycle);
+            last_update[p] = cycle;
+            if (!dropped && !tp_upd_data[16*p + 15]) last_clean[p] = cycle;
             if (pass_record && !dropped && tp_upd_data[16*p + 15]) pair_dirtied[p * ROWS + int'(tp_upd_data[16*p + 4 +: 7])] = 1;
           end
       if (flushed != 0) for (int p = 0; p < 64; p++) begin
@@ -441,16 +478,19 @@ module kaikoura_pst_tb;
           last_flush_time = $realtime;
         end
       end
+      for (int p = 0; p < 64; p++) if (tp_flush_valid[p]) last_offer[p] = cycle;
+      ready_seen |= tp_upd_ready;
     end
 
-    // first flush bound; a port whose lines are all cleaned by cycle 2 has none when the walk reads
-    if (first_flush_due != 0 && cycle == walk_edge + 1 && tracker != null)
+    // First flush bound. A clean update taken at the pins by the sample after the rise reaches the bank's
+    // first read, so a port whose lines are all clean by then has none when the walk reads.
+    if (first_flush_due != 0 && cycle == walk_rise_sample && tracker != null)
       for (int p = 0; p < 64; p++) if (tracker.dirty_count[p] == 0) first_flush_due[p] = 0;
     if (late_flush != 0) begin
       for (int p = 0; p < 64; p++) begin
         if (late_flush[p] && tp_flush_valid[p] === 1'b1) begin
-          $display("  pipe %0d: first flush at cycle %0d of the walk", p, cycle - walk_edge);
-          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+          $display("  pipe %0d: first flush at cycle %0d of the walk", p, cycle - walk_rise_sample);
+          if (cycle - walk_rise_sample > first_flush_worst) first_flush_worst = int'(cycle - walk_rise_sample);
           late_flush[p] = 0;
         end
       end
@@ -459,10 +499,10 @@ module kaikoura_pst_tb;
       for (int p = 0; p < 64; p++) begin
         if (first_flush_due[p] && tp_flush_valid[p] === 1'b1) begin
           first_flush_due[p] = 0;
-          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+          if (cycle - walk_rise_sample > first_flush_worst) first_flush_worst = int'(cycle - walk_rise_sample);
         end
       end
-      if (cycle - walk_edge >= first_flush_bound && first_flush_due != 0) begin
+      if (cycle - walk_rise_sample >= first_flush_bound && first_flush_due != 0) begin
         fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold dirty lines",
                        first_flush_bound, first_flush_due));
         late_flush = first_flush_due;
@@ -471,13 +511,21 @@ module kaikoura_pst_tb;
       end
     end
 
-    // new flushes only while a walk can run
-    leftover &= tp_flush_valid;
-    fresh = tp_flush_valid & (~last_flush_valid | last_flushed) & ~leftover;
-    walk_possible = registers != null && registers.sw_walk || cycle - walk_quiet_edge <= 24
-                    || pf_active === 1'b1 && core_flush_req == 0 || pf_done === 1'b1 || cycle - done_fall_edge <= 24;
-    if (rst_n && !in_core_reset && cycle - reset_release_edge > 4 && fresh != 0 && !walk_possible)
-      fail($sformatf("flush_valid rose outside a walk on pipes 0x%016h", fresh));
+    // Once the bank's walk register has fallen, a pipe offers only the flushes that it held, at most five,
+    // until a flush picked in the next walk can reach the pins: the bank's walk register rises at cycle 3, and
+    // the pick register, the partition's flush register and the slice's head register follow.
+    if (rst_n && !in_core_reset && held_from >= 0 && cycle >= held_from && (held_until < 0 || cycle <= held_until)
+        && offered != 0) begin
+      for (int p = 0; p < 64; p++) begin
+        if (tp_flush_valid[p] && (offered[p] || cycle == held_from)) begin
+          held_offers[p]++;
+          if (held_offers[p] > held_most) held_most = held_offers[p];
+          if (held_offers[p] > HELD_FLUSHES)
+            fail($sformatf("pipe %0d offers flush %0d after the walk command fell at edge %0d", p, held_offers[p],
+                           walk_command.fall_edge));
+        end
+      end
+    end
 
     last_core_req = core_flush_req;
     last_pf_active = pf_active;
@@ -492,6 +540,25 @@ module kaikoura_pst_tb;
       finish_run();
     end
     if (error_count >= error_limit) finish_run();
+  end
+
+  // Banks that must have no gated clock edge at the coming edge, from the pins and the specification: no reset
+  // or initialization pass, the walk command low long enough for the scrub of every pair and its reads, no
+  // update in the slice or the bank's port and write registers, no mark from a clean update left to scrub,
+  // and no flush in the slice or within the hold-off after the slice last held one.
+  localparam int WALK_QUIET = BANK_WALK_DELAY + ROWS + READ_STAGES + 1;
+  localparam int UPDATE_QUIET = SLICE_LATENCY + UPDATE_TO_SUMMARY + 1;
+  localparam int CLEAN_QUIET = SLICE_LATENCY + UPDATE_TO_SUMMARY + ROWS + READ_STAGES + 1;
+  localparam int FLUSH_QUIET = SLICE_LATENCY + HOLDOFF;
+
+  always @(negedge clk) begin : gate_idle
+    longint next_edge = cycle + 1;
+    bit quiet;
+    quiet = rst_n === 1'b1 && !in_core_reset && scan_en === 1'b0 && walk_command != null && !walk_command.high
+            && next_edge > walk_command.fall_edge + WALK_QUIET;
+    for (int p = 0; p < 64; p++)
+      bank_idle[p] = quiet && ready_seen[p] && tp_flush_valid[p] === 1'b0 && next_edge > last_update[p] + UPDATE_QUIET
+                     && next_edge > last_clean[p] + CLEAN_QUIET && next_edge > last_offer[p] + FLUSH_QUIET;
   end
 
   // test steps run at mid-cycle
@@ -551,6 +618,48 @@ module kaikoura_pst_tb;
     rst_n = 1;
     axi_rst_n = 1;
     wait_until(UNTIL_OPEN, 300, "power-up init pass");
+    calibrate_software_walk();
+  endtask
+
+  // No clean update has reached a bank since the reset, so no pair is marked, and a software walk's first
+  // flush leaves the slice FIRST_FLUSH_PIPELINE cycles after the walk command rises. That places the rise, and
+  // so the delay from an accepted write of CTRL to the walk command. Any walk rest is waited out first, and
+  // the lines are cleaned again.
+  task automatic calibrate_software_walk();
+    longint first[64];
+    longint earliest;
+    longint latest;
+    int waited;
+    for (int p = 0; p < 64; p++) begin
+      first[p] = -1;
+      dirty_line(p, ROWS - 1, 1, 3, 14);
+    end
+    settle(100, "software walk calibration");
+    tick(WALK_REST);
+    walk_command.software_delay = -1;
+    set_sw_walk(1);
+    waited = 0;
+    while (waited < 40) begin
+      for (int p = 0; p < 64; p++) if (first[p] < 0 && tp_flush_valid[p] === 1'b1) first[p] = cycle + 1;
+      tick();
+      waited++;
+    end
+    earliest = first.min()[0];
+    latest = first.max()[0];
+    if (earliest < 0 || earliest != latest) begin
+      fail($sformatf("software walk calibration: first flushes sampled from %0d to %0d", earliest, latest));
+      return;
+    end
+    walk_command.software_delay = int'(earliest - 1 - FIRST_FLUSH_PIPELINE - axi.write_accept_edge);
+    walk_command.high = 1;
+    walk_command.software = 1;
+    walk_command.rise_edge = earliest - 1 - FIRST_FLUSH_PIPELINE;
+    $display("calibration: the walk command follows CTRL %0d edges after the write is accepted",
+             walk_command.software_delay);
+    for (int p = 0; p < 64; p++) clean_line(p, ROWS - 1, 1, 3, 14);
+    settle(100, "software walk calibration");
+    set_sw_walk(0);
+    tick(WALK_REST);
   endtask
 
   // asserts at the current time, for a length in clk cycles
@@ -573,10 +682,6 @@ module kaikoura_pst_tb;
     if (ctrl && data[0]) registers.write(addr, data, strobe);
     axi.write(addr, data, done, strobe);
     if (!done) fail($sformatf("AXI write to 0x%03h did not complete", addr));
-    if (ctrl && !data[0] && registers.sw_walk) begin
-      leftover |= tp_flush_valid;
-      walk_quiet_edge = cycle;
-    end
     registers.write(addr, data, strobe);
   endtask
 
@@ -641,8 +746,8 @@ module kaikoura_pst_tb;
     expect_register(ADDR_CORE_MISS, outcome.core_miss, step);
     expect_register(ADDR_DRAIN_MISS, {22'b0, outcome.drain_miss}, step);
     if (outcome.counts) begin
-      expect_register(ADDR_FLUSH_LEFT, 32'(flushes_left), step);
-      expect_register(ADDR_FLUSH_RIGHT, 32'(flushes_right), step);
+      check_flush_count(ADDR_FLUSH_LEFT, flushes_left, tp_flush_valid[31:0], step);
+      check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], step);
     end
     read_register(ADDR_ELAPSED, elapsed);
     if (longint'(elapsed) < done_edge - seq_start_edge - 2 || longint'(elapsed) > done_edge - seq_start_edge + 2)
@@ -652,6 +757,17 @@ module kaikoura_pst_tb;
       fail($sformatf("%s: ELAPSED %0d beyond DEADLINE %0d without a miss", step, elapsed, registers.deadline));
     expect_register(ADDR_ELAPSED, elapsed, $sformatf("%s, ELAPSED held in DONE", step));
     if (pf_miss !== outcome.miss) fail($sformatf("%s: pf_miss %b at DONE", step, pf_miss));
+  endtask
+
+  // The count is of the partitions' flush handshakes, so it also holds the flushes that wait in a slice, one
+  // or two on each pipe that still offers one at its pins.
+  task automatic check_flush_count(bit [11:0] addr, longint handshakes, bit [31:0] offering, string step);
+    bit [31:0] data;
+    longint held = $countones(offering);
+    read_register(addr, data);
+    if (longint'(data) < handshakes + held || longint'(data) > handshakes + 2 * held)
+      fail($sformatf("%s: register 0x%03h reads %0d, with %0d flush handshakes at the pins and %0d pipes holding a flush",
+                     step, addr, data, handshakes, held));
   endtask
 
   // column done bits are live, so they are read while the drain runs
@@ -1029,6 +1145,7 @@ module kaikoura_pst_tb;
     outcome = normal_outcome();
     check_done(outcome, "warning held through reset");
     end_sequence("warning held through reset");
+    calibrate_software_walk();
     tag_pipes.answer_flushes = 1;
 
     // warning during a software walk
@@ -1192,8 +1309,8 @@ module kaikoura_pst_tb;
     write_register(12'h800, 32'hFFFF_FFFF);
     check_static_registers("writes to read-only registers");
     expect_register(ADDR_STATUS, 0, "STATUS after writes");
-    expect_register(ADDR_FLUSH_LEFT, 0, "FLUSH_LEFT after writes");
-    expect_register(ADDR_FLUSH_RIGHT, 0, "FLUSH_RIGHT after writes");
+    check_flush_count(ADDR_FLUSH_LEFT, flushes_left, tp_flush_valid[31:0], "FLUSH_LEFT after writes");
+    check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], "FLUSH_RIGHT after writes");
     check_drops("drops after writes");
     foreach (writable[i]) write_register(writable[i], 32'hFFFF_FFFF);
     check_static_registers("all ones");
@@ -1290,11 +1407,11 @@ module kaikoura_pst_tb;
     end_sequence("calibration");
 
     // No clean update has arrived since the reset, so no pair is marked and every set pair holds a dirty line.
-    // Each bank's first read then finds one, and its flush register is loaded at cycle 8 of the walk.
+    // Each bank's first read then finds one, and its flush reaches the slice's head register at cycle 9.
     for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1 - p, p % 2, p % 4, p % 15);
     settle(100, "unmarked pairs");
-    tick(20);
-    first_flush_bound = 8;
+    tick(WALK_REST);
+    first_flush_bound = FIRST_FLUSH_PIPELINE;
     run_sequence(4000, "first flush of unmarked pairs");
     first_flush_bound = FIRST_FLUSH_BOUND;
 
@@ -1556,10 +1673,11 @@ module kaikoura_pst_tb;
     end_sequence("pairs in flight");
   endtask
 
-  // Pair 80 takes a clean update at cycle 1 of the walk, so it is marked when the bank's walk register
-  // freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled, single-line pairs
-  // at rows 1 to 12 fill the way-search queue, and pair 80 and then the unmarked pair 120 take dirtying
-  // updates while no read can issue. When the ports open, pair 120 is read before pair 80.
+  // Pair 80 takes a clean update at the partition's port at cycle 1 of the walk, so it is marked when the
+  // bank's walk register freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled,
+  // single-line pairs at rows 1 to 14 fill the slice, the skid buffer and the way-search queue, and pair 80
+  // and then the unmarked pair 120 take dirtying updates while no read can issue. When the ports open, pair
+  // 120 is read before pair 80. Updates are sent a slice's latency ahead of the partition's cycles.
   task automatic walk_marks_order(int calibration);
     longint release_edge;
     longint cycle0;
@@ -1577,10 +1695,10 @@ module kaikoura_pst_tb;
     release_edge = cycle + 12;
     cycle0 = release_edge + 1 + calibration;
     for (int p = 0; p < 64; p++) begin
-      clean_line(p, 80, 1, 0, 6, cycle0 + 1);
-      for (int i = 0; i < 12; i++) dirty_line(p, 1 + i, i % 2, i % 4, i % 15, cycle0 + 5 + i);
-      dirty_line(p, 80, 1, 1, 7, cycle0 + 17);
-      dirty_line(p, 120, 0, 3, 8, cycle0 + 18);
+      clean_line(p, 80, 1, 0, 6, cycle0 + 1 - SLICE_LATENCY);
+      for (int i = 0; i < 14; i++) dirty_line(p, 1 + i, i % 2, i % 4, i % 15, cycle0 + 5 - SLICE_LATENCY + i);
+      dirty_line(p, 80, 1, 1, 7, cycle0 + 19 - SLICE_LATENCY);
+      dirty_line(p, 120, 0, 3, 8, cycle0 + 20 - SLICE_LATENCY);
     end
     tick(12);
     cores.allow_ack = 1;
@@ -1783,6 +1901,7 @@ module kaikoura_pst_tb;
     error_count = 0;
     watchdog_cycles = 50000;
     tracker = new();
+    walk_command = new();
     registers = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("trace_pipe=%d", trace_pipe)) trace_pipe = -1;

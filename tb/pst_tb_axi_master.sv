@@ -34,6 +34,13 @@ module pst_tb_axi_master (
   bit read_busy;
   longint write_response_edge;
 
+  // the last write whose address and data have both been accepted, and the edge of that
+  int writes_accepted;
+  bit [11:0] accepted_addr;
+  bit [31:0] accepted_data;
+  bit [3:0] accepted_strobe;
+  longint write_accept_edge;
+
   // one process runs each kind of transfer, so that callers stay small
   bit write_requested;
   bit [11:0] write_addr;
@@ -60,6 +67,11 @@ module pst_tb_axi_master (
     write_busy = 0;
     read_busy = 0;
     write_response_edge = 0;
+    write_accept_edge = 0;
+    writes_accepted = 0;
+    accepted_addr = '0;
+    accepted_data = '0;
+    accepted_strobe = '0;
     write_requested = 0;
     write_addr = '0;
     write_data = '0;
@@ -132,8 +144,17 @@ module pst_tb_axi_master (
       if (aw_done && w_done && b_wait > 0) b_wait--;
       @(posedge axi_clk);
       if (!reset_n) break;
-      if (awvalid && awready) aw_done = 1;
-      if (wvalid && wready) w_done = 1;
+      if (!(aw_done && w_done)) begin
+        if (awvalid && awready) aw_done = 1;
+        if (wvalid && wready) w_done = 1;
+        if (aw_done && w_done) begin
+          write_accept_edge = cycle;
+          accepted_addr = addr;
+          accepted_data = data;
+          accepted_strobe = strobe;
+          writes_accepted++;
+        end
+      end
       if (bready && bvalid) begin
         if (bresp != 2'b00) fail($sformatf("AXI write to 0x%03h answered with BRESP %0d", addr, bresp));
         write_response_edge = cycle;
