@@ -33,13 +33,19 @@ module pst_tb_port_checker (
 );
 
   import pst_tb_pkg::*;
+  import pst_ref_model::*;
 
-  // edges after assertion by which every port of the core domain is closed
-  localparam int CLOSE_EDGES = 6;
+  // Samples after the assertion of rst_n from which the ports are closed. The kit stages clear at once, the
+  // synchronised-assertion stage and the spine's repeater follow, and the slice's first reset stage clears
+  // tp_upd_ready on the next edge, its second stage every other register of the core domain one edge later.
+  // A register cleared on edge n is first sampled at edge n + 1.
+  localparam int UPD_READY_CLOSED = RESET_ASSERT_STAGE + RESET_REPEATER + 1 + 1 + 1;
+  localparam int PORTS_CLOSED = RESET_ASSERT_STAGE + RESET_REPEATER + RESET_PIPELINE + 1 + 1;
 
-  // update ports stay closed through the init pass of 128 rows
-  localparam int INIT_EDGES = 128;
-  localparam int OPEN_EDGES = 141;
+  // tp_upd_ready stays low through the init pass of 128 rows, and rises a slice's latency after the
+  // partition's upd_ready, which rises within 140 cycles of rst_n
+  localparam int INIT_EDGES = INIT_ROWS;
+  localparam int OPEN_EDGES = INIT_READY_BOUND + SLICE_LATENCY + 1;
 
   int edges_in_reset;
   int edges_out_of_reset;
@@ -73,11 +79,12 @@ module pst_tb_port_checker (
       edges_in_reset = 0;
       if (powered) edges_out_of_reset++;
     end
-    reset_held = edges_in_reset > CLOSE_EDGES;
+    reset_held = edges_in_reset >= PORTS_CLOSED;
 
     // closed in reset
+    if (edges_in_reset >= UPD_READY_CLOSED && upd_ready !== '0)
+      fail($sformatf("upd_ready 0x%016h %0d edges into a core reset", upd_ready, edges_in_reset - 1));
     if (reset_held) begin
-      if (upd_ready !== '0) fail($sformatf("upd_ready 0x%016h in core reset", upd_ready));
       if (flush_valid !== '0) fail($sformatf("flush_valid 0x%016h in core reset", flush_valid));
       if (core_req !== '0) fail($sformatf("core_flush_req 0x%08h in core reset", core_req));
       if (drain_req !== '0) fail($sformatf("dram_drain_req 0x%02h in core reset", drain_req));
