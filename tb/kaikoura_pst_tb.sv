@@ -568,7 +568,8 @@ module kaikoura_pst_tb;
   endtask
 
   typedef enum {UNTIL_ACTIVE, UNTIL_DONE, UNTIL_IDLE, UNTIL_WALK, UNTIL_DRAIN, UNTIL_NO_DRAIN, UNTIL_OPEN,
-                UNTIL_TRAFFIC_SENT, UNTIL_SETTLED, UNTIL_CORE_REQUESTS} condition_t;
+                UNTIL_TRAFFIC_SENT, UNTIL_SETTLED, UNTIL_CORE_REQUESTS, UNTIL_WALK_COMMAND,
+                UNTIL_WALK_LOW} condition_t;
 
   function automatic bit holds(condition_t condition);
     case (condition)
@@ -576,6 +577,8 @@ module kaikoura_pst_tb;
       UNTIL_DONE: return pf_done === 1'b1;
       UNTIL_IDLE: return pf_active === 1'b0 && pf_done === 1'b0;
       UNTIL_WALK: return walk_seen;
+      UNTIL_WALK_COMMAND: return walk_command.high;
+      UNTIL_WALK_LOW: return !walk_command.high;
       UNTIL_DRAIN: return dram_drain_req === 8'hFF;
       UNTIL_NO_DRAIN: return dram_drain_req === 8'h00;
       UNTIL_OPEN: return tp_upd_ready === '1;
@@ -1261,6 +1264,37 @@ module kaikoura_pst_tb;
     dram.silent = 0;
     write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
 
+    // DR-17: answers come after the hold-off, so each line is flushed again, and the ports stop taking flushes
+    // while the repeats are offered. The first answers then clean the lines, but the banks are not done while
+    // a repeat waits in a slice, so DONE comes only after the ports take them, and the monitor holds DONE
+    // and the walk command's fall to the flushes held in the slices.
+    begin
+      longint first;
+      bit [63:0] held;
+      tag_pipes.answer_min = HOLDOFF + 40;
+      tag_pipes.answer_max = HOLDOFF + 40;
+      tracker.begin_walk();
+      sparse_dirty(1);
+      settle(200, "DR-17 repeats held at the end of the walk");
+      raise_warning();
+      wait_until(UNTIL_WALK_COMMAND, 2000, "DR-17 repeats held at the end of the walk");
+      first = cycle;
+      while (tracker.flush_count.sum() < 64 && cycle < first + 100) tick();
+      while (cycle < first + HOLDOFF) tick();
+      tag_pipes.set_ready(0);
+      tick(HOLDOFF + 80);
+      held = tp_flush_valid;
+      if ($countones(held) < 32 || pf_done === 1'b1)
+        fail($sformatf("DR-17: repeats held on pipes 0x%016h, DONE %b, when the ports open", held, pf_done));
+      tag_pipes.set_ready(100);
+      wait_until(UNTIL_DONE, 4000, "DR-17 repeats held at the end of the walk");
+      $display("FIGURE held_repeats_at_done %0d", $countones(held));
+      check_done(normal_outcome(), "DR-17 repeats held at the end of the walk");
+      end_sequence("DR-17 repeats held at the end of the walk");
+      tag_pipes.answer_min = 8;
+      tag_pipes.answer_max = 40;
+    end
+
     // stuck flush port in the left column
     write_register(ADDR_WALK_LIMIT, 250);
     sparse_dirty(4);
@@ -1566,8 +1600,139 @@ module kaikoura_pst_tb;
 
     // one flush a cycle from pairs of one line
     single_line_rate();
+
+    // review of the tag-pipe slices
+    held_sparse_flushes();
+    held_flushes_after_fall();
+    walk_rest_after_marks();
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
   endtask
+
+  // DR-16: a sparse bank's flushes wait 30 cycles in the slices behind a low tp_flush_ready, and each answer
+  // comes 40 cycles after the handshake at the pins. The hold-off restarts when the slice empties, so the
+  // answer is inside it and no line is flushed twice.
+  task automatic held_sparse_flushes();
+    bit [63:0] offering;
+    int waited;
+    tag_pipes.answer_min = 40;
+    tag_pipes.answer_max = 40;
+    for (int p = 0; p < 64; p++) dirty_line(p, (p * 5 + 3) % ROWS, 1 - p % 2, 2, (p + 4) % 15);
+    settle(100, "DR-16 sparse bank");
+    tick(WALK_REST);
+    tracker.begin_walk();
+    tag_pipes.set_ready(0);
+    raise_warning();
+    wait_until(UNTIL_WALK_COMMAND, 2000, "DR-16 sparse bank");
+    waited = 0;
+    offering = 0;
+    while (offering != '1 && waited < 40) begin
+      offering |= tp_flush_valid;
+      tick();
+      waited++;
+    end
+    if (offering != '1) fail($sformatf("DR-16: no flush offered on pipes 0x%016h", ~offering));
+    tick(30);
+    tag_pipes.set_ready(100);
+    wait_until(UNTIL_DONE, 4000, "DR-16 sparse bank");
+    $display("FIGURE held_sparse_repeated_flushes %0d", tracker.repeated_flushes);
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("DR-16: %0d repeated flushes with every answer 40 cycles after its handshake at the pins",
+                     tracker.repeated_flushes));
+    check_done(normal_outcome(), "DR-16 sparse bank");
+    end_sequence("DR-16 sparse bank");
+  endtask
+
+  // DR-18: a software walk is cleared while every port is not ready and each bank holds more flushes than
+  // its pick register, skid buffer and slice can take. The monitor counts what each pipe offers after the
+  // fall, at most five, and the port checker holds each offer until it is taken. A later walk flushes the
+  // rest.
+  task automatic held_flushes_after_fall();
+    longint fall_edge;
+    int taken[64];
+    int most;
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 12;
+    for (int p = 0; p < 64; p++) begin
+      taken[p] = 0;
+      for (int i = 0; i < 10; i++) dirty_line(p, 30 + 7 * i, i % 2, (i + p) % 4, (i + 2 * p) % 15);
+    end
+    settle(100, "DR-18 held flushes");
+    tick(WALK_REST);
+    tag_pipes.set_ready(0);
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, "DR-18 held flushes");
+    tick(40);
+    set_sw_walk(0);
+    wait_until(UNTIL_WALK_LOW, 20, "DR-18 held flushes");
+    fall_edge = walk_command.fall_edge;
+    tick(20);
+    tag_pipes.set_ready(100);
+    while (cycle < fall_edge + 80) begin
+      for (int p = 0; p < 64; p++) if (tp_flush_valid[p] === 1'b1 && tp_flush_ready[p] === 1'b1) taken[p]++;
+      tick();
+    end
+    most = 0;
+    for (int p = 0; p < 64; p++) if (taken[p] > most) most = taken[p];
+    $display("FIGURE held_flushes_after_fall %0d", most);
+    if (most == 0 || held_most == 0) fail("DR-18: no flush was held when the walk command fell");
+    if (most > HELD_FLUSHES) fail($sformatf("DR-18: %0d flushes taken on one pipe after the walk command fell", most));
+    if (tp_flush_valid !== '0) fail($sformatf("DR-18: pipes 0x%016h still offer a flush with the walk command low", tp_flush_valid));
+
+    // the remaining lines
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, "DR-18 remaining lines");
+    while (tracker.owed_total != 0 && cycle < fall_edge + 600) tick();
+    if (tracker.owed_total != 0) fail($sformatf("DR-18: %0d lines not flushed by the next walk", tracker.owed_total));
+    settle(100, "DR-18 remaining lines");
+    set_sw_walk(0);
+    tick(WALK_REST);
+  endtask
+
+  // DR-14: a software walk flushes one line in each of the 128 pairs of every bank, and their clean updates
+  // leave them marked with their summary bits set during the hold-off. Pair 127 then takes a dirtying update,
+  // and software drops and raises the walk command within a few cycles. The walk rest lets the scrub clear
+  // every mark, so the walk reads pair 127 first, and the monitor holds every port to the first-flush bound.
+  // The rest is measured from the first flush, which leaves the slice FIRST_FLUSH_PIPELINE cycles after the
+  // walk command rises.
+  task automatic walk_rest_after_marks();
+    longint last_flush;
+    longint fall_edge;
+    longint first_sample;
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 12;
+    tick(WALK_REST);
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, "DR-14 marked pairs");
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++) dirty_line(p, row, row % 2, (row / 2) % 4, (row + p) % 14);
+    wait_until(UNTIL_TRAFFIC_SENT, 400, "DR-14 marked pairs");
+    while (tracker.owed_total != 0 && cycle < walk_rise_sample + 600) tick();
+    wait_until(UNTIL_SETTLED, 200, "DR-14 marked pairs");
+    last_flush = 0;
+    for (int p = 0; p < 64; p++) if (pipe_last_flush[p] > last_flush) last_flush = pipe_last_flush[p];
+    for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1, 0, 0, 14);
+    settle(20, "DR-14 marked pairs");
+    set_sw_walk(0);
+    set_sw_walk(1);
+    fall_edge = walk_command.fall_edge;
+    if (fall_edge < last_flush || fall_edge - last_flush >= HOLDOFF)
+      fail($sformatf("DR-14: the walk command fell %0d cycles after the last flush, outside the hold-off",
+                     fall_edge - last_flush));
+    wait_until(UNTIL_WALK_COMMAND, WALK_REST + 20, "DR-14 walk after the rest");
+    first_sample = 0;
+    while (first_sample == 0 && cycle < walk_rise_sample + FIRST_FLUSH_BOUND + 4) begin
+      if (tp_flush_valid !== '0) first_sample = cycle + 1;
+      tick();
+    end
+    $display("DR-14: walk command fell at edge %0d, first flush sampled %0d cycles later, %0d after the modelled rise",
+             fall_edge, first_sample - fall_edge, first_sample - walk_rise_sample);
+    if (first_sample != 0 && first_sample - 1 - FIRST_FLUSH_PIPELINE - fall_edge < WALK_REST)
+      fail($sformatf("DR-14: the walk command rose %0d cycles after its fall", first_sample - 1 - FIRST_FLUSH_PIPELINE - fall_edge));
+    wait_until(UNTIL_SETTLED, 400, "DR-14 walk after the rest");
+    set_sw_walk(0);
+    tick(40);
+  endtask
+
 
   // The sustained rate is one flush a bank a cycle. Pairs of one dirty line each need a read a cycle for it,
   // so with the flush ports always ready the 32 flushes of each pipe come on consecutive cycles.
