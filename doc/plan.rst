@@ -176,6 +176,7 @@ A slower round trip costs repeated flushes, never a lost line.
 A bank is done when it is walking, its summary is zero and its read pipeline, queue, skid buffer and slice are empty.
 The partition is done when its eight banks are done.
 The walker keeps walking while the command is high, so a dirtying update that arrives between passes starts a new pass after the hold-off.
+Such a pass loads ``pass_pending`` two cycles after the update sets the summary bit and issues its first read in the next cycle, so an update that arrives after the hold-off has run out has its line at the die pins by cycle 10 after its handshake there.
 
 Walk command to first flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
