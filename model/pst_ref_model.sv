@@ -17,9 +17,11 @@ package pst_ref_model;
   localparam int FIRST_FLUSH_PIPELINE = 9;
   localparam int FIRST_FLUSH_BOUND = 11;
   localparam int WALK_END_BOUND = 15370;
-  // Walk passes: the pass hold-off and the way-search queue's depth in pairs
+  // Walk passes: the pass hold-off, the way-search queue's depth in pairs, and the line of a dirtying update
+  // that starts a pass after the hold-off at the die pins, in cycles after the update's handshake there
   localparam int HOLDOFF = 64;
   localparam int QUEUE_DEPTH = 3;
+  localparam int PASS_START_BOUND = 10;
   // Walker: stages from the read row register to the read data register
   localparam int READ_STAGES = 2;
   // Walk rest

@@ -5,9 +5,6 @@ module kaikoura_pst_tb;
   import pst_tb_pkg::*;
   import pst_ref_model::*;
 
-  // flush of a dirtying update that starts a pass, in cycles after its handshake at the die pins
-  localparam int PASS_START_BOUND = 16;
-
   // design ports
   logic          clk;
   logic          rst_n;
@@ -649,8 +646,15 @@ module kaikoura_pst_tb;
     end
     earliest = first.min()[0];
     latest = first.max()[0];
-    if (earliest < 0 || earliest != latest) begin
-      fail($sformatf("software walk calibration: first flushes sampled from %0d to %0d", earliest, latest));
+    if (earliest < 0) begin
+      fail("software walk calibration: no flush");
+      return;
+    end
+    if (latest != earliest) begin
+      bit [63:0] late = 0;
+      for (int p = 0; p < 64; p++) late[p] = first[p] != earliest;
+      fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold unmarked dirty pairs (calibration)",
+                     FIRST_FLUSH_PIPELINE, late));
       return;
     end
     walk_command.software_delay = int'(earliest - 1 - FIRST_FLUSH_PIPELINE - axi.write_accept_edge);
@@ -2015,11 +2019,14 @@ module kaikoura_pst_tb;
 
   // A software walk flushes one line a pipe and ends well inside the hold-off. In the next software walk,
   // after its first pass has found nothing, a dirtying update comes more than a hold-off after the bank's
-  // last flush handshake, so it starts a pass at once and its line is offered within PASS_START_BOUND cycles.
+  // last flush handshake, so it starts a pass at once and its line reaches the pins within PASS_START_BOUND
+  // cycles of the update's handshake there.
   task automatic pass_after_holdoff();
     bit [63:0] waiting;
     longint sent;
+    longint accepted[64];
     int waited;
+    int worst;
     tag_pipes.answer_min = 4;
     tag_pipes.answer_max = 4;
     for (int p = 0; p < 64; p++) dirty_line(p, 10, p % 2, 0, 3);
@@ -2037,15 +2044,26 @@ module kaikoura_pst_tb;
     set_sw_walk(1);
     tick(12);
     sent = cycle;
-    for (int p = 0; p < 64; p++) dirty_line(p, 20, p % 2, 1, 4);
-    waiting = '1;
-    while (waiting != 0 && cycle - sent <= PASS_START_BOUND + 1) begin
-      tick();
-      waiting &= ~tp_flush_valid;
+    for (int p = 0; p < 64; p++) begin
+      dirty_line(p, 20, p % 2, 1, 4);
+      accepted[p] = -1;
     end
-    if (waiting != 0)
-      fail($sformatf("pass after the hold-off: no flush within %0d cycles of a dirtying update on pipes 0x%016h",
-                     PASS_START_BOUND, waiting));
+    waiting = '1;
+    worst = 0;
+    while (waiting != 0 && cycle - sent <= PASS_START_BOUND + 4) begin
+      tick();
+      for (int p = 0; p < 64; p++) begin
+        if (accepted[p] < 0 && last_update[p] > sent) accepted[p] = last_update[p];
+        if (waiting[p] && accepted[p] >= 0 && tp_flush_valid[p] === 1'b1) begin
+          waiting[p] = 0;
+          if (cycle - accepted[p] > worst) worst = int'(cycle - accepted[p]);
+        end
+      end
+    end
+    $display("pass after the hold-off: flush at the pins %0d cycles after the update's handshake", worst);
+    if (waiting != 0 || worst > PASS_START_BOUND)
+      fail($sformatf("pass after the hold-off: no flush within %0d cycles of a dirtying update on pipes 0x%016h, worst %0d",
+                     PASS_START_BOUND, waiting, worst));
     settle(200, "pass after the hold-off");
     set_sw_walk(0);
     tick(40);
