@@ -3,13 +3,13 @@
 # must pass both runs. The runs take about two seconds each in the simulator.
 MUTANT_TB_ROOT  := build/mutants_tb/cases
 MUTANT_TB_BENCH := rtl/fakeregfile_128x64.sv tb/cells/asap7_cells.sv
-MUTANT_TB_TB    := tb/pst_tb_pkg.sv model/pst_ref_model.sv tb/pst_tb_axi_master.sv tb/pst_tb_cores.sv tb/pst_tb_dram.sv \
+MUTANT_TB_TB    := tb/pst_tb_pkg.sv model/pst_ref_model.sv tb/pst_tb_axi_master.sv tb/pst_tb_handshake.sv \
 	tb/pst_tb_port_checker.sv tb/pst_tb_tag_pipes.sv tb/kaikoura_pst_tb.sv
 MUTANT_TB_SIM = $(SIM_TIME) $(SIM_EXE) sim --threads 1 --build-threads 2 --seed 1 --timescale 1ns/1ps --top kaikoura_pst_tb
 
 # patch, run and the message that the run must print
 MUTANT_TB_CASES := \
-	bank2_port_hot_row81:review_walk:no.flush.by.cycle.8 \
+	bank2_port_hot_row81:review_walk:no.flush.by.cycle.9 \
 	bank1_read_sticky_any_row:review_walk:flushed.again \
 	bank6_repend_row78_lost:review_walk:in.a.later.pass \
 	bank4_read_credit_odd:review_walk:single-line.pairs.over \
