@@ -549,9 +549,11 @@ module kaikoura_pst_tb;
   localparam int FLUSH_QUIET = SLICE_LATENCY + HOLDOFF;
 
   always @(negedge clk) begin : gate_idle
-    longint next_edge = cycle + 1;
+    longint next_edge;
     bit quiet;
-    quiet = rst_n === 1'b1 && !in_core_reset && scan_en === 1'b0 && walk_command != null && !walk_command.high
+    next_edge = cycle + 1;
+    quiet = rst_n === 1'b1 && !in_core_reset && scan_en === 1'b0 && walk_command != null
+            && walk_command.software_delay >= 0 && !walk_command.high
             && next_edge > walk_command.fall_edge + WALK_QUIET;
     for (int p = 0; p < 64; p++)
       bank_idle[p] = quiet && ready_seen[p] && tp_flush_valid[p] === 1'b0 && next_edge > last_update[p] + UPDATE_QUIET
