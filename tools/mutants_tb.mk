@@ -1,10 +1,12 @@
 # the top testbench against hand-applied mutants of the partition RTL
 # Each patch in tests/cases must make its run end in BENCH FAIL with its own message, and the clean RTL
-# must pass both runs. The runs take about two seconds each in the simulator.
+# must pass both runs. The runs take about two seconds each in the simulator. The clock-gate check probes
+# the banks' gated clocks, which the sign-off bench may not do, so it is bound in here only, and each
+# clean run must have judged idle edges on every bank.
 MUTANT_TB_ROOT  := build/mutants_tb/cases
 MUTANT_TB_BENCH := rtl/fakeregfile_128x64.sv tb/cells/asap7_cells.sv
 MUTANT_TB_TB    := tb/pst_tb_pkg.sv model/pst_ref_model.sv tb/pst_tb_axi_master.sv tb/pst_tb_handshake.sv \
-	tb/pst_tb_port_checker.sv tb/pst_tb_tag_pipes.sv tb/kaikoura_pst_tb.sv
+	tb/pst_tb_port_checker.sv tb/pst_tb_tag_pipes.sv tb/kaikoura_pst_tb.sv tb/pst_tb_gate_check.sv
 MUTANT_TB_SIM = $(SIM_TIME) $(SIM_EXE) sim --threads 1 --build-threads 2 --seed 1 --timescale 1ns/1ps --top kaikoura_pst_tb
 
 # patch, run and the message that the run must print
@@ -20,7 +22,10 @@ MUTANT_TB_CASES := \
 	bank2_head_single_one_set:review_walk:in.a.later.pass \
 	bank5_walk_marks_unloaded:review_walk:marked.at.the.walk.s.start \
 	bank7_walk_marks_unloaded:review_walk:marked.at.the.walk.s.start \
-	bank1_holdoff_ungated:review_sequence:pass.after.the.hold-off
+	bank1_holdoff_ungated:review_sequence:pass.after.the.hold-off \
+	bank2_gate_holdoff_bit1:review_walk:gated.clock.edge.while.the.bank.is.idle \
+	bank5_gate_open:review_walk:gated.clock.edge.while.the.bank.is.idle \
+	bank5_scrub_any_stuck:review_walk:gated.clock.edge.while.the.bank.is.idle
 
 # $(call mutant_tb_run,RTL_DIR,RUN,LOG)
 mutant_tb_run = $(MUTANT_TB_SIM) $(MUTANT_TB_BENCH) $(addprefix $(1)/,$(PART_SOURCES)) $(MUTANT_TB_TB) +test=$(2) +period_ns=0.714 > $(3) 2>&1
@@ -32,7 +37,9 @@ mutants-tb:
 		$(call mutant_tb_run,.,$$run,$(MUTANT_TB_ROOT)/clean/$$run.log); \
 		grep -q '^BENCH PASS' $(MUTANT_TB_ROOT)/clean/$$run.log && ! grep -q '^BENCH FAIL' $(MUTANT_TB_ROOT)/clean/$$run.log \
 			|| { echo "FAIL clean RTL, $$run"; exit 1; }; \
-		echo "clean RTL passes $$run"; \
+		grep -q '^GATE CHECK [0-9]* idle bank edges judged, at least [1-9]' $(MUTANT_TB_ROOT)/clean/$$run.log \
+			|| { echo "FAIL clean RTL, $$run: the clock-gate check judged no idle edge on some bank"; exit 1; }; \
+		echo "clean RTL passes $$run: $$(grep '^GATE CHECK' $(MUTANT_TB_ROOT)/clean/$$run.log)"; \
 	done
 	failed=0; \
 	for entry in $(MUTANT_TB_CASES); do \
