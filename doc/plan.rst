@@ -312,6 +312,7 @@ On entry to DRAM_DRAIN all eight ``dram_drain_req`` rise.
 A channel's ack must mean that its write queue has written to DRAM every write-back whose clean update reached the tracker before ``dram_drain_req`` rose, including write-backs still in transit to the channel.
 A normal drain completes when all eight acks are high and both tokens have stayed high since the requests rose.
 If a token falls first, the sequencer drops the requests, waits in DRAM_DRAIN for every ack to fall and returns to LLC_WALK.
+The sequencer takes every ack through a register of its own, so it returns on the edge after the requests fall when every ack is already low, and otherwise on the second edge after the last ack falls at the pin.
 A final drain ignores the tokens and completes on the acks alone.
 At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
 
