@@ -206,6 +206,8 @@ module kaikoura_pst_tb;
   longint walk_rise_sample;
   longint drain_edge;
   longint last_drain_edge;
+  longint drain_fall_edge;
+  longint acks_fall_sample;
   longint done_edge;
   longint miss_edge;
   longint warn_edge;
@@ -255,6 +257,7 @@ module kaikoura_pst_tb;
   logic last_pf_done;
   logic last_pf_miss;
   logic [7:0] last_drain_req;
+  logic [7:0] last_drain_ack;
   logic [63:0] last_flush_valid;
   logic [63:0] last_flushed;
 
@@ -271,6 +274,8 @@ module kaikoura_pst_tb;
     walk_rise_sample = 0;
     drain_edge = 0;
     last_drain_edge = 0;
+    drain_fall_edge = 0;
+    acks_fall_sample = 0;
     done_edge = 0;
     miss_edge = 0;
     warn_edge = 0;
@@ -307,6 +312,7 @@ module kaikoura_pst_tb;
     last_pf_done = 0;
     last_pf_miss = 0;
     last_drain_req = 0;
+    last_drain_ack = 0;
     last_flush_valid = 0;
     last_flushed = 0;
   end
@@ -415,6 +421,8 @@ module kaikoura_pst_tb;
         if (drain_attempts == 1) drain_edge = cycle;
         last_drain_edge = cycle;
       end
+      if (dram_drain_req == 8'h00 && last_drain_req == 8'hFF) drain_fall_edge = cycle - 1;
+      if (dram_drain_ack == 8'h00 && last_drain_ack != 8'h00) acks_fall_sample = cycle;
       if (pf_miss === 1'b1 && last_pf_miss !== 1'b1) miss_edge = cycle;
       if (pf_done === 1'b1 && last_pf_done !== 1'b1) begin
         seq_running = 0;
@@ -529,6 +537,7 @@ module kaikoura_pst_tb;
     last_pf_done = pf_done;
     last_pf_miss = pf_miss;
     last_drain_req = dram_drain_req;
+    last_drain_ack = dram_drain_ack;
     last_flush_valid = tp_flush_valid;
     last_flushed = flushed;
 
@@ -759,7 +768,7 @@ module kaikoura_pst_tb;
       check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], step);
     end
     read_register(ADDR_ELAPSED, elapsed);
-    if (longint'(elapsed) < done_edge - seq_start_edge - 2 || longint'(elapsed) > done_edge - seq_start_edge + 2)
+    if (longint'(elapsed) != done_edge - seq_start_edge)
       fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
                      done_edge - seq_start_edge));
     if (!outcome.miss && elapsed > registers.deadline)
@@ -1188,6 +1197,37 @@ module kaikoura_pst_tb;
     tick(20);
     if (done_count != span + 1 || pf_active !== 1'b0) fail("a short warning, raised again in its sequence, did not run exactly one sequence");
 
+    // DR-17: answers come after the hold-off, so each line is flushed again, and the ports stop taking flushes
+    // while the repeats are offered. The first answers then clean the lines, but the banks are not done while
+    // a repeat waits in a slice, so DONE comes only after the ports take them, and the monitor holds DONE
+    // and the walk command's fall to the flushes held in the slices.
+    begin
+      longint first;
+      bit [63:0] held;
+      tag_pipes.answer_min = HOLDOFF + 40;
+      tag_pipes.answer_max = HOLDOFF + 40;
+      tracker.begin_walk();
+      sparse_dirty(1);
+      settle(200, "DR-17 repeats held at the end of the walk");
+      raise_warning();
+      wait_until(UNTIL_WALK_COMMAND, 2000, "DR-17 repeats held at the end of the walk");
+      first = cycle;
+      while (tracker.flush_count.sum() < 64 && cycle < first + 100) tick();
+      while (cycle < first + HOLDOFF) tick();
+      tag_pipes.set_ready(0);
+      tick(HOLDOFF + 80);
+      held = tp_flush_valid;
+      if ($countones(held) < 32 || pf_done === 1'b1)
+        fail($sformatf("DR-17: repeats held on pipes 0x%016h, DONE %b, when the ports open", held, pf_done));
+      tag_pipes.set_ready(100);
+      wait_until(UNTIL_DONE, 4000, "DR-17 repeats held at the end of the walk");
+      $display("FIGURE held_repeats_at_done %0d", $countones(held));
+      check_done(normal_outcome(), "DR-17 repeats held at the end of the walk");
+      end_sequence("DR-17 repeats held at the end of the walk");
+      tag_pipes.answer_min = 8;
+      tag_pipes.answer_max = 40;
+    end
+
     // silent core, then a second warning clears the status
     write_register(ADDR_CORE_LIMIT, 60);
     cores.silent = 32'h0000_0020;
@@ -1195,8 +1235,9 @@ module kaikoura_pst_tb;
     settle(200, "traffic before the silent core");
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent core");
+    // a phase that reaches its limit lasts exactly that many cycles
     span = walk_edge - seq_start_edge;
-    if (span < 59 || span > 62) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 60", span));
+    if (span != 60) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 60", span));
     outcome = normal_outcome();
     outcome.core_timeout = 1;
     outcome.core_miss = 32'h0000_0020;
@@ -1221,8 +1262,10 @@ module kaikoura_pst_tb;
     cores.ack_max = 85;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
+    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and the registered compare raises pf_miss on
+    // the next; both edges are sampled a cycle late
     span = miss_edge - seq_start_edge;
-    if (span < 60 || span > 63) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
+    if (span != 60 + 1) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
     outcome = normal_outcome();
     outcome.miss = 1;
     check_done(outcome, "deadline miss");
@@ -1261,7 +1304,7 @@ module kaikoura_pst_tb;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent channel");
     span = done_edge - drain_edge;
-    if (span < 69 || span > 72) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 70", span));
+    if (span != 70) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 70", span));
     outcome = normal_outcome();
     outcome.drain_timeout = 1;
     outcome.drain_miss = 10'h008;
@@ -1269,37 +1312,6 @@ module kaikoura_pst_tb;
     end_sequence("silent channel");
     dram.silent = 0;
     write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
-
-    // DR-17: answers come after the hold-off, so each line is flushed again, and the ports stop taking flushes
-    // while the repeats are offered. The first answers then clean the lines, but the banks are not done while
-    // a repeat waits in a slice, so DONE comes only after the ports take them, and the monitor holds DONE
-    // and the walk command's fall to the flushes held in the slices.
-    begin
-      longint first;
-      bit [63:0] held;
-      tag_pipes.answer_min = HOLDOFF + 40;
-      tag_pipes.answer_max = HOLDOFF + 40;
-      tracker.begin_walk();
-      sparse_dirty(1);
-      settle(200, "DR-17 repeats held at the end of the walk");
-      raise_warning();
-      wait_until(UNTIL_WALK_COMMAND, 2000, "DR-17 repeats held at the end of the walk");
-      first = cycle;
-      while (tracker.flush_count.sum() < 64 && cycle < first + 100) tick();
-      while (cycle < first + HOLDOFF) tick();
-      tag_pipes.set_ready(0);
-      tick(HOLDOFF + 80);
-      held = tp_flush_valid;
-      if ($countones(held) < 32 || pf_done === 1'b1)
-        fail($sformatf("DR-17: repeats held on pipes 0x%016h, DONE %b, when the ports open", held, pf_done));
-      tag_pipes.set_ready(100);
-      wait_until(UNTIL_DONE, 4000, "DR-17 repeats held at the end of the walk");
-      $display("FIGURE held_repeats_at_done %0d", $countones(held));
-      check_done(normal_outcome(), "DR-17 repeats held at the end of the walk");
-      end_sequence("DR-17 repeats held at the end of the walk");
-      tag_pipes.answer_min = 8;
-      tag_pipes.answer_max = 40;
-    end
 
     // stuck flush port in the left column
     write_register(ADDR_WALK_LIMIT, 250);
@@ -1316,7 +1328,7 @@ module kaikoura_pst_tb;
     dram.ack_min = 4;
     dram.ack_max = 16;
     span = drain_edge - walk_edge;
-    if (span < 249 || span > 252) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 250", span));
+    if (span != 250) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 250", span));
     if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
     outcome = normal_outcome();
     outcome.walk_timeout = 1;
@@ -1982,27 +1994,27 @@ module kaikoura_pst_tb;
       wait_until(UNTIL_ACTIVE, 100, "walk limit over returns");
       tick(2);
       wait_until(UNTIL_WALK, 2000, "walk limit over returns");
-      phase_start = walk_edge;
+      phase_start = walk_edge - 1;
       while (returns < 20) begin
         wait_until(UNTIL_DRAIN, 2000, "walk limit over returns");
-        walking += last_drain_edge - phase_start;
-        $display("walk phase %0d: %0d cycles, %0d in all", returns, last_drain_edge - phase_start, walking);
+        walking += last_drain_edge - 1 - phase_start;
+        $display("walk phase %0d: %0d cycles, %0d in all", returns, last_drain_edge - 1 - phase_start, walking);
         read_register(ADDR_STATUS, status);
         if (status[STATUS_WALK_TIMEOUT]) break;
         dirty_line(returns % 64, 30 + returns, 0, 0, 0);
         wait_until(UNTIL_NO_DRAIN, 2000, "walk limit over returns");
         while (dram_drain_ack !== 8'h00) tick();
-        // acks seen low at the next edge, and the walk register rises on it
-        phase_start = cycle + 2;
+        tick(2);
+        phase_start = drain_fall_edge + 1;
+        if (acks_fall_sample > drain_fall_edge && acks_fall_sample + 1 > phase_start) phase_start = acks_fall_sample + 1;
         returns++;
         read_register(ADDR_STATUS, status);
         if (status[2:0] !== STATE_LLC_WALK && dram_drain_req === 8'h00)
           fail($sformatf("STATUS 0x%08h after the drain acks fell, not back in LLC_WALK", status));
       end
-      // each return can add a few cycles of handshake to the measured walk
       if (!status[STATUS_WALK_TIMEOUT]) fail($sformatf("no walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300",
                                                       walking, returns));
-      else if (walking < 300 - 2 * (returns + 1) || walking > 300 + 4 * (returns + 1))
+      else if (walking != 300)
         fail($sformatf("walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300", walking, returns));
       $display("walk limit reached after %0d returns and %0d cycles of walk", returns, walking);
       wait_until(UNTIL_DONE, 2000, "walk limit over returns");
