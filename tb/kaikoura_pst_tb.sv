@@ -1217,7 +1217,7 @@ module kaikoura_pst_tb;
       tag_pipes.set_ready(0);
       tick(HOLDOFF + 80);
       held = tp_flush_valid;
-      if ($countones(held) < 32 || pf_done === 1'b1)
+      if (held != '1 || pf_done === 1'b1)
         fail($sformatf("DR-17: repeats held on pipes 0x%016h, DONE %b, when the ports open", held, pf_done));
       tag_pipes.set_ready(100);
       wait_until(UNTIL_DONE, 4000, "DR-17 repeats held at the end of the walk");
@@ -1474,7 +1474,11 @@ module kaikoura_pst_tb;
       for (int row = 0; row < ROWS; row++)
         if (p >= 56 || row != (p * 37 + 5) % ROWS) clean_line(p, row, row % 2, row % 4, p % 15);
     settle(400, "dirty and clean pairs");
-    tracker.stale_limit = 24;
+    // A clean update at the pins is seen by every read issued two cycles after it reaches the partition. A
+    // read issued before that still flushes the line after the read pipeline, a wait behind the queue's pairs
+    // and the way search's pair of at most two lines each, the pick, flush and slice registers and the
+    // handshake, and a later flush of it is stale.
+    tracker.stale_limit = SLICE_LATENCY + 2 + READ_STAGES + (QUEUE_DEPTH + 1) * 2 + 4;
     tracker.begin_walk();
     run_sequence(4000, "one dirty pair behind clean ones");
 
@@ -1607,7 +1611,8 @@ module kaikoura_pst_tb;
       $display("FIGURE sparse_repeated_flushes_%0d %0d", delay, tracker.repeated_flushes);
       if (pass == 0 && tracker.repeated_flushes != 0)
         fail($sformatf("%0d repeated flushes with answers inside the hold-off", tracker.repeated_flushes));
-      if (most > delay / 64 + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
+      // flushes of one line come at least a hold-off apart, and one more may be on its way when the answer lands
+      if (most > delay / HOLDOFF + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
     end
 
     // dirtying updates to pairs in the read pipeline, in the way-search queue and in the way search

@@ -56,6 +56,8 @@ module pst_tb_port_checker (
   logic [959:0] last_flush_data;
   logic [31:0] last_core_req;
   logic [7:0] last_drain_req;
+  bit [31:0] core_ack_cleared;
+  bit [7:0] drain_ack_cleared;
 
   initial begin
     edges_in_reset = 0;
@@ -66,6 +68,8 @@ module pst_tb_port_checker (
     last_flush_data = '0;
     last_core_req = '0;
     last_drain_req = '0;
+    core_ack_cleared = '0;
+    drain_ack_cleared = '0;
   end
 
   // core domain, sampled at each edge
@@ -120,12 +124,19 @@ module pst_tb_port_checker (
       end
     end
 
-    // four-phase handshakes; after a core reset an ack may still be high from before it
-    if (edges_out_of_reset > 100) begin
+    // four-phase handshakes; after a core reset an ack may still be high from before it, and counts
+    if (!rst_n) begin
+      core_ack_cleared = '0;
+      drain_ack_cleared = '0;
+    end else begin
       for (int i = 0; i < 32; i++)
-        if (core_req[i] && !last_core_req[i] && core_ack[i]) fail($sformatf("core_flush_req %0d rose while its ack was high", i));
+        if (core_ack_cleared[i] && core_req[i] && !last_core_req[i] && core_ack[i])
+          fail($sformatf("core_flush_req %0d rose while its ack was high", i));
       for (int c = 0; c < 8; c++)
-        if (drain_req[c] && !last_drain_req[c] && drain_ack[c]) fail($sformatf("dram_drain_req %0d rose while its ack was high", c));
+        if (drain_ack_cleared[c] && drain_req[c] && !last_drain_req[c] && drain_ack[c])
+          fail($sformatf("dram_drain_req %0d rose while its ack was high", c));
+      core_ack_cleared |= ~core_ack;
+      drain_ack_cleared |= ~drain_ack;
     end
     if (reset_held || edges_out_of_reset > 0) begin
       if (drain_req !== 8'h00 && drain_req !== 8'hFF) fail($sformatf("dram_drain_req 0x%02h is not all channels", drain_req));
