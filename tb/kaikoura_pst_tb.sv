@@ -1865,7 +1865,8 @@ module kaikoura_pst_tb;
   // bank's walk register freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled,
   // single-line pairs at rows 1 to 14 fill the slice, the skid buffer and the way-search queue, and pair 80
   // and then the unmarked pair 120 take dirtying updates while no read can issue. When the ports open, pair
-  // 120 is read before pair 80. Updates are sent a slice's latency ahead of the partition's cycles.
+  // 120 is read before pair 80. Updates are sent a slice's latency ahead of the partition's cycles. The
+  // stalled ports lose no flush, so every line goes in the first pass.
   task automatic walk_marks_order(int calibration);
     longint release_edge;
     longint cycle0;
@@ -1876,6 +1877,7 @@ module kaikoura_pst_tb;
     tick(150);
     tag_pipes.set_ready(0);
     start_pass_record();
+    gap_check = 1;
     cores.allow_ack = 0;
     raise_warning();
     wait_until(UNTIL_CORE_REQUESTS, 20, "walk marks order");
@@ -1896,6 +1898,7 @@ module kaikoura_pst_tb;
     tag_pipes.set_ready(100);
     wait_until(UNTIL_DONE, 4000, "walk marks order");
     pass_record = 0;
+    gap_check = 0;
     for (int p = 0; p < 64; p++) begin
       longint marked = first_flush_of(p, 80, 1, 1, 7);
       longint unmarked = first_flush_of(p, 120, 0, 3, 8);
