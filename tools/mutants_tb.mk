@@ -25,7 +25,8 @@ MUTANT_TB_CASES := \
 	bank1_holdoff_ungated:review_sequence:pass.after.the.hold-off \
 	bank2_gate_holdoff_bit1:review_walk:gated.clock.edge.while.the.bank.is.idle \
 	bank5_gate_open:review_walk:gated.clock.edge.while.the.bank.is.idle \
-	bank5_scrub_any_stuck:review_walk:gated.clock.edge.while.the.bank.is.idle
+	bank5_scrub_any_stuck:review_walk:gated.clock.edge.while.the.bank.is.idle \
+	bank7_pick_overwrite:review_walk:in.a.later.pass
 
 # $(call mutant_tb_run,RTL_DIR,RUN,LOG)
 mutant_tb_run = $(MUTANT_TB_SIM) $(MUTANT_TB_BENCH) $(addprefix $(1)/,$(PART_SOURCES)) $(MUTANT_TB_TB) +test=$(2) +period_ns=0.714 > $(3) 2>&1
