@@ -1627,7 +1627,8 @@ module kaikoura_pst_tb;
     // review of the tag-pipe slices
     held_sparse_flushes();
     held_flushes_after_fall();
-    walk_rest_after_marks();
+    walk_rest_after_marks(0);
+    walk_rest_after_marks(1);
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
   endtask
 
@@ -1713,49 +1714,91 @@ module kaikoura_pst_tb;
 
   // DR-14: a software walk flushes one line in each of the 128 pairs of every bank, and their clean updates
   // leave them marked with their summary bits set during the hold-off. Pair 127 then takes a dirtying update,
-  // and software drops and raises the walk command within a few cycles. The walk rest lets the scrub clear
-  // every mark, so the walk reads pair 127 first, and the monitor holds every port to the first-flush bound.
-  // The rest is measured from the first flush, which leaves the slice FIRST_FLUSH_PIPELINE cycles after the
-  // walk command rises.
-  task automatic walk_rest_after_marks();
+  // and the walk command is dropped and raised again, so without the walk rest the walk would read every
+  // clean marked pair before pair 127. In the first variant software clears and sets CTRL.sw_walk; in the
+  // second CTRL.sw_walk stays set through a warning whose walk and drain limits expire with the DRAM
+  // channels silent, so the command falls at DONE and is raised again one cycle later, in IDLE. The rest
+  // lets the scrub clear every mark, the walk reads pair 127 first, and the monitor holds every port to the
+  // first-flush bound. The rest is measured from the first flush, which leaves the slice
+  // FIRST_FLUSH_PIPELINE cycles after the walk command rises.
+  task automatic walk_rest_after_marks(bit through_done);
+    string step = through_done ? "DR-14 through DONE" : "DR-14 through CTRL";
     longint last_flush;
     longint fall_edge;
     longint first_sample;
+    longint burst;
     tag_pipes.answer_min = 8;
     tag_pipes.answer_max = 12;
-    tick(WALK_REST);
-    set_sw_walk(1);
-    wait_until(UNTIL_WALK_COMMAND, 200, "DR-14 marked pairs");
     for (int p = 0; p < 64; p++)
       for (int row = 0; row < ROWS; row++) dirty_line(p, row, row % 2, (row / 2) % 4, (row + p) % 14);
-    wait_until(UNTIL_TRAFFIC_SENT, 400, "DR-14 marked pairs");
-    while (tracker.owed_total != 0 && cycle < walk_rise_sample + 600) tick();
-    wait_until(UNTIL_SETTLED, 200, "DR-14 marked pairs");
+    wait_until(UNTIL_TRAFFIC_SENT, 400, step);
+    if (through_done) begin
+      // the walk limit expires long before the columns can be done, and the final drain runs past the flushes
+      write_register(ADDR_WALK_LIMIT, 20);
+      write_register(ADDR_DRAIN_LIMIT, 90);
+      dram.silent = '1;
+      expect_complete = 0;
+    end
+    tick(WALK_REST);
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, step);
+    burst = cycle;
+    if (through_done) begin
+      while (cycle < burst + 40) tick();
+      raise_warning();
+      tick(2);
+      pwr_fail_warn = 0;
+      wait_until(UNTIL_DRAIN, 400, step);
+      while ((tracker.owed_total != 0 || !tag_pipes.idle()) && cycle < drain_edge + 80) tick();
+      $display("%s: drain from cycle %0d of the walk, flushed and answered at cycle %0d", step,
+               drain_edge - burst, cycle - burst);
+    end else begin
+      while (tracker.owed_total != 0 && cycle < burst + 600) tick();
+      wait_until(UNTIL_SETTLED, 200, step);
+    end
+    if (tracker.owed_total != 0 || !tag_pipes.idle())
+      fail($sformatf("%s: %0d lines not flushed and answered before the walk command falls", step, tracker.owed_total));
     last_flush = 0;
     for (int p = 0; p < 64; p++) if (pipe_last_flush[p] > last_flush) last_flush = pipe_last_flush[p];
     for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1, 0, 0, 14);
-    settle(20, "DR-14 marked pairs");
-    set_sw_walk(0);
-    set_sw_walk(1);
+    if (through_done) begin
+      // every ack is low and so is the warning, so DONE lasts one cycle
+      wait_until(UNTIL_DONE, 200, step);
+      if (pf_done !== 1'b0) fail($sformatf("%s: DONE lasts more than one cycle", step));
+      dram.silent = '0;
+      expect_complete = 1;
+    end else begin
+      settle(20, step);
+      set_sw_walk(0);
+      set_sw_walk(1);
+    end
     fall_edge = walk_command.fall_edge;
+    $display("%s: walk command fell at edge %0d, requested again at edge %0d", step, fall_edge,
+             through_done ? fall_edge + 1 : axi.write_accept_edge + walk_command.software_delay);
+    if (tp_flush_valid !== '0) fail($sformatf("%s: pipes 0x%016h hold a flush when the walk command falls", step, tp_flush_valid));
     if (fall_edge < last_flush || fall_edge - last_flush >= HOLDOFF)
-      fail($sformatf("DR-14: the walk command fell %0d cycles after the last flush, outside the hold-off",
+      fail($sformatf("%s: the walk command fell %0d cycles after the last flush, outside the hold-off", step,
                      fall_edge - last_flush));
-    wait_until(UNTIL_WALK_COMMAND, WALK_REST + 20, "DR-14 walk after the rest");
+    // nothing is held at the fall, so the first flush after it comes from the next walk
     first_sample = 0;
-    while (first_sample == 0 && cycle < walk_rise_sample + FIRST_FLUSH_BOUND + 4) begin
+    while (first_sample == 0 && cycle < fall_edge + WALK_REST + FIRST_FLUSH_BOUND + 4) begin
       if (tp_flush_valid !== '0) first_sample = cycle + 1;
       tick();
     end
-    $display("DR-14: walk command fell at edge %0d, first flush sampled %0d cycles later, %0d after the modelled rise",
-             fall_edge, first_sample - fall_edge, first_sample - walk_rise_sample);
+    if (!walk_command.high) fail($sformatf("%s: the walk command was not raised again after the rest", step));
+    $display("%s: first flush sampled %0d cycles after the fall, %0d after the modelled rise", step,
+             first_sample - fall_edge, first_sample - walk_rise_sample);
     if (first_sample != 0 && first_sample - 1 - FIRST_FLUSH_PIPELINE - fall_edge < WALK_REST)
-      fail($sformatf("DR-14: the walk command rose %0d cycles after its fall", first_sample - 1 - FIRST_FLUSH_PIPELINE - fall_edge));
-    wait_until(UNTIL_SETTLED, 400, "DR-14 walk after the rest");
+      fail($sformatf("%s: flush %0d cycles after the walk command fell, before the walk rest and the pipeline allow it",
+                     step, first_sample - 1 - fall_edge));
+    wait_until(UNTIL_SETTLED, 400, step);
     set_sw_walk(0);
+    if (through_done) begin
+      write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
+      write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
+    end
     tick(40);
   endtask
-
 
   // The sustained rate is one flush a bank a cycle. Pairs of one dirty line each need a read a cycle for it,
   // so with the flush ports always ready the 32 flushes of each pipe come on consecutive cycles.
