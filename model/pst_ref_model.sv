@@ -37,8 +37,6 @@ package pst_ref_model;
   // Initialization pass: rows written, and the rise of upd_ready after the rise of rst_n at the pin
   localparam int INIT_ROWS = 128;
   localparam int INIT_READY_BOUND = 140;
-  // Hop word: cycles that a column's token must stay high
-  localparam int TOKEN_HOLD = 16;
   // Resets: the core reset's path, a synchronised-assertion stage, the spine's repeater and two pipeline stages
   localparam int RESET_ASSERT_STAGE = 1;
   localparam int RESET_REPEATER = 1;

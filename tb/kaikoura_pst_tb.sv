@@ -1801,7 +1801,9 @@ module kaikoura_pst_tb;
   endtask
 
   // The sustained rate is one flush a bank a cycle. Pairs of one dirty line each need a read a cycle for it,
-  // so with the flush ports always ready the 32 flushes of each pipe come on consecutive cycles.
+  // which the way-search queue allows, since its QUEUE_DEPTH pairs leave room for the two reads in flight and
+  // the way search takes a single-line pair a cycle. With the flush ports always ready the 32 flushes of each
+  // pipe therefore come on consecutive cycles.
   task automatic single_line_rate();
     longint first[64];
     longint last[64];
