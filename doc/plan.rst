@@ -215,7 +215,7 @@ Between walks the scrub reads one marked pair a cycle while a tag pipe makes at 
 A walk that ends and starts again at once would find the marks of the earlier walk still set, so the walk command stays low for ``WALK_REST`` (130) cycles after every fall (see Walk rest), which lets the scrub read all 128 pairs of a bank and clear their marks.
 
 A fully dirty partition walks at one flush a cycle on every port.
-With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
+With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at the die pins at cycle 15,369, within the specification's limit of 15,370 cycles from the walk command.
 The confirming pass follows after the hold-off and clears the bits of lines whose clean updates have returned.
 
 Initialization pass
@@ -328,7 +328,7 @@ The wait for the acks to fall after a token fall counts as drain time.
 A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
-``pf_miss`` rises one cycle after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered, and stays high until the next sequence starts.
+``pf_miss`` rises two cycles after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered in halves ahead of the miss register, and stays high until the next sequence starts.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.

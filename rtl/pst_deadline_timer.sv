@@ -26,8 +26,8 @@ module pst_deadline_timer (
   assign elapsed = {high_q, low_q};
   assign reached = high_above_q | (high_equal_q & low_reached_q);
 
-  // The compare is taken in halves and registered, so the miss comes one
-  // cycle after elapsed reaches the deadline: a single 32-bit compare did
+  // The compare is taken in halves and registered, so the miss comes two
+  // cycles after elapsed reaches the deadline: a single 32-bit compare did
   // not fit the cycle after placement.
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
