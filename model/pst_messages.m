@@ -1,4 +1,4 @@
--- messages between one tag pipe, its bank and the sequencer
+-- messages between one tag pipe, its slices, its bank and the sequencer
 -- one bank of two pairs with two lines each, one core, one DRAM channel, one column
 
 const
@@ -6,8 +6,7 @@ const
   PAIRS: 2;
   LINES: 4;
   UPDATE_DEPTH: 2;
-  FLUSH_DEPTH: 2;
-  WRITES: 3;
+  WRITES: 2;
 
 type
   line_t: 0..LINES-1;
@@ -25,6 +24,8 @@ var
   walk_cmd: boolean;
   drain_req: boolean;
   token_fell: boolean;
+  sw_walk: boolean;
+  resting: boolean;
 
   -- core
   core_ack: boolean;
@@ -38,19 +39,20 @@ var
   write_queued: array [line_t] of boolean;
   write_covered: array [line_t] of boolean;
 
-  -- tag pipe to update port
+  -- tag pipe to the update pins
   update_queue: array [0..UPDATE_DEPTH-1] of update_t;
   update_count: 0..UPDATE_DEPTH;
 
-  -- update accepted, not yet in the summary
+  -- update taken at the pins, in the update slice or the port register, not yet in the summary
   port_valid: boolean;
   port: update_t;
 
-  -- skid buffer and tag pipe flush input
-  flush_queue: array [0..FLUSH_DEPTH-1] of line_t;
-  flush_count: 0..FLUSH_DEPTH;
+  -- flush slice, seen by the bank through the partition's flush_empty register
+  in_slice: array [line_t] of boolean;
+  flush_empty_q: boolean;
+  slice_fired: boolean;
 
-  -- bank
+  -- bank, with the way search standing for the queue, the pick register and the skid buffer
   tracked: array [line_t] of boolean;
   summary: array [pair_t] of boolean;
   way_search: array [line_t] of boolean;
@@ -62,12 +64,18 @@ begin
   return line / WAYS;
 end;
 
+-- not done in the cycle after a flush handshake into the slice, which flush_empty_q does not show yet
 function bank_done(): boolean;
 begin
   return walk_q
        & (forall p: pair_t do !summary[p] end)
        & (forall l: line_t do !way_search[l] end)
-       & flush_count = 0;
+       & flush_empty_q & !slice_fired;
+end;
+
+function slice_empty(): boolean;
+begin
+  return forall l: line_t do !in_slice[l] end;
 end;
 
 function pair_in_flight(p: pair_t): boolean;
@@ -104,17 +112,6 @@ begin
   update_count := update_count - 1;
 end;
 
-procedure pop_flush();
-begin
-  for i: 0..FLUSH_DEPTH-2 do
-    if i + 1 < flush_count then
-      flush_queue[i] := flush_queue[i+1];
-    end;
-  end;
-  undefine flush_queue[flush_count-1];
-  flush_count := flush_count - 1;
-end;
-
 -- the sequencer sees the token every cycle, so a fall between two of its steps is kept
 procedure hop_token(token: boolean);
 begin
@@ -136,6 +133,8 @@ startstate "after init pass"
   walk_cmd := false;
   drain_req := false;
   token_fell := false;
+  sw_walk := false;
+  resting := false;
   core_ack := false;
   writes_left := WRITES;
   drain_ack := false;
@@ -145,6 +144,7 @@ startstate "after init pass"
     write_covered[l] := false;
     tracked[l] := false;
     way_search[l] := false;
+    in_slice[l] := false;
   end;
   for p: pair_t do
     summary[p] := false;
@@ -153,8 +153,8 @@ startstate "after init pass"
   update_count := 0;
   port_valid := false;
   undefine port;
-  undefine flush_queue;
-  flush_count := 0;
+  flush_empty_q := true;
+  slice_fired := false;
   walk_q := false;
   token_q := false;
 end;
@@ -196,17 +196,18 @@ ruleset l: line_t do
   end;
 end;
 
-rule "tag pipe takes flush"
-  flush_count > 0 & update_count < UPDATE_DEPTH
-==>
-  alias l: flush_queue[0] do
+-- the order of a pipe's flushes is free, and two flushes of one line in the slice are taken as one
+ruleset l: line_t do
+  rule "tag pipe takes flush"
+    in_slice[l] & update_count < UPDATE_DEPTH
+  ==>
     if llc_dirty[l] then
       llc_dirty[l] := false;
       write_queued[l] := true;
     end;
     push_update(l, false);
+    in_slice[l] := false;
   end;
-  pop_flush();
 end;
 
 -- the channel writes only while draining, the latest that it may
@@ -234,7 +235,7 @@ rule "dram drops ack"
 end;
 
 -- bank
-rule "update port accepts"
+rule "update pins accept"
   update_count > 0 & !port_valid
 ==>
   port := update_queue[0];
@@ -269,14 +270,29 @@ ruleset p: pair_t do
   end;
 end;
 
+-- Once the walk has fallen, a line of the way search was either in the queue, which drops it, or picked,
+-- which keeps it offered. The model lets it go either way.
 ruleset l: line_t do
-  rule "way search issues flush"
-    way_search[l] & flush_count < FLUSH_DEPTH
+  rule "slice takes flush"
+    way_search[l]
   ==>
-    flush_queue[flush_count] := l;
-    flush_count := flush_count + 1;
+    in_slice[l] := true;
+    slice_fired := true;
     way_search[l] := false;
   end;
+
+  rule "way search drops pair"
+    way_search[l] & !walk_q
+  ==>
+    way_search[l] := false;
+  end;
+end;
+
+rule "partition registers flush_empty"
+  flush_empty_q != slice_empty() | slice_fired
+==>
+  flush_empty_q := slice_empty();
+  slice_fired := false;
 end;
 
 rule "bank samples walk"
@@ -304,11 +320,46 @@ rule "core flush ends"
   phase = CORE_FLUSH & core_ack
 ==>
   core_req := false;
-  walk_cmd := true;
+  walk_cmd := walk_cmd | !resting;
   phase := LLC_WALK;
 end;
 
--- the token hold spans the hop chain and the update pipeline, so the column is taken as done only when both have settled
+rule "walk command rises after the rest"
+  phase = LLC_WALK & !walk_cmd & !resting
+==>
+  walk_cmd := true;
+end;
+
+-- software walk, which a warning keeps running to DONE
+ruleset request: boolean do
+  rule "software writes sw_walk"
+    phase = IDLE & sw_walk != request
+  ==>
+    sw_walk := request;
+  end;
+end;
+
+rule "walk command follows sw_walk"
+  (phase = IDLE | phase = CORE_FLUSH) & sw_walk & !walk_cmd & !resting
+==>
+  walk_cmd := true;
+end;
+
+rule "software walk ends"
+  phase = IDLE & !sw_walk & walk_cmd
+==>
+  walk_cmd := false;
+  resting := true;
+end;
+
+rule "walk rest ends"
+  resting
+==>
+  resting := false;
+end;
+
+-- the token hold spans the hop chain, the update slice and the update pipeline, so the column is taken as done
+-- only when all have settled
 rule "column done"
   phase = LLC_WALK & token_q & token_q = bank_done() & walk_q = walk_cmd & !port_valid
 ==>
@@ -343,6 +394,7 @@ rule "drain complete"
   end;
   drain_req := false;
   walk_cmd := false;
+  resting := true;
   phase := DONE;
 end;
 
@@ -363,6 +415,9 @@ invariant "tracked bit matches llc"
 
 invariant "summary covers tracked lines"
   forall l: line_t do tracked[l] -> summary[pair_of(l)] end;
+
+invariant "done with a flush held"
+  bank_done() -> forall l: line_t do !way_search[l] & !in_slice[l] end;
 
 invariant "drain ack only in drain"
   drain_ack -> (phase = DRAM_DRAIN | phase = DONE);
