@@ -3,7 +3,8 @@ MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CFLAGS := -O2 -mcx16
 MODEL_NAMES := pst_messages pst_bank_pipeline
-MODEL_BROKEN := model_messages_early_ack model_pipeline_no_sticky
+MODEL_BROKEN := model_messages_early_ack model_messages_done_slice_ignored model_pipeline_no_sticky \
+  model_pipeline_done_slice_ignored model_pipeline_restart_slice_ignored
 
 .PHONY: model model-broken
 
@@ -34,4 +35,4 @@ $(MODEL_DIR)/broken/%.log: tests/cases/%.patch model/pst_messages.m model/pst_ba
 	  if [ $$status -ne 1 ] || ! grep -q "error(s) found" $(CURDIR)/$@.part; then \
 	    echo "$*: the broken model was not caught (exit $$status)"; exit 1; fi
 	mv $@.part $@
-	grep -m 2 "error trace\|violated\|States\|states," $@
+	grep -E "failed|deadlock|states, " $@
