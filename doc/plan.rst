@@ -168,7 +168,7 @@ A dirtying update that reaches a pair during a pass makes the pair pending again
 
 A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
 The next pass starts over the summary bits still set once the skid buffer and the pipe's slice are empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake and since the slice was last seen holding a flush.
-The hold-off therefore counts from the last flush's handshake at the die pins, and it must cover the tag pipe's round trip from that handshake to the clean update of the line at the die pins.
+The hold-off therefore counts from the last flush's handshake at the die pins, and the tag pipe's round trip from that handshake to the handshake of the line's clean update at the die pins must be at most 63 cycles, the hold-off less one, because a clean update taken at the pins in the cycle of the restart is still in the slice and the port register when the pass's first read issues.
 The partition registers the slice's ``flush_empty`` and sees it one cycle late, so the bank also waits for the cycle after its own flush handshake, in which the register cannot yet show the flush in the slice.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
@@ -210,6 +210,8 @@ Cycle 0 is the edge at which the sequencer's walk register rises.
      - slice head register, ``tp_flush_valid`` at the die pins
 
 The specification requires the first flush on every tag-pipe flush port of a bank with dirty lines by cycle 11 at the die pins, and the pipeline reaches it at cycle 9.
+The bound counts the lines that are dirty at the die pins by cycle 0; a line dirtied later is flushed in the same pass but may come later.
+No read issues on the edge at which the bank's walk register rises, so a scrub read cannot take the first read slot of the walk.
 The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the two spare cycles allow two clean marked pairs to be read first.
 Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked pairs do not pile up.
 A walk that ends and starts again at once would find the marks of the earlier walk still set, so the walk command stays low for ``WALK_REST`` (130) cycles after every fall (see Walk rest), which lets the scrub read all 128 pairs of a bank and clear their marks.
