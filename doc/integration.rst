@@ -130,6 +130,7 @@ A slice holds two updates and two flushes with registered ready and valid on bot
      - 9 cycles, against the specification's 11 (Walk command to first flush)
 
 A pipe can take one update and offer one flush every cycle.
+The tag pipe must answer a flush with the line's clean update at the pins within 63 cycles of the flush's handshake (Walk passes), or the line is flushed again, since the bank's hold-off counts from that handshake.
 Up to five flushes of a pipe stay offered after the walk command falls, two of them in the slice, and the tag pipe answers them like repeated flushes.
 The walk command stays low for 130 cycles after each fall (Walk rest).
 Each slice tells its partition through ``flush_empty`` whether it still holds a flush, and a bank is neither done nor restarts a pass until its slice is empty.
