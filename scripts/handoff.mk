@@ -41,11 +41,21 @@ handoff:
 	$(MAKE) top-views
 	$(MAKE) handoff-files
 
+# $(call handoff_views_final,STAMPS): fails unless every view stamp names the final stage
+handoff_views_final = for stamp in $(1); do \
+	test -r $$stamp && tail -n 1 $$stamp | grep -qx 6_final || { echo "FAIL $$stamp: views not written from 6_final"; exit 1; }; \
+	done
+
 .PHONY: handoff-files
 handoff-files: $(part_HANDOFF) $(top_HANDOFF)
-	@for stamp in $(part_STAMPS)/views $(top_STAMPS)/views; do \
-		tail -n 1 $$stamp | grep -qx 6_final || { echo "FAIL $$stamp: views not written from 6_final"; exit 1; }; \
-	done
+	@$(call handoff_views_final,$(part_STAMPS)/views $(top_STAMPS)/views)
 	@{ echo "built from $$(git rev-parse --short HEAD 2>/dev/null || echo 'an unknown commit')"; \
 		cd $(HANDOFF) && sha256sum $(patsubst $(HANDOFF)/%,%,$^); } > $(HANDOFF)/manifest.txt
 	@cat $(HANDOFF)/manifest.txt
+
+# the check must refuse views taken from the database after the clock tree
+.PHONY: handoff-refuses
+handoff-refuses:
+	@mkdir -p $(HANDOFF)
+	! ( $(call handoff_views_final,tests/cases/handoff_views_from_cts.stamp) ) > $(HANDOFF)/refused.txt
+	grep -q '^FAIL .*views not written from 6_final' $(HANDOFF)/refused.txt
