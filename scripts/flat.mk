@@ -39,12 +39,14 @@ flat_excerpt = { echo "== $(notdir $(1))"; cat $(1)/summary.txt; \
 	for side in setup hold; do echo "-- worst $$side path"; sed -n '/^Startpoint/,/slack/p' $(1)/$${side}_worst.rpt; done; }
 
 # Every session runs, one after another, and the target fails if any of them
-# failed or left no summary. The tables are then written from all four.
+# failed or left no summary. The tables are then written from all four; the
+# figures of earlier runs go first, so that no table mixes two sets of layouts.
 .PHONY: flat
 flat: $(FLAT_NETLIST)
+	@rm -f $(FLAT_REPORTS)/*/*.txt $(FLAT_REPORTS)/*/*.tsv $(FLAT_REPORTS)/*/*.rpt
 	@status=0; for run in $(FLAT_RUNS); do \
 		corner=$${run%_*}; mode=$${run#*_}; echo "flat timing $$corner $$mode"; \
-		mkdir -p $(FLAT_REPORTS)/$$run $(FLAT_WORK)/logs; rm -f $(FLAT_REPORTS)/$$run/*.txt $(FLAT_REPORTS)/$$run/*.tsv; \
+		mkdir -p $(FLAT_REPORTS)/$$run $(FLAT_WORK)/logs; \
 		$(call flat_session,$$corner,$$mode,$(FLAT_REPORTS)/$$run,$(FLAT_PART_SDC),$(FLAT_EXTRA_SDC)) || status=1; \
 		grep -E '^(FAIL) |^PASS (setup|hold) |failed,' $(FLAT_REPORTS)/$$run/summary.txt; \
 		grep -q 'failed,' $(FLAT_REPORTS)/$$run/summary.txt || { echo "FAIL flat $$run left no summary"; status=1; }; \
