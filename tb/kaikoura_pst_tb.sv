@@ -755,6 +755,10 @@ module kaikoura_pst_tb;
     return outcome;
   endfunction
 
+  // The miss is set only while the sequence runs, so a sequence that reaches DONE less than MISS_DELAY cycles
+  // after ELAPSED reaches DEADLINE ends without one.
+  localparam int MISS_DELAY = 2;
+
   // read while the sequencer holds DONE
   task automatic check_done(outcome_t outcome, string step);
     bit [31:0] elapsed;
@@ -771,8 +775,9 @@ module kaikoura_pst_tb;
     if (longint'(elapsed) != done_edge - seq_start_edge)
       fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
                      done_edge - seq_start_edge));
-    if (!outcome.miss && elapsed > registers.deadline)
-      fail($sformatf("%s: ELAPSED %0d beyond DEADLINE %0d without a miss", step, elapsed, registers.deadline));
+    if (!outcome.miss && longint'(elapsed) >= longint'(registers.deadline) + MISS_DELAY)
+      fail($sformatf("%s: ELAPSED %0d at least %0d beyond DEADLINE %0d without a miss", step, elapsed, MISS_DELAY,
+                     registers.deadline));
     expect_register(ADDR_ELAPSED, elapsed, $sformatf("%s, ELAPSED held in DONE", step));
     if (pf_miss !== outcome.miss) fail($sformatf("%s: pf_miss %b at DONE", step, pf_miss));
   endtask
@@ -1262,10 +1267,10 @@ module kaikoura_pst_tb;
     cores.ack_max = 85;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
-    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and the registered compare raises pf_miss on
-    // the next; both edges are sampled a cycle late
+    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and pf_miss rises MISS_DELAY edges later,
+    // after the compare halves and the miss register; both edges are sampled a cycle late
     span = miss_edge - seq_start_edge;
-    if (span != 60 + 1) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
+    if (span != 60 + MISS_DELAY) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
     outcome = normal_outcome();
     outcome.miss = 1;
     check_done(outcome, "deadline miss");
