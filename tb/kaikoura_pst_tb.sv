@@ -629,6 +629,7 @@ module kaikoura_pst_tb;
     rst_n = 1;
     axi_rst_n = 1;
     wait_until(UNTIL_OPEN, 300, "power-up init pass");
+    check_reset_values("register reset values after power-up");
     calibrate_software_walk();
   endtask
 
@@ -719,6 +720,17 @@ module kaikoura_pst_tb;
     bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT,
                          ADDR_DEADLINE, 12'h034, 12'h03C, 12'h060, 12'h7F0, 12'hFFC};
     foreach (map[i]) expect_register(map[i], registers.expected(map[i]), step);
+  endtask
+
+  // every register of the map after a core reset and before any walk
+  task automatic check_reset_values(string step);
+    bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT,
+                         ADDR_DRAIN_LIMIT, ADDR_DEADLINE, ADDR_ELAPSED, ADDR_CORE_MISS, ADDR_DRAIN_MISS,
+                         ADDR_FLUSH_LEFT, ADDR_FLUSH_RIGHT};
+    bit [31:0] reset_value[] = '{ID_VALUE, 0, 0, CORE_MASK_RESET, CORE_LIMIT_RESET, WALK_LIMIT_RESET,
+                                 DRAIN_LIMIT_RESET, DEADLINE_RESET, 0, 0, 0, 0, 0};
+    foreach (map[i]) expect_register(map[i], reset_value[i], step);
+    check_drops(step);
   endtask
 
   task automatic check_drops(string step);
@@ -1001,9 +1013,7 @@ module kaikoura_pst_tb;
     tick(1);
     if (tracker.dirty_lines() != 64) fail($sformatf("%0d lines tracked in the first cycle after the init pass, expected 64",
                                                     tracker.dirty_lines()));
-    check_static_registers("registers after core reset");
-    check_drops("drops after core reset");
-    expect_register(ADDR_STATUS, 0, "STATUS after core reset");
+    check_reset_values("registers after core reset");
     random_traffic(300, 30, 70, 128, cycle + 2);
     settle(1000, "traffic after core reset");
     run_sequence(8000, "walk after core reset");
@@ -1055,6 +1065,7 @@ module kaikoura_pst_tb;
     tag_pipes.clear();
     tag_pipes.set_ready(100);
     wait_until(UNTIL_OPEN, 300, "init pass after reset in a walk");
+    check_reset_values("registers after reset in a walk");
     sparse_dirty(3);
     settle(200, "traffic after reset in a walk");
     run_sequence(8000, "walk after reset in a walk");
@@ -1127,8 +1138,7 @@ module kaikoura_pst_tb;
         // the next reset may land in this one's init pass, which it restarts
         if (core) begin
           for (int p = 0; p < 64; p++) dirty_line(p, random_below(ROWS), 0, 0, 1);
-          expect_register(ADDR_STATUS, 0, step);
-          expect_register(ADDR_DROPS, 0, step);
+          check_reset_values(step);
         end
         expect_register(ADDR_CORE_LIMIT, registers.core_limit, step);
         if (pwr_fail_warn) begin
@@ -1422,7 +1432,7 @@ module kaikoura_pst_tb;
     // core reset clears them
     pulse_reset(1, 0, 8.0);
     wait_until(UNTIL_OPEN, 300, "init pass after drops");
-    check_drops("drop counts after core reset");
+    check_reset_values("drop counts after core reset");
   endtask
 
   // review cases on the walk: random macro contents, first flush bound, update around the read
@@ -1445,6 +1455,7 @@ module kaikoura_pst_tb;
     pulse_reset(1, 1, 8.0);
     tag_pipes.clear();
     wait_until(UNTIL_OPEN, 300, "init pass over dirty macros");
+    check_reset_values("registers after a reset over dirty macros");
     tracker.begin_walk();
     run_sequence(4000, "walk after a reset over dirty macros");
     if (tracker.flush_count.sum() != 0) fail($sformatf("%0d flushes after a reset", tracker.flush_count.sum()));
