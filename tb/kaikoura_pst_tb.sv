@@ -1607,6 +1607,7 @@ module kaikoura_pst_tb;
       check_done(normal_outcome(), "case 5 walk");
       end_sequence("case 5 walk");
     end
+    walk_bound_line_dirtied_after_command(calibration);
     cores.ack_min = 2;
     cores.ack_max = 12;
 
@@ -1631,6 +1632,8 @@ module kaikoura_pst_tb;
       if (most > delay / HOLDOFF + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
     end
 
+    holdoff_round_trip_edge();
+
     // dirtying updates to pairs in the read pipeline, in the way-search queue and in the way search
     update_pairs_in_flight();
 
@@ -1646,6 +1649,81 @@ module kaikoura_pst_tb;
     walk_rest_after_marks(0);
     walk_rest_after_marks(1);
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
+  endtask
+
+  // Every pipe evicts one line at the walk command's rise (cycle 0) and dirties it again at cycle 1, in a pair
+  // with no other dirty line. That line is not dirty at cycle 0, so the first-flush bound leaves it out, but
+  // it must be flushed in the same pass. Odd pipes also hold a line dirty at cycle 0 in another pair, which
+  // keeps the bound, and the gap check sees a flush of a later pass there.
+  task automatic walk_bound_line_dirtied_after_command(int calibration);
+    string step = "line dirtied after the walk command";
+    int row[64];
+    longint cycle0;
+    longint latest;
+    for (int p = 0; p < 64; p++) begin
+      row[p] = random_below(ROWS);
+      dirty_line(p, row[p], p % 2, 1, 5);
+      if (p % 2) dirty_line(p, (row[p] + ROWS / 2) % ROWS, 0, 3, 9);
+    end
+    settle(100, step);
+    tick(WALK_REST);
+    cores.allow_ack = 0;
+    raise_warning();
+    wait_until(UNTIL_CORE_REQUESTS, 20, step);
+    tick(10);
+    cycle0 = cycle + 12 + 1 + calibration;
+    for (int p = 0; p < 64; p++) begin
+      clean_line(p, row[p], p % 2, 1, 5, cycle0);
+      dirty_line(p, row[p], p % 2, 1, 5, cycle0 + 1);
+    end
+    tracker.begin_walk();
+    missed_first_flush = 0;
+    tick(12);
+    cores.allow_ack = 1;
+    wait_until(UNTIL_WALK, 40, step);
+    if (walk_edge != cycle0 + 1) fail($sformatf("%s: walk command at %0d, predicted %0d", step, walk_edge - 1, cycle0));
+    for (int p = 0; p < 64; p++)
+      if (last_clean[p] != cycle0 || last_update[p] != cycle0 + 1)
+        fail($sformatf("%s: pipe %0d took its eviction at %0d and its dirtying update at %0d, not at cycles 0 and 1",
+                       step, p, last_clean[p] - cycle0, last_update[p] - cycle0));
+    gap_check = 1;
+    start_pass_record();
+    wait_until(UNTIL_DONE, 4000, step);
+    gap_check = 0;
+    pass_record = 0;
+    latest = 0;
+    for (int p = 0; p < 64; p++) begin
+      longint flushed = first_flush_of(p, row[p], p % 2, 1, 5);
+      if (flushed < 0) fail($sformatf("%s: pipe %0d did not flush the line dirtied at cycle 1", step, p));
+      else if (flushed - cycle0 > latest) latest = flushed - cycle0;
+    end
+    $display("%s: walk command at edge %0d, last first flush of a line dirtied at cycle 1 at cycle %0d", step, cycle0,
+             latest);
+    if (missed_first_flush != 0) fail($sformatf("%s: first-flush bound missed on pipes 0x%016h", step, missed_first_flush));
+    check_done(normal_outcome(), step);
+    end_sequence(step);
+  endtask
+
+  // Each bank's only flush is answered by its clean update 63 cycles after the flush handshake at the pins,
+  // the longest round trip that the hold-off allows, and the line must not be flushed again.
+  task automatic holdoff_round_trip_edge();
+    string step = "round trip of the hold-off less one";
+    int answer_min = tag_pipes.answer_min;
+    int answer_max = tag_pipes.answer_max;
+    tag_pipes.answer_min = HOLDOFF - 1;
+    tag_pipes.answer_max = HOLDOFF - 1;
+    for (int p = 0; p < 64; p++) dirty_line(p, (p * 11 + 2) % ROWS, 1 - p % 2, 3, (p + 7) % 15);
+    settle(100, step);
+    tick(WALK_REST);
+    tracker.begin_walk();
+    start_pass_record();
+    run_sequence(4000, step);
+    pass_record = 0;
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("%s: %0d repeated flushes with every answer %0d cycles after its flush handshake", step,
+                     tracker.repeated_flushes, HOLDOFF - 1));
+    tag_pipes.answer_min = answer_min;
+    tag_pipes.answer_max = answer_max;
   endtask
 
   // DR-16: a sparse bank's flushes wait 30 cycles in the slices behind a low tp_flush_ready, and each answer
