@@ -629,6 +629,7 @@ module kaikoura_pst_tb;
     rst_n = 1;
     axi_rst_n = 1;
     wait_until(UNTIL_OPEN, 300, "power-up init pass");
+    check_reset_values("register reset values after power-up");
     calibrate_software_walk();
   endtask
 
@@ -719,6 +720,17 @@ module kaikoura_pst_tb;
     bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT,
                          ADDR_DEADLINE, 12'h034, 12'h03C, 12'h060, 12'h7F0, 12'hFFC};
     foreach (map[i]) expect_register(map[i], registers.expected(map[i]), step);
+  endtask
+
+  // every register of the map after a core reset and before any walk
+  task automatic check_reset_values(string step);
+    bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT,
+                         ADDR_DRAIN_LIMIT, ADDR_DEADLINE, ADDR_ELAPSED, ADDR_CORE_MISS, ADDR_DRAIN_MISS,
+                         ADDR_FLUSH_LEFT, ADDR_FLUSH_RIGHT};
+    bit [31:0] reset_value[] = '{ID_VALUE, 0, 0, CORE_MASK_RESET, CORE_LIMIT_RESET, WALK_LIMIT_RESET,
+                                 DRAIN_LIMIT_RESET, DEADLINE_RESET, 0, 0, 0, 0, 0};
+    foreach (map[i]) expect_register(map[i], reset_value[i], step);
+    check_drops(step);
   endtask
 
   task automatic check_drops(string step);
@@ -1001,9 +1013,7 @@ module kaikoura_pst_tb;
     tick(1);
     if (tracker.dirty_lines() != 64) fail($sformatf("%0d lines tracked in the first cycle after the init pass, expected 64",
                                                     tracker.dirty_lines()));
-    check_static_registers("registers after core reset");
-    check_drops("drops after core reset");
-    expect_register(ADDR_STATUS, 0, "STATUS after core reset");
+    check_reset_values("registers after core reset");
     random_traffic(300, 30, 70, 128, cycle + 2);
     settle(1000, "traffic after core reset");
     run_sequence(8000, "walk after core reset");
@@ -1055,6 +1065,7 @@ module kaikoura_pst_tb;
     tag_pipes.clear();
     tag_pipes.set_ready(100);
     wait_until(UNTIL_OPEN, 300, "init pass after reset in a walk");
+    check_reset_values("registers after reset in a walk");
     sparse_dirty(3);
     settle(200, "traffic after reset in a walk");
     run_sequence(8000, "walk after reset in a walk");
@@ -1127,8 +1138,7 @@ module kaikoura_pst_tb;
         // the next reset may land in this one's init pass, which it restarts
         if (core) begin
           for (int p = 0; p < 64; p++) dirty_line(p, random_below(ROWS), 0, 0, 1);
-          expect_register(ADDR_STATUS, 0, step);
-          expect_register(ADDR_DROPS, 0, step);
+          check_reset_values(step);
         end
         expect_register(ADDR_CORE_LIMIT, registers.core_limit, step);
         if (pwr_fail_warn) begin
@@ -1422,7 +1432,7 @@ module kaikoura_pst_tb;
     // core reset clears them
     pulse_reset(1, 0, 8.0);
     wait_until(UNTIL_OPEN, 300, "init pass after drops");
-    check_drops("drop counts after core reset");
+    check_reset_values("drop counts after core reset");
   endtask
 
   // review cases on the walk: random macro contents, first flush bound, update around the read
@@ -1445,6 +1455,7 @@ module kaikoura_pst_tb;
     pulse_reset(1, 1, 8.0);
     tag_pipes.clear();
     wait_until(UNTIL_OPEN, 300, "init pass over dirty macros");
+    check_reset_values("registers after a reset over dirty macros");
     tracker.begin_walk();
     run_sequence(4000, "walk after a reset over dirty macros");
     if (tracker.flush_count.sum() != 0) fail($sformatf("%0d flushes after a reset", tracker.flush_count.sum()));
@@ -1596,6 +1607,7 @@ module kaikoura_pst_tb;
       check_done(normal_outcome(), "case 5 walk");
       end_sequence("case 5 walk");
     end
+    walk_bound_line_dirtied_after_command(calibration);
     cores.ack_min = 2;
     cores.ack_max = 12;
 
@@ -1620,6 +1632,8 @@ module kaikoura_pst_tb;
       if (most > delay / HOLDOFF + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
     end
 
+    holdoff_round_trip_edge();
+
     // dirtying updates to pairs in the read pipeline, in the way-search queue and in the way search
     update_pairs_in_flight();
 
@@ -1635,6 +1649,81 @@ module kaikoura_pst_tb;
     walk_rest_after_marks(0);
     walk_rest_after_marks(1);
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
+  endtask
+
+  // Every pipe evicts one line at the walk command's rise (cycle 0) and dirties it again at cycle 1, in a pair
+  // with no other dirty line. That line is not dirty at cycle 0, so the first-flush bound leaves it out, but
+  // it must be flushed in the same pass. Odd pipes also hold a line dirty at cycle 0 in another pair, which
+  // keeps the bound, and the gap check sees a flush of a later pass there.
+  task automatic walk_bound_line_dirtied_after_command(int calibration);
+    string step = "line dirtied after the walk command";
+    int row[64];
+    longint cycle0;
+    longint latest;
+    for (int p = 0; p < 64; p++) begin
+      row[p] = random_below(ROWS);
+      dirty_line(p, row[p], p % 2, 1, 5);
+      if (p % 2) dirty_line(p, (row[p] + ROWS / 2) % ROWS, 0, 3, 9);
+    end
+    settle(100, step);
+    tick(WALK_REST);
+    cores.allow_ack = 0;
+    raise_warning();
+    wait_until(UNTIL_CORE_REQUESTS, 20, step);
+    tick(10);
+    cycle0 = cycle + 12 + 1 + calibration;
+    for (int p = 0; p < 64; p++) begin
+      clean_line(p, row[p], p % 2, 1, 5, cycle0);
+      dirty_line(p, row[p], p % 2, 1, 5, cycle0 + 1);
+    end
+    tracker.begin_walk();
+    missed_first_flush = 0;
+    tick(12);
+    cores.allow_ack = 1;
+    wait_until(UNTIL_WALK, 40, step);
+    if (walk_edge != cycle0 + 1) fail($sformatf("%s: walk command at %0d, predicted %0d", step, walk_edge - 1, cycle0));
+    for (int p = 0; p < 64; p++)
+      if (last_clean[p] != cycle0 || last_update[p] != cycle0 + 1)
+        fail($sformatf("%s: pipe %0d took its eviction at %0d and its dirtying update at %0d, not at cycles 0 and 1",
+                       step, p, last_clean[p] - cycle0, last_update[p] - cycle0));
+    gap_check = 1;
+    start_pass_record();
+    wait_until(UNTIL_DONE, 4000, step);
+    gap_check = 0;
+    pass_record = 0;
+    latest = 0;
+    for (int p = 0; p < 64; p++) begin
+      longint flushed = first_flush_of(p, row[p], p % 2, 1, 5);
+      if (flushed < 0) fail($sformatf("%s: pipe %0d did not flush the line dirtied at cycle 1", step, p));
+      else if (flushed - cycle0 > latest) latest = flushed - cycle0;
+    end
+    $display("%s: walk command at edge %0d, last first flush of a line dirtied at cycle 1 at cycle %0d", step, cycle0,
+             latest);
+    if (missed_first_flush != 0) fail($sformatf("%s: first-flush bound missed on pipes 0x%016h", step, missed_first_flush));
+    check_done(normal_outcome(), step);
+    end_sequence(step);
+  endtask
+
+  // Each bank's only flush is answered by its clean update 63 cycles after the flush handshake at the pins,
+  // the longest round trip that the hold-off allows, and the line must not be flushed again.
+  task automatic holdoff_round_trip_edge();
+    string step = "round trip of the hold-off less one";
+    int answer_min = tag_pipes.answer_min;
+    int answer_max = tag_pipes.answer_max;
+    tag_pipes.answer_min = HOLDOFF - 1;
+    tag_pipes.answer_max = HOLDOFF - 1;
+    for (int p = 0; p < 64; p++) dirty_line(p, (p * 11 + 2) % ROWS, 1 - p % 2, 3, (p + 7) % 15);
+    settle(100, step);
+    tick(WALK_REST);
+    tracker.begin_walk();
+    start_pass_record();
+    run_sequence(4000, step);
+    pass_record = 0;
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("%s: %0d repeated flushes with every answer %0d cycles after its flush handshake", step,
+                     tracker.repeated_flushes, HOLDOFF - 1));
+    tag_pipes.answer_min = answer_min;
+    tag_pipes.answer_max = answer_max;
   endtask
 
   // DR-16: a sparse bank's flushes wait 30 cycles in the slices behind a low tp_flush_ready, and each answer
