@@ -168,7 +168,7 @@ A dirtying update that reaches a pair during a pass makes the pair pending again
 
 A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
 The next pass starts over the summary bits still set once the skid buffer and the pipe's slice are empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake and since the slice was last seen holding a flush.
-The hold-off therefore counts from the last flush's handshake at the die pins, and it must cover the tag pipe's round trip from that handshake to the clean update of the line at the die pins.
+The hold-off therefore counts from the last flush's handshake at the die pins, and the tag pipe's round trip from that handshake to the handshake of the line's clean update at the die pins must be at most 63 cycles, the hold-off less one, because a clean update taken at the pins in the cycle of the restart is still in the slice and the port register when the pass's first read issues.
 The partition registers the slice's ``flush_empty`` and sees it one cycle late, so the bank also waits for the cycle after its own flush handshake, in which the register cannot yet show the flush in the slice.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
@@ -176,6 +176,7 @@ A slower round trip costs repeated flushes, never a lost line.
 A bank is done when it is walking, its summary is zero and its read pipeline, queue, skid buffer and slice are empty.
 The partition is done when its eight banks are done.
 The walker keeps walking while the command is high, so a dirtying update that arrives between passes starts a new pass after the hold-off.
+Such a pass loads ``pass_pending`` two cycles after the update sets the summary bit and issues its first read in the next cycle, so an update that arrives after the hold-off has run out has its line at the die pins by cycle 10 after its handshake there.
 
 Walk command to first flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,12 +210,14 @@ Cycle 0 is the edge at which the sequencer's walk register rises.
      - slice head register, ``tp_flush_valid`` at the die pins
 
 The specification requires the first flush on every tag-pipe flush port of a bank with dirty lines by cycle 11 at the die pins, and the pipeline reaches it at cycle 9.
+The bound counts the lines that are dirty at the die pins by cycle 0; a line dirtied later is flushed in the same pass but may come later.
+No read issues on the edge at which the bank's walk register rises, so a scrub read cannot take the first read slot of the walk.
 The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the two spare cycles allow two clean marked pairs to be read first.
 Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked pairs do not pile up.
 A walk that ends and starts again at once would find the marks of the earlier walk still set, so the walk command stays low for ``WALK_REST`` (130) cycles after every fall (see Walk rest), which lets the scrub read all 128 pairs of a bank and clear their marks.
 
 A fully dirty partition walks at one flush a cycle on every port.
-With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
+With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at the die pins at cycle 15,369, within the specification's limit of 15,370 cycles from the walk command.
 The confirming pass follows after the hold-off and clears the bits of lines whose clean updates have returned.
 
 Initialization pass
@@ -311,6 +314,7 @@ On entry to DRAM_DRAIN all eight ``dram_drain_req`` rise.
 A channel's ack must mean that its write queue has written to DRAM every write-back whose clean update reached the tracker before ``dram_drain_req`` rose, including write-backs still in transit to the channel.
 A normal drain completes when all eight acks are high and both tokens have stayed high since the requests rose.
 If a token falls first, the sequencer drops the requests, waits in DRAM_DRAIN for every ack to fall and returns to LLC_WALK.
+The sequencer takes every ack through a register of its own, so it returns on the edge after the requests fall when every ack is already low, and otherwise on the second edge after the last ack falls at the pin.
 A final drain ignores the tokens and completes on the acks alone.
 At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
 
@@ -326,7 +330,7 @@ The wait for the acks to fall after a token fall counts as drain time.
 A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
-``pf_miss`` rises one cycle after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered, and stays high until the next sequence starts.
+``pf_miss`` rises two cycles after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered in halves ahead of the miss register, and stays high until the next sequence starts.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.
@@ -700,6 +704,123 @@ The receiving side pads, so the inputs carry the hold margin and the outputs kee
 ``scan_en`` is constant in each mode and has no budget.
 Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
 The next segment's input therefore arrives after half a period, and its budget is 60% of the period.
+
+.. generated by scripts/flat_tables.py: budget table
+
+The budgets below are read from the partition's constraints, and the flat figures come from flat timing of the layouts built from c142394 with c582a31 merged, generated by ``scripts/flat_tables.py`` (``make flat``).
+A flat figure is the delay that the top and the wire take outside the partition, counted from the partition's mean clock arrival, at the worst bit of all eight partitions.
+The maximum is confirmed at SS and the minimum at SS and FF, in func, and the scan ports in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - bits
+     - max / min budget (ps)
+     - flat max at SS (ps)
+     - flat min (ps)
+     - state
+   * - ``upd_valid``
+     - input
+     - 8
+     - 530 / -5
+     - 271.6 at ``u_part2/upd_valid[3]``
+     - 12.6 at FF at ``u_part7/upd_valid[3]``
+     - confirmed
+   * - ``upd_data``
+     - input
+     - 128
+     - 530 / -5
+     - 289.1 at ``u_part2/upd_data[53]``
+     - 15.9 at FF at ``u_part4/upd_data[97]``
+     - confirmed
+   * - ``upd_ready``
+     - output
+     - 8
+     - 530 / -25
+     - 138.9 at ``u_part1/upd_ready[1]``
+     - 40.9 at FF at ``u_part7/upd_ready[3]``
+     - confirmed
+   * - ``flush_valid``
+     - output
+     - 8
+     - 530 / -25
+     - 205.2 at ``u_part2/flush_valid[4]``
+     - 43.2 at FF at ``u_part5/flush_valid[3]``
+     - confirmed
+   * - ``flush_data``
+     - output
+     - 120
+     - 530 / -25
+     - 221.9 at ``u_part0/flush_data[60]``
+     - 28.0 at FF at ``u_part7/flush_data[87]``
+     - confirmed
+   * - ``flush_ready``
+     - input
+     - 8
+     - 530 / -5
+     - 259.4 at ``u_part4/flush_ready[0]``
+     - 61.3 at FF at ``u_part2/flush_ready[4]``
+     - confirmed
+   * - ``flush_empty``
+     - input
+     - 8
+     - none / none
+     - 398.6 at ``u_part0/flush_empty[5]``
+     - 63.6 at FF at ``u_part1/flush_empty[4]``
+     - not confirmed
+   * - ``spine_walk``
+     - input
+     - 1
+     - 400 / -45
+     - 156.4 at ``u_part0/spine_walk``
+     - 49.1 at FF at ``u_part3/spine_walk``
+     - confirmed
+   * - ``rst_n``
+     - input
+     - 1
+     - 400 / -45
+     - 137.5 at ``u_part6/rst_n``
+     - 46.3 at FF at ``u_part0/rst_n``
+     - confirmed
+   * - ``spine_drops``
+     - output
+     - 16
+     - 400 / 0
+     - 369.0 at ``u_part3/spine_drops[15]``
+     - 36.6 at FF at ``u_part6/spine_drops[2]``
+     - confirmed
+   * - ``hop_in``
+     - input
+     - 32
+     - 400 / -45
+     - 251.8 at ``u_part4/hop_in[31]``
+     - 45.7 at FF at ``u_part5/hop_in[27]``
+     - confirmed
+   * - ``hop_out``
+     - output
+     - 32
+     - 400 / 0
+     - 251.5 at ``u_part1/hop_out[1]``
+     - 75.1 at FF at ``u_part7/hop_out[3]``
+     - confirmed
+   * - ``scan_in``
+     - input
+     - 1
+     - 6000 / 0
+     - 5193.5 at ``u_part3/scan_in``
+     - 299.5 at FF at ``u_part4/scan_in``
+     - confirmed
+   * - ``scan_out``
+     - output
+     - 1
+     - 3000 / 0
+     - 224.7 at ``u_part1/scan_out``
+     - 48.1 at FF at ``u_part7/scan_out``
+     - confirmed
+
+.. end of the generated budget table
 
 Power, threshold voltages and hold buffers
 ------------------------------------------

@@ -33,13 +33,19 @@ module pst_tb_port_checker (
 );
 
   import pst_tb_pkg::*;
+  import pst_ref_model::*;
 
-  // edges after assertion by which every port of the core domain is closed
-  localparam int CLOSE_EDGES = 6;
+  // Samples after the assertion of rst_n from which the ports are closed. The kit stages clear at once, the
+  // synchronised-assertion stage and the spine's repeater follow, and the slice's first reset stage clears
+  // tp_upd_ready on the next edge, its second stage every other register of the core domain one edge later.
+  // A register cleared on edge n is first sampled at edge n + 1.
+  localparam int UPD_READY_CLOSED = RESET_ASSERT_STAGE + RESET_REPEATER + 1 + 1 + 1;
+  localparam int PORTS_CLOSED = RESET_ASSERT_STAGE + RESET_REPEATER + RESET_PIPELINE + 1 + 1;
 
-  // update ports stay closed through the init pass of 128 rows
-  localparam int INIT_EDGES = 128;
-  localparam int OPEN_EDGES = 141;
+  // tp_upd_ready stays low through the init pass of 128 rows, and rises a slice's latency after the
+  // partition's upd_ready, which rises within 140 cycles of rst_n
+  localparam int INIT_EDGES = INIT_ROWS;
+  localparam int OPEN_EDGES = INIT_READY_BOUND + SLICE_LATENCY + 1;
 
   int edges_in_reset;
   int edges_out_of_reset;
@@ -50,6 +56,8 @@ module pst_tb_port_checker (
   logic [959:0] last_flush_data;
   logic [31:0] last_core_req;
   logic [7:0] last_drain_req;
+  bit [31:0] core_ack_cleared;
+  bit [7:0] drain_ack_cleared;
 
   initial begin
     edges_in_reset = 0;
@@ -60,6 +68,8 @@ module pst_tb_port_checker (
     last_flush_data = '0;
     last_core_req = '0;
     last_drain_req = '0;
+    core_ack_cleared = '0;
+    drain_ack_cleared = '0;
   end
 
   // core domain, sampled at each edge
@@ -73,11 +83,12 @@ module pst_tb_port_checker (
       edges_in_reset = 0;
       if (powered) edges_out_of_reset++;
     end
-    reset_held = edges_in_reset > CLOSE_EDGES;
+    reset_held = edges_in_reset >= PORTS_CLOSED;
 
     // closed in reset
+    if (edges_in_reset >= UPD_READY_CLOSED && upd_ready !== '0)
+      fail($sformatf("upd_ready 0x%016h %0d edges into a core reset", upd_ready, edges_in_reset - 1));
     if (reset_held) begin
-      if (upd_ready !== '0) fail($sformatf("upd_ready 0x%016h in core reset", upd_ready));
       if (flush_valid !== '0) fail($sformatf("flush_valid 0x%016h in core reset", flush_valid));
       if (core_req !== '0) fail($sformatf("core_flush_req 0x%08h in core reset", core_req));
       if (drain_req !== '0) fail($sformatf("dram_drain_req 0x%02h in core reset", drain_req));
@@ -113,12 +124,19 @@ module pst_tb_port_checker (
       end
     end
 
-    // four-phase handshakes; after a core reset an ack may still be high from before it
-    if (edges_out_of_reset > 100) begin
+    // four-phase handshakes; after a core reset an ack may still be high from before it, and counts
+    if (!rst_n) begin
+      core_ack_cleared = '0;
+      drain_ack_cleared = '0;
+    end else begin
       for (int i = 0; i < 32; i++)
-        if (core_req[i] && !last_core_req[i] && core_ack[i]) fail($sformatf("core_flush_req %0d rose while its ack was high", i));
+        if (core_ack_cleared[i] && core_req[i] && !last_core_req[i] && core_ack[i])
+          fail($sformatf("core_flush_req %0d rose while its ack was high", i));
       for (int c = 0; c < 8; c++)
-        if (drain_req[c] && !last_drain_req[c] && drain_ack[c]) fail($sformatf("dram_drain_req %0d rose while its ack was high", c));
+        if (drain_ack_cleared[c] && drain_req[c] && !last_drain_req[c] && drain_ack[c])
+          fail($sformatf("dram_drain_req %0d rose while its ack was high", c));
+      core_ack_cleared |= ~core_ack;
+      drain_ack_cleared |= ~drain_ack;
     end
     if (reset_held || edges_out_of_reset > 0) begin
       if (drain_req !== 8'h00 && drain_req !== 8'hFF) fail($sformatf("dram_drain_req 0x%02h is not all channels", drain_req));
