@@ -106,3 +106,7 @@ The sign-off command's timing checks on the final layout (``--only corners,paras
 
 Setup is +10.6 ps at SS (``rst_n``), hold +19.6 ps at SS and +3.5 ps at FF (``upd_valid[2]``), and the port registers stand within 16.9 ps of the mean clock arrival (227 ps at SS, 155 ps at FF).
 The router's DRC count is 0 in every trial.
+The layout checks of the final layout (``--only routing,antenna,drc,lvs``) pass routing, DRC (50 of 247 windows, as the command draws them) and LVS; antenna is not applicable, since the kit has no antenna rules, and the flow's own antenna reports are empty.
+
+``make part-views`` already writes each corner's view in a session of its own, with only that corner's Liberty loaded, from the constraints without their ``set_driving_cell`` line.
+On the final layout the clock-to-``flush_valid[6]`` arc at the smallest load reads 190.0 ps in the fast view, 222.0 ps in the typical and 284.3 ps in the slow one, so the fast view does not carry the slow delays.
