@@ -1,6 +1,7 @@
 # layout checks on each level's latest database
 CHECK_STAGES := 3_place 4_cts 5_route 6_final
 CHECK_PENDING := signoff/pending
+EARLY_JOBS ?= 4
 
 # $(call flow_check_level,PREFIX,DESIGN,LAYOUT_SDC)
 # Unconstrained endpoints and unmatched names of the sign-off constraints are
@@ -20,7 +21,7 @@ $(1)-check:
 # the sign-off command's early checks on the placed database
 .PHONY: $(1)-early
 $(1)-early: $$($(1)_RESULTS)/3_place.def
-	signoff run signoff/$(2).toml --early $$< -j 4
+	signoff run signoff/$(2).toml --early $$< -j $$(EARLY_JOBS)
 endef
 
 $(eval $(call flow_check_level,part,pst_partition,$(PART_LAYOUT_SDC)))
@@ -32,3 +33,8 @@ flow-check-refuses:
 	@mkdir -p $(part_WORK)/reports
 	! $(part_CHECK) CHECK_SDC=$(abspath tests/cases/flow_check_bad.sdc) > $(part_WORK)/reports/flow_check_refused.txt 2>&1
 	grep -q '^FAIL constraints' $(part_WORK)/reports/flow_check_refused.txt
+
+# the folders that the CI steps name
+.PHONY: ci-paths
+ci-paths:
+	@echo "part_results=$(part_RESULTS) top_results=$(top_RESULTS) partition_views=$(PARTITION_VIEWS)"

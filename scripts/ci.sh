@@ -3,96 +3,187 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 mkdir -p build/ci
+rm -f build/ci/*.log build/ci/timeline.txt
+
+# Steps run side by side, each as soon as the steps it needs have passed and
+# enough of the thread budget is free. The flows pin 4 threads, so the budget
+# holds three of them, or one flow and both levels' sign-off simulations.
+CI_THREADS=${CI_THREADS:-12}
+
+eval "$(make -s --no-print-directory ci-paths)"
+part=$part_results
+top=$top_results
+views=$partition_views
+
+# A step that only reads a finished database names it with make's -o, so
+# that it never rebuilds it and never rewrites the stage stamps while the
+# flow's own make is reading them.
+keep_part_placed="-o $part/2_floorplan.odb -o $part/3_place.odb"
+keep_part_final="-o $part/6_final.odb"
+keep_views="-o $views/pst_partition.lef -o $views/pst_partition_slow.lib -o $views/pst_partition_typical.lib -o $views/pst_partition_fast.lib"
+keep_top_placed="-o $top/3_place.odb"
+keep_top_final="-o $top/6_final.odb"
+
+order=()
+declare -A threads needs commands state began
+declare -A running
 passed=0
 failed=0
 failures=()
 
-# one step's line in the log, and its count
-tally() {
-    local name=$1 result=$2 timing=$3
-    local log=build/ci/$name.log
-    if [ "$result" = pass ]; then
+# step NAME THREADS 'NEEDS' COMMAND: steps earlier in this list start first
+step() {
+    order+=("$1")
+    threads[$1]=$2
+    needs[$1]=$3
+    commands[$1]=$4
+    state[$1]=waiting
+}
+
+# partition, then its views, then the top: the longest chain
+step partition_place 4 '' "make $part/3_place.odb"
+step partition_flow 4 'partition_place' "make part-final"
+step partition_views 4 'partition_flow' "make -j 3 $keep_part_final part-views"
+step top_place 4 'partition_views' "make $keep_views $top/3_place.odb"
+step top_flow 4 'top_place' "make $keep_views top-final"
+
+# mutants and coverage at both levels
+step top_mutants 4 '' "signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 4 --out build/ci/signoff_top_mutants"
+step partition_mutants 4 '' "signoff run signoff/pst_partition.toml --only mutants,coverage -j 4 --out build/ci/signoff_partition_mutants"
+
+# the top's final database and the partition's
+step flat_timing 4 'top_flow' "make -j 2 flat flat-refuses"
+step top_equivalence 4 'top_flow' "make top-equiv"
+step top_scan_shift 4 'top_flow partition_scan_shift' "make top-scan-shift"
+step clock_targets 2 'top_flow' "make -j 2 clock-targets"
+step top_targets 1 'top_flow' "make top-targets"
+step targets_refuse 1 'top_flow partition_targets clock_targets' "make targets-refuse"
+step top_checks 2 'top_flow' "make top-check"
+step top_taps 1 'top_flow' "make $keep_top_final top-taps TAP_STAGE=6_final"
+step top_early 4 'top_place' "make $keep_top_placed top-early"
+
+# the partition's final database
+step partition_equivalence 4 'partition_flow' "make part-equiv"
+step partition_scan_shift 4 'partition_flow' "make part-scan-shift scan-shift-refuses"
+step partition_checks 2 'partition_flow' "make part-check"
+step partition_targets 1 'partition_flow' "make part-targets"
+
+# the partition's placed database
+step partition_floorplan 1 'partition_place' "make $keep_part_placed check-floorplan check-floorplan-refuses"
+step partition_early 4 'partition_floorplan' "make $keep_part_placed part-early"
+
+# lock, design and bench at both levels
+step top_bench 4 '' "signoff run signoff/kaikoura_pst.toml --only lock,design,bench -j 4 --out build/ci/signoff_top_bench"
+step partition_bench 4 '' "signoff run signoff/pst_partition.toml --only lock,design,bench -j 4 --out build/ci/signoff_partition_bench"
+
+# the RTL's reset from unknown, and the kept partition mutants against the testbench
+step reset_x 4 '' "make reset-x reset-x-refuses"
+step mutants_tb 2 '' "make mutants-tb"
+
+ci_start=$SECONDS
+free=$CI_THREADS
+
+elapsed() {
+    local seconds=$1
+    printf '%d:%02d' $((seconds / 60)) $((seconds % 60))
+}
+
+fail() {
+    local name=$1 reason=$2 more=${3:-}
+    state[$name]=failed
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL  $name  ($reason)$more"
+}
+
+# Each step is a session of its own, so that an interrupted run can stop
+# every process that the step started.
+launch() {
+    local name=$1
+    state[$name]=running
+    began[$name]=$((SECONDS - ci_start))
+    free=$((free - threads[$name]))
+    setsid -w bash -c "${commands[$name]}" </dev/null >"build/ci/$name.log" 2>&1 &
+    running[$!]=$name
+}
+
+finish() {
+    local name=$1 status=$2
+    local begin=${began[$name]} end=$((SECONDS - ci_start))
+    local timing="$((end - begin)) s, $(elapsed "$begin") to $(elapsed "$end")"
+    free=$((free + threads[$name]))
+    echo "$name $begin $end $status" >>build/ci/timeline.txt
+    if [ "$status" -eq 0 ]; then
+        state[$name]=passed
         passed=$((passed + 1))
         echo "PASS  $name  ($timing)"
     else
-        failed=$((failed + 1))
-        failures+=("$name")
-        echo "FAIL  $name  ($timing), last lines of $log:"
-        tail -n 25 "$log" | sed 's/^/    /'
+        fail "$name" "$timing" ", last lines of build/ci/$name.log:"
+        tail -n 25 "build/ci/$name.log" | sed 's/^/    /'
     fi
 }
 
-step() {
-    local name=$1
-    shift
-    local start=$SECONDS
-    if "$@" >"build/ci/$name.log" 2>&1; then
-        tally "$name" pass "$((SECONDS - start)) s"
-    else
-        tally "$name" fail "$((SECONDS - start)) s"
-    fi
+# start every waiting step whose needs have passed and whose threads fit;
+# a step whose need failed cannot run, and fails
+schedule() {
+    local name need ready changed=1
+    while [ "$changed" -eq 1 ]; do
+        changed=0
+        for name in "${order[@]}"; do
+            [ "${state[$name]}" = waiting ] || continue
+            ready=1
+            for need in ${needs[$name]}; do
+                case ${state[$need]:-unknown} in
+                    passed) ;;
+                    failed)
+                        fail "$name" "not run, $need failed"
+                        echo "not run: $need failed" >"build/ci/$name.log"
+                        changed=1
+                        ready=0
+                        break
+                        ;;
+                    *) ready=0 ;;
+                esac
+            done
+            [ "$ready" -eq 1 ] || continue
+            if [ "${threads[$name]}" -le "$free" ] || [ ${#running[@]} -eq 0 ]; then
+                launch "$name"
+                changed=1
+            fi
+        done
+    done
 }
 
-# a step that runs beside the others; its result is counted at the end
-background() {
-    local name=$1
-    shift
-    ( start=$SECONDS
-      if "$@" >"build/ci/$name.log" 2>&1; then echo "pass $((SECONDS - start))"; else echo "fail $((SECONDS - start))"; fi
-    ) >"build/ci/$name.status" &
+stop() {
+    local pid
+    for pid in "${!running[@]}"; do
+        kill -TERM -- "-$pid" 2>/dev/null
+    done
+    wait
+    echo "stopped after $(elapsed $((SECONDS - ci_start)))"
+    exit 130
 }
-collect() {
-    local name=$1
-    local result seconds
-    read -r result seconds <"build/ci/$name.status"
-    tally "$name" "$result" "$seconds s, beside the other steps"
-}
+trap stop INT TERM
 
-# mutants and coverage at both levels, beside the layout steps
-background top_mutants signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 3 --out build/ci/signoff_top_mutants
-background partition_mutants signoff run signoff/pst_partition.toml --only mutants,coverage -j 3 --out build/ci/signoff_partition_mutants
+schedule
+while [ ${#running[@]} -gt 0 ]; do
+    pid=
+    wait -n -p pid
+    status=$?
+    [ -n "$pid" ] || break
+    name=${running[$pid]}
+    unset "running[$pid]"
+    finish "$name" "$status"
+    schedule
+done
 
-# lock, design and bench at both levels
-step top_bench signoff run signoff/kaikoura_pst.toml --only lock,design,bench -j 4 --out build/ci/signoff_top_bench
-step partition_bench signoff run signoff/pst_partition.toml --only lock,design,bench -j 4 --out build/ci/signoff_partition_bench
-
-# partition at full size, through detailed routing and the final stage
-step partition_flow make part-final
-step partition_floorplan make check-floorplan check-floorplan-refuses
-step partition_checks make part-check
-step partition_views make part-views
-step partition_early make part-early
-
-# top with the partition's views
-step top_flow make top-final
-step top_taps make top-taps TAP_STAGE=6_final
-step top_checks make top-check
-step top_early make top-early
-
-# targets that the sign-off command does not measure, and flat timing of both levels
-step partition_targets make part-targets
-step top_targets make top-targets
-step clock_targets make clock-targets
-step targets_refuse make targets-refuse
-step flat_timing make flat flat-refuses
-
-# the last netlists of both levels against the RTL
-step equivalence make equiv
-
-# scan shift through the final netlists, and the RTL's reset from unknown
-step scan_shift make scan-shift scan-shift-refuses
-step reset_x make reset-x reset-x-refuses
-
-# kept partition mutants against the testbench
-step mutants_tb make mutants-tb
-
-wait
-collect top_mutants
-collect partition_mutants
+for name in "${order[@]}"; do
+    [ "${state[$name]}" = waiting ] && fail "$name" "not run, its needs never passed"
+done
 
 echo
 for name in "${failures[@]}"; do
     echo "failed: $name"
 done
-echo "$passed passed, $failed failed"
+echo "$passed passed, $failed failed in $(elapsed $((SECONDS - ci_start)))"
 [ "$failed" -eq 0 ]
