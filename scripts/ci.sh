@@ -31,7 +31,11 @@ passed=0
 failed=0
 failures=()
 
-# step NAME THREADS 'NEEDS' COMMAND: steps earlier in this list start first
+# step NAME THREADS 'NEEDS' COMMAND
+# THREADS is what the step keeps busy: a flow, a simulation or a -j option
+# counts in full, a timing session as one or two. Steps earlier in this list
+# start first, and a step that waits for threads holds them back from the
+# steps below it.
 step() {
     order+=("$1")
     threads[$1]=$2
@@ -40,41 +44,41 @@ step() {
     state[$1]=waiting
 }
 
-# partition, then its views, then the top: the longest chain
+# mutants and coverage of the top: the longest step
+step top_mutants 4 '' "signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 4 --out build/ci/signoff_top_mutants"
+
+# partition, then its views, then the top
 step partition_place 4 '' "make $part/3_place.odb"
 step partition_flow 4 'partition_place' "make part-final"
 step partition_views 4 'partition_flow' "make -j 3 $keep_part_final part-views"
 step top_place 4 'partition_views' "make $keep_views $top/3_place.odb"
 step top_flow 4 'top_place' "make $keep_views top-final"
 
-# mutants and coverage at both levels
-step top_mutants 4 '' "signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 4 --out build/ci/signoff_top_mutants"
-step partition_mutants 4 '' "signoff run signoff/pst_partition.toml --only mutants,coverage -j 4 --out build/ci/signoff_partition_mutants"
-
-# the top's final database and the partition's
-step flat_timing 4 'top_flow' "make -j 2 flat flat-refuses"
-step top_equivalence 4 'top_flow' "make top-equiv"
-step top_scan_shift 4 'top_flow partition_scan_shift' "make top-scan-shift"
-step clock_targets 2 'top_flow' "make -j 2 clock-targets"
-step top_targets 1 'top_flow' "make top-targets"
-step targets_refuse 1 'top_flow partition_targets clock_targets' "make targets-refuse"
-step top_checks 2 'top_flow' "make top-check"
-step top_taps 1 'top_flow' "make $keep_top_final top-taps TAP_STAGE=6_final"
-step top_early 4 'top_place' "make $keep_top_placed top-early"
-
-# the partition's final database
-step partition_equivalence 4 'partition_flow' "make part-equiv"
-step partition_scan_shift 4 'partition_flow' "make part-scan-shift scan-shift-refuses"
-step partition_checks 2 'partition_flow' "make part-check"
-step partition_targets 1 'partition_flow' "make part-targets"
-
 # the partition's placed database
 step partition_floorplan 1 'partition_place' "make $keep_part_placed check-floorplan check-floorplan-refuses"
 step partition_early 4 'partition_floorplan' "make $keep_part_placed part-early"
 
-# lock, design and bench at both levels
+# the top's placed and final databases, with the partition's
+step top_early 4 'top_place' "make $keep_top_placed top-early"
+step flat_timing 4 'top_flow' "make flat flat-refuses"
+step partition_scan_shift 4 'partition_flow' "make part-scan-shift scan-shift-refuses"
+step top_scan_shift 4 'top_flow partition_scan_shift' "make top-scan-shift"
+step top_equivalence 4 'top_flow' "make top-equiv"
+step clock_targets 2 'top_flow' "make -j 2 clock-targets"
+step top_targets 1 'top_flow' "make top-targets"
+step top_checks 2 'top_flow' "make top-check"
+step top_taps 1 'top_flow' "make $keep_top_final top-taps TAP_STAGE=6_final"
+
+# RTL alone: mutants and coverage of the partition, and lock, design and bench at both levels
+step partition_mutants 4 '' "signoff run signoff/pst_partition.toml --only mutants,coverage -j 4 --out build/ci/signoff_partition_mutants"
 step top_bench 4 '' "signoff run signoff/kaikoura_pst.toml --only lock,design,bench -j 4 --out build/ci/signoff_top_bench"
 step partition_bench 4 '' "signoff run signoff/pst_partition.toml --only lock,design,bench -j 4 --out build/ci/signoff_partition_bench"
+
+# the partition's final database
+step partition_equivalence 4 'partition_flow' "make part-equiv"
+step partition_checks 2 'partition_flow' "make part-check"
+step partition_targets 1 'partition_flow' "make part-targets"
+step targets_refuse 1 'top_flow partition_targets clock_targets' "make targets-refuse"
 
 # the RTL's reset from unknown, and the kept partition mutants against the testbench
 step reset_x 4 '' "make reset-x reset-x-refuses"
@@ -126,9 +130,10 @@ finish() {
 # start every waiting step whose needs have passed and whose threads fit;
 # a step whose need failed cannot run, and fails
 schedule() {
-    local name need ready changed=1
+    local name need ready held changed=1
     while [ "$changed" -eq 1 ]; do
         changed=0
+        held=0
         for name in "${order[@]}"; do
             [ "${state[$name]}" = waiting ] || continue
             ready=1
@@ -146,10 +151,12 @@ schedule() {
                 esac
             done
             [ "$ready" -eq 1 ] || continue
-            if [ "${threads[$name]}" -le "$free" ] || [ ${#running[@]} -eq 0 ]; then
+            if [ "${threads[$name]}" -le $((free - held)) ] || [ ${#running[@]} -eq 0 ]; then
                 launch "$name"
                 changed=1
+                break
             fi
+            held=$((held + threads[$name]))
         done
     done
 }
