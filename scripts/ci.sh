@@ -32,6 +32,8 @@ failed=0
 failures=()
 
 # step NAME THREADS 'NEEDS' COMMAND
+# A step starts once the steps that NEEDS names have passed; after:NAME only
+# waits for NAME to end, for a step that shares its files but not its result.
 # THREADS is what the step keeps busy: a flow, a simulation or a -j option
 # counts in full, a timing session as one or two. Steps earlier in this list
 # start first, and a step that waits for threads holds them back from the
@@ -48,7 +50,7 @@ step() {
 step top_mutants 4 '' "signoff run signoff/kaikoura_pst.toml --only mutants,coverage -j 4 --out build/ci/signoff_top_mutants"
 
 # partition, then its views, then the top
-step partition_place 4 '' "make $part/3_place.odb"
+step partition_place 4 '' "make $part/3_place.odb $part/2_floorplan.def $part/3_place.def"
 step partition_flow 4 'partition_place' "make part-final"
 step partition_views 4 'partition_flow' "make -j 3 $keep_part_final part-views"
 step top_place 4 'partition_views' "make $keep_views $top/3_place.odb"
@@ -56,13 +58,13 @@ step top_flow 4 'top_place' "make $keep_views top-final"
 
 # the partition's placed database
 step partition_floorplan 1 'partition_place' "make $keep_part_placed check-floorplan check-floorplan-refuses"
-step partition_early 4 'partition_floorplan' "make $keep_part_placed part-early"
+step partition_early 4 'partition_place' "make $keep_part_placed part-early"
 
 # the top's placed and final databases, with the partition's
 step top_early 4 'top_place' "make $keep_top_placed top-early"
 step flat_timing 4 'top_flow' "make flat flat-refuses"
 step partition_scan_shift 4 'partition_flow' "make part-scan-shift scan-shift-refuses"
-step top_scan_shift 4 'top_flow partition_scan_shift' "make top-scan-shift"
+step top_scan_shift 4 'top_flow after:partition_scan_shift' "make top-scan-shift"
 step top_equivalence 4 'top_flow' "make top-equiv"
 step clock_targets 2 'top_flow' "make -j 2 clock-targets"
 step top_targets 1 'top_flow' "make top-targets"
@@ -78,7 +80,7 @@ step partition_bench 4 '' "signoff run signoff/pst_partition.toml --only lock,de
 step partition_equivalence 4 'partition_flow' "make part-equiv"
 step partition_checks 2 'partition_flow' "make part-check"
 step partition_targets 1 'partition_flow' "make part-targets"
-step targets_refuse 1 'top_flow partition_targets clock_targets' "make targets-refuse"
+step targets_refuse 1 'top_flow after:partition_targets after:clock_targets' "make targets-refuse"
 
 # the RTL's reset from unknown, and the kept partition mutants against the testbench
 step reset_x 4 '' "make reset-x reset-x-refuses"
@@ -138,9 +140,9 @@ schedule() {
             [ "${state[$name]}" = waiting ] || continue
             ready=1
             for need in ${needs[$name]}; do
-                case ${state[$need]:-unknown} in
-                    passed) ;;
-                    failed)
+                case $need:${state[${need#after:}]:-unknown} in
+                    *:passed | after:*:failed) ;;
+                    *:failed)
                         fail "$name" "not run, $need failed"
                         echo "not run: $need failed" >"build/ci/$name.log"
                         changed=1
