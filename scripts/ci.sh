@@ -6,11 +6,12 @@ mkdir -p build/ci
 rm -f build/ci/*.log build/ci/timeline.txt
 
 # Steps run side by side, each as soon as the steps it needs have passed and
-# enough of the thread budget is free. The flows pin 4 threads, so the budget
-# holds three of them, or one flow and both levels' sign-off simulations.
+# enough of the thread budget is free. The budget holds one flow beside both
+# levels' mutants and coverage.
 CI_THREADS=${CI_THREADS:-12}
 
-eval "$(make -s --no-print-directory ci-paths)"
+paths=$(make -s --no-print-directory ci-paths) || { echo "FAIL  the makefiles cannot be read"; exit 1; }
+eval "$paths"
 part=$part_results
 top=$top_results
 views=$partition_views
@@ -187,7 +188,10 @@ while [ ${#running[@]} -gt 0 ]; do
 done
 
 for name in "${order[@]}"; do
-    [ "${state[$name]}" = waiting ] && fail "$name" "not run, its needs never passed"
+    case ${state[$name]} in
+        waiting) fail "$name" "not run, its needs never passed" ;;
+        running) fail "$name" "no exit status" ;;
+    esac
 done
 
 echo
