@@ -1,12 +1,12 @@
 # top level: the spine, with the partition as a black box by its views
 TOP_SOURCES ?= $(RTL_PACKAGES) $(addprefix rtl/,pst_clock_gate.sv pst_sync.sv pst_reset_sync.sv \
 	pst_clock_divider.sv pst_phase_timer.sv pst_deadline_timer.sv pst_sequencer.sv pst_axi_regs.sv \
-	pst_spine.sv kaikoura_pst.sv)
+	pst_spine.sv pst_flush_skid.sv pst_tag_stage.sv kaikoura_pst.sv)
 TOP_SDC         ?= constraints/kaikoura_pst.sdc
 TOP_LAYOUT_SDC  ?= flow/kaikoura_pst/layout.sdc
 PARTITION_VIEWS ?= build/flow/pst_partition/views
 top_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl top_rc.tcl)
-top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_scan_stitch.tcl top_port_registers.tcl top_place_repair.tcl port_buffers.tcl top_rc.tcl)
+top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_regions.tcl top_scan_stitch.tcl top_port_registers.tcl top_place_repair.tcl port_buffers.tcl top_rc.tcl)
 top_CTS_HOOKS       := $(addprefix flow/scripts/,htree.tcl clock_gate_vt.tcl top_post_cts.tcl top_rc.tcl) tools/htree_routing.tcl
 top_ROUTE_HOOKS     := flow/scripts/top_rc.tcl
 
