@@ -56,9 +56,11 @@ The partition's clock pin is on its inner edge at mid-height, and the top's H-tr
 Power
 -----
 
-The partition brings its supplies out as M6 straps.
-The top carries power on M8 and M9 down to those pins and must be fed from pad-sized sources on M9.
-The static IR drop is shared out between the levels as the specification gives, and both shares assume ideal sources at the top's M9.
+The partition brings its supplies out as M6 straps, which the top's M7 straps cross and join.
+The top carries power down to them on M7, M8 and M9, and is fed from flip-chip bumps over the whole die.
+Each rail's 16 um pads form a square array at a pitch of 50 um, offset from the other rail's by 25 um in x and y, and land on bands of M9 straps of their own net, which are the top's supply pins.
+The static IR drop is shared out between the levels as the specification gives.
+The top's share runs from the bumps to the partition's pins, and the partition's from its pins to its cells.
 
 Hand-off views
 --------------

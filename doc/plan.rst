@@ -660,9 +660,32 @@ Power, threshold voltages and hold buffers
 ------------------------------------------
 
 The static IR drop may reach 3% per rail across both levels, because the drops of the levels add.
-The partition takes 0.5%, since its drop from its M6 pins is small, and the top takes 2.5%.
-Sixteen macros at 1.2 mW each (estimate, abstract model) put about 1.3 W/mm2 on a partition.
-The top is therefore fed from pad-sized sources on M9 at a pitch of 50 um or less.
+The partition takes 0.5%, since its drop from its M6 pins is small, and the top takes 2.5%, measured from the bumps to the partitions' pins.
+A partition draws 170 mW at TT on the workload, 142 mW of it in its sixteen macros by their Liberty views, which is about 7.5 W/mm2 over the partition and 1.37 W, or 1.95 A a rail, over the die.
+The top is therefore fed from flip-chip bumps over the whole die rather than from its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - VDD bumps
+     - a square array at a pitch of 50 um, on even columns and odd rows
+   * - VSS bumps
+     - the same array offset by 25 um in x and y, on odd columns and even rows
+   * - columns and rows
+     - 11 and 31, 25 um apart and centred on the die, with bump centres at least 20 um from its edge
+   * - bumps
+     - 90 on VDD and 80 on VSS
+   * - pad
+     - 16 um square
+
+Every bump column has a band of eight M9 straps of its own net under it, 1.6 um wide at a pitch of 2.8 um, which runs the height of the core.
+M8 straps, also 1.6 um wide, alternate between VDD and VSS every 3.125 um, so that each net's M8 pitch of 6.25 um divides the bump pitch and M7 runs at most about 3 um to an M8 strap of its net.
+Every pad therefore covers six M9 straps of its own net and none of the other, and two M8 straps of its own net.
+A pad's current enters the grid at the V8 arrays where these straps cross, twelve a pad, and those crossings are the feed points of the sign-off drop analysis.
+``scripts/top_bumps.py`` writes them from the top's DEF.
+The M9 straps are also the top's supply pins, where the bumps land in its abstract.
 In the partition, M1 and M2 carry the rails, M5 straps cross the macros to reach their M4 pins, and M6 straps are the partition's supply pins.
 
 SLVT cells may make up at most 35% of the cells, and LVT cells are free.
