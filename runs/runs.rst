@@ -355,3 +355,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,174
      - 122 minutes on the partition views of f8fa628; SIGNOFF OPEN, 27 passed, slack (hold on tp_flush_ready) and levels open; DRC passes again (032_top_signoff.rst)
+   * - 060
+     - 2026-12-23
+     - 2bc499d
+     - top
+     - final database, drop only
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins (060_top_supply_bumps.rst)
