@@ -20,23 +20,26 @@ kaikoura_pst,setup_slack_ns,0.009013
 kaikoura_pst,synth_cells,2719
 kaikoura_pst,timed_endpoints,8450
 kaikoura_pst,wire_length_um,187191
-pst_partition,bench_first_flush_cycles,8
+pst_partition,bench_first_flush_cycles,9
+pst_partition,bench_held_flushes_after_fall,5
+pst_partition,bench_held_repeats_at_done,64
+pst_partition,bench_held_sparse_repeated_flushes,0
 pst_partition,bench_repeated_flushes,0
 pst_partition,bench_sparse_repeated_flushes_150,128
 pst_partition,bench_sparse_repeated_flushes_40,0
 pst_partition,bench_walk_cycles,15360
-pst_partition,bench_walk_end_cycles,15368
-pst_partition,bench_walk_end_ns,22067
-pst_partition,bench_walk_start_ns,11101
-pst_partition,cell_area_um2,9598.98
+pst_partition,bench_walk_end_cycles,15369
+pst_partition,bench_walk_end_ns,22395
+pst_partition,bench_walk_start_ns,11429
+pst_partition,cell_area_um2,9714.96
 pst_partition,core_area_um2,21888.2
 pst_partition,die_area_um2,22545.3
 pst_partition,excepted_endpoints,0
 pst_partition,exceptions,1
-pst_partition,hold_slack_ns,-0.019358
+pst_partition,hold_slack_ns,0.003548
 pst_partition,period_ns,0.714
-pst_partition,power_mw,170.274
-pst_partition,setup_slack_ns,0.00034
-pst_partition,synth_cells,65643
-pst_partition,timed_endpoints,46972
-pst_partition,wire_length_um,379672
+pst_partition,power_mw,168.961
+pst_partition,setup_slack_ns,0.010643
+pst_partition,synth_cells,64707
+pst_partition,timed_endpoints,47004
+pst_partition,wire_length_um,377613
