@@ -168,7 +168,7 @@ A dirtying update that reaches a pair during a pass makes the pair pending again
 
 A pass ends when ``pass_pending`` is zero and the read pipeline and the queue are empty.
 The next pass starts over the summary bits still set once the skid buffer and the pipe's slice are empty and 64 cycles (the pass hold-off) have passed since the bank's last flush handshake and since the slice was last seen holding a flush.
-The hold-off therefore counts from the last flush's handshake at the die pins, and it must cover the tag pipe's round trip from that handshake to the clean update of the line at the die pins.
+The hold-off therefore counts from the last flush's handshake at the die pins, and the tag pipe's round trip from that handshake to the handshake of the line's clean update at the die pins must be at most 63 cycles, the hold-off less one, because a clean update taken at the pins in the cycle of the restart is still in the slice and the port register when the pass's first read issues.
 The partition registers the slice's ``flush_empty`` and sees it one cycle late, so the bank also waits for the cycle after its own flush handshake, in which the register cannot yet show the flush in the slice.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
@@ -176,6 +176,7 @@ A slower round trip costs repeated flushes, never a lost line.
 A bank is done when it is walking, its summary is zero and its read pipeline, queue, skid buffer and slice are empty.
 The partition is done when its eight banks are done.
 The walker keeps walking while the command is high, so a dirtying update that arrives between passes starts a new pass after the hold-off.
+Such a pass loads ``pass_pending`` two cycles after the update sets the summary bit and issues its first read in the next cycle, so an update that arrives after the hold-off has run out has its line at the die pins by cycle 10 after its handshake there.
 
 Walk command to first flush
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -209,12 +210,14 @@ Cycle 0 is the edge at which the sequencer's walk register rises.
      - slice head register, ``tp_flush_valid`` at the die pins
 
 The specification requires the first flush on every tag-pipe flush port of a bank with dirty lines by cycle 11 at the die pins, and the pipeline reaches it at cycle 9.
+The bound counts the lines that are dirty at the die pins by cycle 0; a line dirtied later is flushed in the same pass but may come later.
+No read issues on the edge at which the bank's walk register rises, so a scrub read cannot take the first read slot of the walk.
 The first read is of a dirty pair whenever the bank has a set pair that is not marked in ``walk_marks``, and the two spare cycles allow two clean marked pairs to be read first.
 Between walks the scrub reads one marked pair a cycle while a tag pipe makes at most one clean update a cycle, so marked pairs do not pile up.
 A walk that ends and starts again at once would find the marks of the earlier walk still set, so the walk command stays low for ``WALK_REST`` (130) cycles after every fall (see Walk rest), which lets the scrub read all 128 pairs of a bank and clear their marks.
 
 A fully dirty partition walks at one flush a cycle on every port.
-With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at cycle 15,368, within the specification's limit of 15,370 cycles from the walk command.
+With ``flush_ready`` high throughout, the last of the 15,360 flush handshakes of each bank completes at the die pins at cycle 15,369, within the specification's limit of 15,370 cycles from the walk command.
 The confirming pass follows after the hold-off and clears the bits of lines whose clean updates have returned.
 
 Initialization pass
@@ -311,6 +314,7 @@ On entry to DRAM_DRAIN all eight ``dram_drain_req`` rise.
 A channel's ack must mean that its write queue has written to DRAM every write-back whose clean update reached the tracker before ``dram_drain_req`` rose, including write-backs still in transit to the channel.
 A normal drain completes when all eight acks are high and both tokens have stayed high since the requests rose.
 If a token falls first, the sequencer drops the requests, waits in DRAM_DRAIN for every ack to fall and returns to LLC_WALK.
+The sequencer takes every ack through a register of its own, so it returns on the edge after the requests fall when every ack is already low, and otherwise on the second edge after the last ack falls at the pin.
 A final drain ignores the tokens and completes on the acks alone.
 At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
 
@@ -326,7 +330,7 @@ The wait for the acks to fall after a token fall counts as drain time.
 A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
-``pf_miss`` rises one cycle after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered, and stays high until the next sequence starts.
+``pf_miss`` rises two cycles after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered in halves ahead of the miss register, and stays high until the next sequence starts.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.
@@ -624,58 +628,243 @@ Flat timing across both levels on extracted parasitics at SS and FF confirms it.
 Port budgets
 ------------
 
-Each partition port has its own budget, derived from the top's worst case and counted from the partition's mean clock arrival.
+Each partition port has its own budget, counted from the partition's mean clock arrival.
 Port registers sit on ungated leaves within 30 ps of that mean.
-For a tag-pipe input the top allows 464 ps outside, and the flat run of the first full pass (run 020) measured the top's port buffer and wire at about 20 ps more, 528 ps at the worst partition pin with the on-chip variation of the top's clock.
-The partition therefore sees 530 ps outside and keeps 163 ps inside after the setup uncertainty.
-On the hold side the same run found the tag-pipe inputs changing at least 6.5 ps after the partition's mean clock at FF, so the partition assumes -5 ps.
-An input window of 545 and -15 ps, the first estimate, left the port registers and skid buffers no delay that met SS setup and FF hold at once, because the on-chip variation between the reference register and a port register is about 16% of the insertion delay at each corner.
-A tag-pipe output has the same 530 ps outside, and a minimum of -25 ps, so that the partition holds its outputs 25 ps past its mean clock.
-That padding then stands in the partition, where it is a small share of the cell area, rather than at the top, where hold buffers on these outputs and inputs took 22% of the top's cell area.
+Every port path runs from a register on one side to a register on the other, so each budget divides the period less the setup uncertainty, 693 ps, into the sender's share, the wire between the two sides, the on-chip variation of the clock that the two ends do not share and the receiver's share.
+The branches to the taps split near the root, which costs a path 25 ps of OCV and up to 20 ps of tap spread (see Clock tree).
+
 A path between partitions, or between the spine and a partition, gives each end 400 ps outside and 293 ps inside.
 The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread add up to 358 ps, so each budget keeps 42 ps in hand.
+
+The tag-pipe ports face the slices in the top's strips (see Tag-pipe slices).
+The strips' registers are aimed at the partitions' mean, and their branch leaves the tree near the root like a tap's, so a tag-pipe path carries the same 45 ps.
+A slice sends through one register and one gate and receives through at most four gates, about 110 ps at SS either way, so its share is 150 ps on both sides.
+The capture entries and the skid buffers' second entries stand on a leaf 30 to 40 ps ahead of the reference at FF, and about 75 ps ahead at SS (estimate), as the clock buffers' delay grows from FF to SS.
+They drive every tag-pipe input, so the inputs' hold margin is 25 ps of OCV, 20 ps of spread and 40 ps of lead, 85 ps in all.
+Their early launch also helps setup, and that gain is left in hand.
+An input's maximum is the slice's 150 ps, 20 ps of wire (estimate) and 45 ps, 215 ps in all, so the partition keeps 478 ps inside for its port buffer, the hold padding and the logic to its register.
+The padding for 85 ps at FF costs about twice that at SS, which this leaves room for.
+The same entries also take every tag-pipe output, and their lead at SS shortens the slice's time to receive.
+An output's maximum is therefore 150 ps, 20 ps of wire, 45 ps and 75 ps of lead, 290 ps in all, and the partition keeps 403 ps inside.
+The launching registers (``upd_ready_q`` and the skid buffers' heads) stand at or slightly after the reference, and the top pads its own inputs behind them, so the outputs keep a minimum of 0.
 
 .. list-table::
    :header-rows: 1
 
-   * - group
-     - ports
-     - input max / min (ps)
-     - output max / min (ps)
-   * - update
-     - ``upd_valid``, ``upd_data``, ``upd_ready``
-     - 530 / -5
-     - 530 / -25
-   * - flush
-     - ``flush_ready``, ``flush_valid``, ``flush_data``
-     - 530 / -5
-     - 530 / -25
-   * - spine
-     - ``spine_walk``, ``rst_n``, ``spine_drops``
+   * - port
+     - dir
+     - other end
+     - max / min (ps)
+   * - ``upd_valid``
+     - in
+     - slice's held or capture valid, through an OR gate
+     - 215 / -85
+   * - ``upd_data``
+     - in
+     - slice's held or capture entry, through a multiplexer
+     - 215 / -85
+   * - ``flush_ready``
+     - in
+     - slice's ``skid_valid_q``, through an inverter
+     - 215 / -85
+   * - ``flush_empty``
+     - in
+     - slice's ``head_valid_q`` and ``skid_valid_q``, through a NOR gate
+     - 215 / -85
+   * - ``upd_ready``
+     - out
+     - slice's ``upd_ready_q``, held entry and ``upd_capture_valid_q``, through up to four gates
+     - 290 / 0
+   * - ``flush_valid``
+     - out
+     - slice's ``head_valid_q`` and ``skid_valid_q``, through up to three gates
+     - 290 / 0
+   * - ``flush_data``
+     - out
+     - slice's ``head_data_q`` through two multiplexers, ``skid_data_q`` through one
+     - 290 / 0
+   * - ``spine_walk``
+     - in
+     - spine's walk repeater register
      - 400 / -45
-     - 400 / 0
-   * - hop
-     - ``hop_in``, ``hop_out``
+   * - ``rst_n``
+     - in
+     - spine's reset repeater register
      - 400 / -45
+   * - ``spine_drops``
+     - out
+     - spine's ``drops_q``
      - 400 / 0
-   * - scan (shift, 10 ns period)
-     - ``scan_in``, ``scan_out``
+   * - ``hop_in``
+     - in
+     - northern neighbour's or the spine's hop register
+     - 400 / -45
+   * - ``hop_out``
+     - out
+     - southern neighbour's or the spine's hop register
+     - 400 / 0
+   * - ``scan_in``
+     - in
+     - previous chain segment's lockup latch (shift, 10 ns period)
      - 6,000 / 0
+   * - ``scan_out``
+     - out
+     - next chain segment (shift, 10 ns period)
      - 3,000 / 0
 
 A negative minimum makes the partition hold its input that much beyond its own mean clock.
-The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0, except the tag-pipe outputs, which the partition pads itself.
+The receiving side pads, so the inputs carry the hold margin and the outputs keep a minimum of 0.
 ``scan_en`` is constant in each mode and has no budget.
 Every scan segment ends in a lockup latch that launches half a period late, which gives the hold between segments half a period of margin.
 The next segment's input therefore arrives after half a period, and its budget is 60% of the period.
+
+.. generated by scripts/flat_tables.py: budget table
+
+The budgets below are read from the partition's constraints, and the flat figures come from flat timing of the layouts built from c142394 with c582a31 merged, generated by ``scripts/flat_tables.py`` (``make flat``).
+A flat figure is the delay that the top and the wire take outside the partition, counted from the partition's mean clock arrival, at the worst bit of all eight partitions.
+The maximum is confirmed at SS and the minimum at SS and FF, in func, and the scan ports in shift.
+
+.. list-table::
+   :header-rows: 1
+
+   * - port
+     - direction
+     - bits
+     - max / min budget (ps)
+     - flat max at SS (ps)
+     - flat min (ps)
+     - state
+   * - ``upd_valid``
+     - input
+     - 8
+     - 530 / -5
+     - 271.6 at ``u_part2/upd_valid[3]``
+     - 12.6 at FF at ``u_part7/upd_valid[3]``
+     - confirmed
+   * - ``upd_data``
+     - input
+     - 128
+     - 530 / -5
+     - 289.1 at ``u_part2/upd_data[53]``
+     - 15.9 at FF at ``u_part4/upd_data[97]``
+     - confirmed
+   * - ``upd_ready``
+     - output
+     - 8
+     - 530 / -25
+     - 138.9 at ``u_part1/upd_ready[1]``
+     - 40.9 at FF at ``u_part7/upd_ready[3]``
+     - confirmed
+   * - ``flush_valid``
+     - output
+     - 8
+     - 530 / -25
+     - 205.2 at ``u_part2/flush_valid[4]``
+     - 43.2 at FF at ``u_part5/flush_valid[3]``
+     - confirmed
+   * - ``flush_data``
+     - output
+     - 120
+     - 530 / -25
+     - 221.9 at ``u_part0/flush_data[60]``
+     - 28.0 at FF at ``u_part7/flush_data[87]``
+     - confirmed
+   * - ``flush_ready``
+     - input
+     - 8
+     - 530 / -5
+     - 259.4 at ``u_part4/flush_ready[0]``
+     - 61.3 at FF at ``u_part2/flush_ready[4]``
+     - confirmed
+   * - ``flush_empty``
+     - input
+     - 8
+     - none / none
+     - 398.6 at ``u_part0/flush_empty[5]``
+     - 63.6 at FF at ``u_part1/flush_empty[4]``
+     - not confirmed
+   * - ``spine_walk``
+     - input
+     - 1
+     - 400 / -45
+     - 156.4 at ``u_part0/spine_walk``
+     - 49.1 at FF at ``u_part3/spine_walk``
+     - confirmed
+   * - ``rst_n``
+     - input
+     - 1
+     - 400 / -45
+     - 137.5 at ``u_part6/rst_n``
+     - 46.3 at FF at ``u_part0/rst_n``
+     - confirmed
+   * - ``spine_drops``
+     - output
+     - 16
+     - 400 / 0
+     - 369.0 at ``u_part3/spine_drops[15]``
+     - 36.6 at FF at ``u_part6/spine_drops[2]``
+     - confirmed
+   * - ``hop_in``
+     - input
+     - 32
+     - 400 / -45
+     - 251.8 at ``u_part4/hop_in[31]``
+     - 45.7 at FF at ``u_part5/hop_in[27]``
+     - confirmed
+   * - ``hop_out``
+     - output
+     - 32
+     - 400 / 0
+     - 251.5 at ``u_part1/hop_out[1]``
+     - 75.1 at FF at ``u_part7/hop_out[3]``
+     - confirmed
+   * - ``scan_in``
+     - input
+     - 1
+     - 6000 / 0
+     - 5193.5 at ``u_part3/scan_in``
+     - 299.5 at FF at ``u_part4/scan_in``
+     - confirmed
+   * - ``scan_out``
+     - output
+     - 1
+     - 3000 / 0
+     - 224.7 at ``u_part1/scan_out``
+     - 48.1 at FF at ``u_part7/scan_out``
+     - confirmed
+
+.. end of the generated budget table
 
 Power, threshold voltages and hold buffers
 ------------------------------------------
 
 The static IR drop may reach 3% per rail across both levels, because the drops of the levels add.
-The partition takes 0.5%, since its drop from its M6 pins is small, and the top takes 2.5%.
-Sixteen macros at 1.2 mW each (estimate, abstract model) put about 1.3 W/mm2 on a partition.
-The top is therefore fed from pad-sized sources on M9 at a pitch of 50 um or less.
+The partition takes 0.5%, since its drop from its M6 pins is small, and the top takes 2.5%, measured from the bumps to the partitions' pins.
+A partition draws 170 mW at TT on the workload, 142 mW of it in its sixteen macros by their Liberty views, which is about 7.5 W/mm2 over the partition and 1.37 W, or 1.95 A a rail, over the die.
+The top is therefore fed from flip-chip bumps over the whole die rather than from its edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - value
+   * - VDD bumps
+     - a square array at a pitch of 50 um, on even columns and odd rows
+   * - VSS bumps
+     - the same array offset by 25 um in x and y, on odd columns and even rows
+   * - columns and rows
+     - 11 and 31, 25 um apart and centred on the die, with bump centres at least 20 um from its edge
+   * - bumps
+     - 90 on VDD and 80 on VSS
+   * - pad
+     - 16 um square
+
+Every bump column has a band of eight M9 straps of its own net under it, 1.6 um wide at a pitch of 2.8 um, which runs the height of the core.
+M8 straps, also 1.6 um wide, alternate between VDD and VSS every 3.125 um, so that each net's M8 pitch of 6.25 um divides the bump pitch and M7 runs at most about 3 um to an M8 strap of its net.
+Every pad therefore covers six M9 straps of its own net and none of the other, and two M8 straps of its own net.
+A pad's current enters the grid at the V8 arrays where these straps cross, twelve a pad, and those crossings are the feed points of the sign-off drop analysis.
+``scripts/top_bumps.py`` writes them from the top's DEF.
+The M9 straps are also the top's supply pins, where the bumps land in its abstract.
 In the partition, M1 and M2 carry the rails, M5 straps cross the macros to reach their M4 pins, and M6 straps are the partition's supply pins.
 
 SLVT cells may make up at most 35% of the cells, and LVT cells are free.

@@ -379,3 +379,63 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,717
      - tag-pipe slices in the strips, strips 20 ps ahead of the partitions, leaves 28 ps apart at FF; clocks pass, skew 94.6 ps, hold buffers 6.92%, hold open on tp_flush_ready (041_top_tag_strips.rst)
+   * - 050
+     - 2026-12-23
+     - 9c37dbd
+     - partition
+     - final, sign-off slack
+     - +3.6
+     - 0
+     - +2.5
+     - not read
+     - 0
+     - 9,651
+     - tag-pipe ports budgeted against the slices (215 / -85 ps in, 290 / 0 ps out), flush_empty pins, frozen outline; every old port measure kept; the pending hold row is gone (050_partition_tag_ports.rst)
+   * - 051
+     - 2026-12-23
+     - 98170f6
+     - partition
+     - final, sign-off timing
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - old port measures taken out one at a time: SLVT swap kept on the input paths and extended to hop_in, setup margin and SLVT-only padding dropped, port-net holds kept; hold buffers 2.68%, SLVT 7.59% (051_partition_port_measures.rst)
+   * - 052
+     - 2026-12-23
+     - 77f25d1
+     - partition
+     - final, timing probes
+     - +0.3
+     - 0
+     - -19.4
+     - not read
+     - 0
+     - 9,599
+     - f8fa628's layout rebuilt: the flow check times without wires (mean clock 84 ps at FF against 147 ps); the flow's timer on its SPEF lies within 3 ps of sign-off (052_flow_signoff_correlation.rst)
+   * - 060
+     - 2026-12-23
+     - 2bc499d
+     - top
+     - final database, drop only
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - not read
+     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins (060_top_supply_bumps.rst)
+   * - 070
+     - 2026-12-24
+     - 616a549
+     - partition
+     - whole sign-off run
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - SIGNOFF PASS, 28 passed, on the layout of 98170f6 (070_partition_signoff.rst)

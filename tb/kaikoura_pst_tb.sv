@@ -5,18 +5,6 @@ module kaikoura_pst_tb;
   import pst_tb_pkg::*;
   import pst_ref_model::*;
 
-  // first flush on every port with dirty lines, in cycles after the walk command
-  localparam int FIRST_FLUSH_BOUND = 11;
-
-  // last flush of a fully dirty bank with flush_ready high, in cycles after the walk command
-  localparam int WALK_END_BOUND = 15370;
-
-  // pass hold-off after a bank's last flush handshake
-  localparam int HOLDOFF = 64;
-
-  // flush of a dirtying update that starts a pass, in cycles after its handshake
-  localparam int PASS_START_BOUND = 16;
-
   // design ports
   logic          clk;
   logic          rst_n;
@@ -108,17 +96,19 @@ module kaikoura_pst_tb;
     .flush_data  (tp_flush_data)
   );
 
-  pst_tb_cores cores (
-    .clk       (clk),
-    .flush_req (core_flush_req),
-    .flush_ack (core_flush_ack)
+  pst_tb_handshake #(.LINES(CORES), .STREAM(STREAM_CORES), .ACK_MIN(2), .ACK_MAX(12)) cores (
+    .clk     (clk),
+    .req     (core_flush_req),
+    .ack     (core_flush_ack),
+    .flushed ('0)
   );
 
-  pst_tb_dram dram (
-    .clk       (clk),
-    .drain_req (dram_drain_req),
-    .drain_ack (dram_drain_ack),
-    .flushed   (tp_flush_valid & tp_flush_ready)
+  // a channel's ack waits for the write-backs of the flushes already taken
+  pst_tb_handshake #(.LINES(CHANNELS), .STREAM(STREAM_DRAM), .ACK_MIN(4), .ACK_MAX(16)) dram (
+    .clk     (clk),
+    .req     (dram_drain_req),
+    .ack     (dram_drain_ack),
+    .flushed (tp_flush_valid & tp_flush_ready)
   );
 
   pst_tb_axi_master axi (
@@ -177,6 +167,7 @@ module kaikoura_pst_tb;
 
   pst_tracker tracker;
   pst_registers registers;
+  pst_walk_command walk_command;
 
   string test_name;
   longint watchdog_cycles;
@@ -199,25 +190,28 @@ module kaikoura_pst_tb;
 
   // sequence as the ports show it
   //
-  // Cycle 0 of a walk is the edge at which the sequencer leaves CORE_FLUSH. The walk command register
-  // and the request registers change on that edge, so cycle 0 is the edge after which core_flush_req is
-  // all low. The monitor samples before each edge, so walk_edge (the first sample with the requests
-  // low) is cycle 1, and a flush_valid first sampled at edge s was registered at s - 1: its latency
-  // from the walk command is s - walk_edge.
+  // Edges are numbered by cycle. The monitor samples before each edge, so a register that changes on edge e
+  // is first seen in the sample of edge e + 1. The sequencer's state, pf_active, pf_done and the request
+  // registers change on the same edge, and walk_edge is the first sample with the core requests low after
+  // CORE_FLUSH. The walk command itself is modelled from these and from the writes to CTRL (walk_command),
+  // because the walk rest can hold its rise back. walk_rise_sample is the sample after its rise, so a flush
+  // first sampled at s left the slice's head register at s - 1 and its latency from the walk command is
+  // s - walk_rise_sample.
   bit seq_running;
   bit walk_seen;
   longint seq_count;
   longint done_count;
   longint seq_start_edge;
   longint walk_edge;
+  longint walk_rise_sample;
   longint drain_edge;
   longint last_drain_edge;
+  longint drain_fall_edge;
+  longint acks_fall_sample;
   longint done_edge;
-  longint done_fall_edge;
   longint miss_edge;
   longint warn_edge;
   bit warn_raised;
-  longint walk_quiet_edge;
   int drain_attempts;
   longint flushes_left;
   longint flushes_right;
@@ -225,7 +219,6 @@ module kaikoura_pst_tb;
   bit [63:0] first_flush_due;
   bit [63:0] late_flush;
   bit [63:0] missed_first_flush;
-  bit [63:0] leftover;
   int first_flush_worst;
   bit first_flush_check;
   int first_flush_bound;
@@ -234,6 +227,19 @@ module kaikoura_pst_tb;
   longint last_flush_edge;
   longint pipe_last_flush[64];
   bit gap_check;
+
+  // held flushes: offers counted per pipe from the sample after the bank's walk register fell
+  longint held_from;
+  longint held_until;
+  int held_offers[64];
+  int held_most;
+
+  // bank activity seen at the pins, for the clock-gate check
+  longint last_update[64];
+  longint last_clean[64];
+  longint last_offer[64];
+  bit [63:0] ready_seen;
+  bit [63:0] bank_idle;
 
   // pass record: flush handshakes of each line and dirtying updates of each pair, from start_pass_record on
   bit pass_record;
@@ -244,12 +250,14 @@ module kaikoura_pst_tb;
   realtime last_flush_time;
   longint reset_release_edge;
   bit in_core_reset;
+  int ctrl_writes_seen;
 
   logic [31:0] last_core_req;
   logic last_pf_active;
   logic last_pf_done;
   logic last_pf_miss;
   logic [7:0] last_drain_req;
+  logic [7:0] last_drain_ack;
   logic [63:0] last_flush_valid;
   logic [63:0] last_flushed;
 
@@ -263,14 +271,15 @@ module kaikoura_pst_tb;
     done_count = 0;
     seq_start_edge = 0;
     walk_edge = 0;
+    walk_rise_sample = 0;
     drain_edge = 0;
     last_drain_edge = 0;
+    drain_fall_edge = 0;
+    acks_fall_sample = 0;
     done_edge = 0;
-    done_fall_edge = -1000;
     miss_edge = 0;
     warn_edge = 0;
     warn_raised = 0;
-    walk_quiet_edge = -1000;
     drain_attempts = 0;
     flushes_left = 0;
     flushes_right = 0;
@@ -278,29 +287,39 @@ module kaikoura_pst_tb;
     first_flush_due = 0;
     late_flush = 0;
     missed_first_flush = 0;
-    leftover = 0;
     first_flush_worst = 0;
     first_flush_check = 1;
     first_flush_bound = FIRST_FLUSH_BOUND;
     expect_complete = 1;
     first_flush_edge = -1;
     last_flush_edge = -1;
+    held_from = -1;
+    held_until = -1;
+    held_most = 0;
+    foreach (held_offers[p]) held_offers[p] = 0;
+    foreach (last_update[p]) last_update[p] = 0;
+    foreach (last_clean[p]) last_clean[p] = 0;
+    foreach (last_offer[p]) last_offer[p] = 0;
+    ready_seen = 0;
+    bank_idle = 0;
     first_flush_time = 0;
     last_flush_time = 0;
     reset_release_edge = 0;
     in_core_reset = 1;
+    ctrl_writes_seen = 0;
     last_core_req = 0;
     last_pf_active = 0;
     last_pf_done = 0;
     last_pf_miss = 0;
     last_drain_req = 0;
+    last_drain_ack = 0;
     last_flush_valid = 0;
     last_flushed = 0;
   end
 
   // Within a pass a pair is read once unless a dirtying update reaches it, and the next pass waits out the
-  // hold-off after the bank's last flush handshake, so a line of a pair that no dirtying update reached is not
-  // flushed twice within the hold-off.
+  // hold-off after the bank's last flush handshake at the die pins, so a line of a pair that no dirtying update
+  // reached is not flushed twice within the hold-off.
   function automatic void record_flush(int pipe, bit [14:0] word);
     int line;
     int pair = pipe * ROWS + int'(word[10:4]);
@@ -328,11 +347,11 @@ module kaikoura_pst_tb;
   always @(posedge clk) begin : monitor
     bit [63:0] accepted;
     bit [63:0] flushed;
-    bit [63:0] fresh;
-    bit walk_possible;
+    bit [63:0] offered;
     bit dropped;
     accepted = tp_upd_valid & tp_upd_ready;
     flushed = tp_flush_valid & tp_flush_ready;
+    offered = tp_flush_valid & (~last_flush_valid | last_flushed);
 
     // the tracker forgets everything in a core reset
     if (!rst_n) begin
@@ -340,11 +359,13 @@ module kaikoura_pst_tb;
       seq_running = 0;
       walk_seen = 0;
       first_flush_due = 0;
+      ready_seen = 0;
+      held_from = -1;
+      if (walk_command != null) walk_command.reset();
     end else if (in_core_reset) begin
       in_core_reset = 0;
       reset_release_edge = cycle;
       if (tracker != null) tracker.reset();
-      leftover = 0;
     end
 
     if (rst_n && tracker != null) begin
@@ -354,28 +375,43 @@ module kaikoura_pst_tb;
         walk_seen = 0;
         seq_count++;
         seq_start_edge = cycle;
-        if (warn_raised && cycle - warn_edge > 6)
-          fail($sformatf("sequence started %0d cycles after the warning rose", cycle - warn_edge));
+        if (warn_raised && cycle - warn_edge > SEQUENCE_START_BOUND + 1)
+          fail($sformatf("sequence started %0d cycles after the warning rose", cycle - warn_edge - 1));
         warn_raised = 0;
         drain_attempts = 0;
         core_req_seen = 0;
-        flushes_left = 0;
-        flushes_right = 0;
       end
       if (pf_active === 1'b1 && !walk_seen) core_req_seen |= core_flush_req;
       if ((core_flush_req & ~registers.core_mask) != 0)
         fail($sformatf("core_flush_req 0x%08h outside CORE_MASK 0x%08h", core_flush_req, registers.core_mask));
 
-      // walk command
+      // end of CORE_FLUSH
       if (pf_active === 1'b1 && !walk_seen && last_core_req != 0 && core_flush_req == 0) begin
         walk_seen = 1;
         walk_edge = cycle;
-        flushes_left = 0;
-        flushes_right = 0;
         if (core_req_seen != registers.core_mask)
           fail($sformatf("core requests 0x%08h in CORE_FLUSH, CORE_MASK 0x%08h", core_req_seen, registers.core_mask));
-        if (first_flush_check && !registers.sw_walk && cycle - walk_quiet_edge > 24) begin
-          for (int p = 0; p < 64; p++) first_flush_due[p] = tracker.dirty_count[p] > 0;
+      end
+
+      // walk command, and the writes to CTRL that the AXI master has had accepted
+      if (axi.writes_accepted != ctrl_writes_seen) begin
+        ctrl_writes_seen = axi.writes_accepted;
+        if (axi.accepted_addr == ADDR_CTRL && axi.accepted_strobe[0] && walk_command.software_delay >= 0)
+          walk_command.write_software(axi.accepted_data[0], axi.write_accept_edge);
+      end
+      if (!in_core_reset
+          && walk_command.step(cycle - 1, pf_active === 1'b1 && !walk_seen, pf_active === 1'b1 && walk_seen, pf_done === 1'b1)) begin
+        if (walk_command.high) begin
+          walk_rise_sample = cycle;
+          flushes_left = 0;
+          flushes_right = 0;
+          held_until = walk_command.rise_edge + BANK_WALK_DELAY + 3;
+          if (first_flush_check) for (int p = 0; p < 64; p++) first_flush_due[p] = tracker.dirty_count[p] > 0;
+        end else begin
+          held_from = walk_command.fall_edge + BANK_WALK_DELAY + 1;
+          held_until = -1;
+          foreach (held_offers[p]) held_offers[p] = 0;
+          first_flush_due = 0;
         end
       end
 
@@ -385,12 +421,15 @@ module kaikoura_pst_tb;
         if (drain_attempts == 1) drain_edge = cycle;
         last_drain_edge = cycle;
       end
+      if (dram_drain_req == 8'h00 && last_drain_req == 8'hFF) drain_fall_edge = cycle - 1;
+      if (dram_drain_ack == 8'h00 && last_drain_ack != 8'h00) acks_fall_sample = cycle;
       if (pf_miss === 1'b1 && last_pf_miss !== 1'b1) miss_edge = cycle;
       if (pf_done === 1'b1 && last_pf_done !== 1'b1) begin
         seq_running = 0;
         done_count++;
         done_edge = cycle;
-        leftover |= tp_flush_valid;
+        if (expect_complete && tp_flush_valid !== '0)
+          fail($sformatf("DONE reached while pipes 0x%016h hold a flush", tp_flush_valid));
         if (expect_complete && tracker.owed_total != 0) begin
           int lines[$];
           tracker.owed_lines(lines, 4);
@@ -398,7 +437,6 @@ module kaikoura_pst_tb;
           foreach (lines[i]) $display("  not flushed: %s", line_name(lines[i]));
         end
       end
-      if (pf_done !== 1'b1 && last_pf_done === 1'b1) done_fall_edge = cycle;
     end
 
     // +trace_pipe=N lists one pipe's handshakes and the sequencer's outputs
@@ -408,6 +446,8 @@ module kaikoura_pst_tb;
       if ({pf_active, pf_done, dram_drain_req[0], core_flush_req != 0} !== {last_pf_active, last_pf_done, last_drain_req[0], last_core_req != 0})
         $display("trace %0d active %b done %b core requests %b drain request %b", cycle, pf_active, pf_done,
                  core_flush_req != 0, dram_drain_req[0]);
+      if (walk_command != null && walk_command.rise_edge == cycle - 1) $display("trace %0d walk command rose", cycle);
+      if (walk_command != null && walk_command.fall_edge == cycle - 1) $display("trace %0d walk command fell", cycle);
     end
 
     // updates count before the flushes of the same edge; handshakes in reset are lost with the state
@@ -416,6 +456,8 @@ module kaikoura_pst_tb;
         for (int p = 0; p < 64; p++)
           if (accepted[p]) begin
             dropped = tracker.update(p, tp_upd_data[16*p +: 16], cycle);
+            last_update[p] = cycle;
+            if (!dropped && !tp_upd_data[16*p + 15]) last_clean[p] = cycle;
             if (pass_record && !dropped && tp_upd_data[16*p + 15]) pair_dirtied[p * ROWS + int'(tp_upd_data[16*p + 4 +: 7])] = 1;
           end
       if (flushed != 0) for (int p = 0; p < 64; p++) begin
@@ -441,16 +483,19 @@ module kaikoura_pst_tb;
           last_flush_time = $realtime;
         end
       end
+      for (int p = 0; p < 64; p++) if (tp_flush_valid[p]) last_offer[p] = cycle;
+      ready_seen |= tp_upd_ready;
     end
 
-    // first flush bound; a port whose lines are all cleaned by cycle 2 has none when the walk reads
-    if (first_flush_due != 0 && cycle == walk_edge + 1 && tracker != null)
+    // First flush bound. A clean update taken at the pins by the sample after the rise reaches the bank's
+    // first read, so a port whose lines are all clean by then has none when the walk reads.
+    if (first_flush_due != 0 && cycle == walk_rise_sample && tracker != null)
       for (int p = 0; p < 64; p++) if (tracker.dirty_count[p] == 0) first_flush_due[p] = 0;
     if (late_flush != 0) begin
       for (int p = 0; p < 64; p++) begin
         if (late_flush[p] && tp_flush_valid[p] === 1'b1) begin
-          $display("  pipe %0d: first flush at cycle %0d of the walk", p, cycle - walk_edge);
-          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+          $display("  pipe %0d: first flush at cycle %0d of the walk", p, cycle - walk_rise_sample);
+          if (cycle - walk_rise_sample > first_flush_worst) first_flush_worst = int'(cycle - walk_rise_sample);
           late_flush[p] = 0;
         end
       end
@@ -459,10 +504,10 @@ module kaikoura_pst_tb;
       for (int p = 0; p < 64; p++) begin
         if (first_flush_due[p] && tp_flush_valid[p] === 1'b1) begin
           first_flush_due[p] = 0;
-          if (cycle - walk_edge > first_flush_worst) first_flush_worst = int'(cycle - walk_edge);
+          if (cycle - walk_rise_sample > first_flush_worst) first_flush_worst = int'(cycle - walk_rise_sample);
         end
       end
-      if (cycle - walk_edge >= first_flush_bound && first_flush_due != 0) begin
+      if (cycle - walk_rise_sample >= first_flush_bound && first_flush_due != 0) begin
         fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold dirty lines",
                        first_flush_bound, first_flush_due));
         late_flush = first_flush_due;
@@ -471,19 +516,28 @@ module kaikoura_pst_tb;
       end
     end
 
-    // new flushes only while a walk can run
-    leftover &= tp_flush_valid;
-    fresh = tp_flush_valid & (~last_flush_valid | last_flushed) & ~leftover;
-    walk_possible = registers != null && registers.sw_walk || cycle - walk_quiet_edge <= 24
-                    || pf_active === 1'b1 && core_flush_req == 0 || pf_done === 1'b1 || cycle - done_fall_edge <= 24;
-    if (rst_n && !in_core_reset && cycle - reset_release_edge > 4 && fresh != 0 && !walk_possible)
-      fail($sformatf("flush_valid rose outside a walk on pipes 0x%016h", fresh));
+    // Once the bank's walk register has fallen, a pipe offers only the flushes that it held, at most five,
+    // until a flush picked in the next walk can reach the pins: the bank's walk register rises at cycle 3, and
+    // the pick register, the partition's flush register and the slice's head register follow.
+    if (rst_n && !in_core_reset && held_from >= 0 && cycle >= held_from && (held_until < 0 || cycle <= held_until)
+        && offered != 0) begin
+      for (int p = 0; p < 64; p++) begin
+        if (tp_flush_valid[p] && (offered[p] || cycle == held_from)) begin
+          held_offers[p]++;
+          if (held_offers[p] > held_most) held_most = held_offers[p];
+          if (held_offers[p] > HELD_FLUSHES)
+            fail($sformatf("pipe %0d offers flush %0d after the walk command fell at edge %0d", p, held_offers[p],
+                           walk_command.fall_edge));
+        end
+      end
+    end
 
     last_core_req = core_flush_req;
     last_pf_active = pf_active;
     last_pf_done = pf_done;
     last_pf_miss = pf_miss;
     last_drain_req = dram_drain_req;
+    last_drain_ack = dram_drain_ack;
     last_flush_valid = tp_flush_valid;
     last_flushed = flushed;
 
@@ -494,6 +548,27 @@ module kaikoura_pst_tb;
     if (error_count >= error_limit) finish_run();
   end
 
+  // Banks that must have no gated clock edge at the coming edge, from the pins and the specification: no reset
+  // or initialization pass, the walk command low long enough for the scrub of every pair and its reads, no
+  // update in the slice or the bank's port and write registers, no mark from a clean update left to scrub,
+  // and no flush in the slice or within the hold-off after the slice last held one.
+  localparam int WALK_QUIET = BANK_WALK_DELAY + ROWS + READ_STAGES + 1;
+  localparam int UPDATE_QUIET = SLICE_LATENCY + UPDATE_TO_SUMMARY + 1;
+  localparam int CLEAN_QUIET = SLICE_LATENCY + UPDATE_TO_SUMMARY + ROWS + READ_STAGES + 1;
+  localparam int FLUSH_QUIET = SLICE_LATENCY + HOLDOFF;
+
+  always @(negedge clk) begin : gate_idle
+    longint next_edge;
+    bit quiet;
+    next_edge = cycle + 1;
+    quiet = rst_n === 1'b1 && !in_core_reset && scan_en === 1'b0 && walk_command != null
+            && walk_command.software_delay >= 0 && !walk_command.high
+            && next_edge > walk_command.fall_edge + WALK_QUIET;
+    for (int p = 0; p < 64; p++)
+      bank_idle[p] = quiet && ready_seen[p] && tp_flush_valid[p] === 1'b0 && next_edge > last_update[p] + UPDATE_QUIET
+                     && next_edge > last_clean[p] + CLEAN_QUIET && next_edge > last_offer[p] + FLUSH_QUIET;
+  end
+
   // test steps run at mid-cycle
   task automatic tick(int cycles = 1);
     repeat (cycles) @(posedge clk);
@@ -501,7 +576,8 @@ module kaikoura_pst_tb;
   endtask
 
   typedef enum {UNTIL_ACTIVE, UNTIL_DONE, UNTIL_IDLE, UNTIL_WALK, UNTIL_DRAIN, UNTIL_NO_DRAIN, UNTIL_OPEN,
-                UNTIL_TRAFFIC_SENT, UNTIL_SETTLED, UNTIL_CORE_REQUESTS} condition_t;
+                UNTIL_TRAFFIC_SENT, UNTIL_SETTLED, UNTIL_CORE_REQUESTS, UNTIL_WALK_COMMAND,
+                UNTIL_WALK_LOW} condition_t;
 
   function automatic bit holds(condition_t condition);
     case (condition)
@@ -509,6 +585,8 @@ module kaikoura_pst_tb;
       UNTIL_DONE: return pf_done === 1'b1;
       UNTIL_IDLE: return pf_active === 1'b0 && pf_done === 1'b0;
       UNTIL_WALK: return walk_seen;
+      UNTIL_WALK_COMMAND: return walk_command.high;
+      UNTIL_WALK_LOW: return !walk_command.high;
       UNTIL_DRAIN: return dram_drain_req === 8'hFF;
       UNTIL_NO_DRAIN: return dram_drain_req === 8'h00;
       UNTIL_OPEN: return tp_upd_ready === '1;
@@ -551,6 +629,56 @@ module kaikoura_pst_tb;
     rst_n = 1;
     axi_rst_n = 1;
     wait_until(UNTIL_OPEN, 300, "power-up init pass");
+    check_reset_values("register reset values after power-up");
+    calibrate_software_walk();
+  endtask
+
+  // No clean update has reached a bank since the reset, so no pair is marked, and a software walk's first
+  // flush leaves the slice FIRST_FLUSH_PIPELINE cycles after the walk command rises. That places the rise, and
+  // so the delay from an accepted write of CTRL to the walk command. Any walk rest is waited out first, and
+  // the lines are cleaned again.
+  task automatic calibrate_software_walk();
+    longint first[64];
+    longint earliest;
+    longint latest;
+    int waited;
+    for (int p = 0; p < 64; p++) begin
+      first[p] = -1;
+      dirty_line(p, ROWS - 1, 1, 3, 14);
+    end
+    settle(100, "software walk calibration");
+    tick(WALK_REST);
+    walk_command.software_delay = -1;
+    set_sw_walk(1);
+    waited = 0;
+    while (waited < 40) begin
+      for (int p = 0; p < 64; p++) if (first[p] < 0 && tp_flush_valid[p] === 1'b1) first[p] = cycle + 1;
+      tick();
+      waited++;
+    end
+    earliest = first.min()[0];
+    latest = first.max()[0];
+    if (earliest < 0) begin
+      fail("software walk calibration: no flush");
+      return;
+    end
+    if (latest != earliest) begin
+      bit [63:0] late = 0;
+      for (int p = 0; p < 64; p++) late[p] = first[p] != earliest;
+      fail($sformatf("no flush by cycle %0d of the walk on pipes 0x%016h, which hold unmarked dirty pairs (calibration)",
+                     FIRST_FLUSH_PIPELINE, late));
+      return;
+    end
+    walk_command.software_delay = int'(earliest - 1 - FIRST_FLUSH_PIPELINE - axi.write_accept_edge);
+    walk_command.high = 1;
+    walk_command.software = 1;
+    walk_command.rise_edge = earliest - 1 - FIRST_FLUSH_PIPELINE;
+    $display("calibration: the walk command follows CTRL %0d edges after the write is accepted",
+             walk_command.software_delay);
+    for (int p = 0; p < 64; p++) clean_line(p, ROWS - 1, 1, 3, 14);
+    settle(100, "software walk calibration");
+    set_sw_walk(0);
+    tick(WALK_REST);
   endtask
 
   // asserts at the current time, for a length in clk cycles
@@ -573,10 +701,6 @@ module kaikoura_pst_tb;
     if (ctrl && data[0]) registers.write(addr, data, strobe);
     axi.write(addr, data, done, strobe);
     if (!done) fail($sformatf("AXI write to 0x%03h did not complete", addr));
-    if (ctrl && !data[0] && registers.sw_walk) begin
-      leftover |= tp_flush_valid;
-      walk_quiet_edge = cycle;
-    end
     registers.write(addr, data, strobe);
   endtask
 
@@ -596,6 +720,17 @@ module kaikoura_pst_tb;
     bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT, ADDR_DRAIN_LIMIT,
                          ADDR_DEADLINE, 12'h034, 12'h03C, 12'h060, 12'h7F0, 12'hFFC};
     foreach (map[i]) expect_register(map[i], registers.expected(map[i]), step);
+  endtask
+
+  // every register of the map after a core reset and before any walk
+  task automatic check_reset_values(string step);
+    bit [11:0] map[] = '{ADDR_ID, ADDR_CTRL, ADDR_STATUS, ADDR_CORE_MASK, ADDR_CORE_LIMIT, ADDR_WALK_LIMIT,
+                         ADDR_DRAIN_LIMIT, ADDR_DEADLINE, ADDR_ELAPSED, ADDR_CORE_MISS, ADDR_DRAIN_MISS,
+                         ADDR_FLUSH_LEFT, ADDR_FLUSH_RIGHT};
+    bit [31:0] reset_value[] = '{ID_VALUE, 0, 0, CORE_MASK_RESET, CORE_LIMIT_RESET, WALK_LIMIT_RESET,
+                                 DRAIN_LIMIT_RESET, DEADLINE_RESET, 0, 0, 0, 0, 0};
+    foreach (map[i]) expect_register(map[i], reset_value[i], step);
+    check_drops(step);
   endtask
 
   task automatic check_drops(string step);
@@ -632,6 +767,10 @@ module kaikoura_pst_tb;
     return outcome;
   endfunction
 
+  // The miss is set only while the sequence runs, so a sequence that reaches DONE less than MISS_DELAY cycles
+  // after ELAPSED reaches DEADLINE ends without one.
+  localparam int MISS_DELAY = 2;
+
   // read while the sequencer holds DONE
   task automatic check_done(outcome_t outcome, string step);
     bit [31:0] elapsed;
@@ -641,17 +780,29 @@ module kaikoura_pst_tb;
     expect_register(ADDR_CORE_MISS, outcome.core_miss, step);
     expect_register(ADDR_DRAIN_MISS, {22'b0, outcome.drain_miss}, step);
     if (outcome.counts) begin
-      expect_register(ADDR_FLUSH_LEFT, 32'(flushes_left), step);
-      expect_register(ADDR_FLUSH_RIGHT, 32'(flushes_right), step);
+      check_flush_count(ADDR_FLUSH_LEFT, flushes_left, tp_flush_valid[31:0], step);
+      check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], step);
     end
     read_register(ADDR_ELAPSED, elapsed);
-    if (longint'(elapsed) < done_edge - seq_start_edge - 2 || longint'(elapsed) > done_edge - seq_start_edge + 2)
+    if (longint'(elapsed) != done_edge - seq_start_edge)
       fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
                      done_edge - seq_start_edge));
-    if (!outcome.miss && elapsed > registers.deadline)
-      fail($sformatf("%s: ELAPSED %0d beyond DEADLINE %0d without a miss", step, elapsed, registers.deadline));
+    if (!outcome.miss && longint'(elapsed) >= longint'(registers.deadline) + MISS_DELAY)
+      fail($sformatf("%s: ELAPSED %0d at least %0d beyond DEADLINE %0d without a miss", step, elapsed, MISS_DELAY,
+                     registers.deadline));
     expect_register(ADDR_ELAPSED, elapsed, $sformatf("%s, ELAPSED held in DONE", step));
     if (pf_miss !== outcome.miss) fail($sformatf("%s: pf_miss %b at DONE", step, pf_miss));
+  endtask
+
+  // The count is of the partitions' flush handshakes, so it also holds the flushes that wait in a slice, one
+  // or two on each pipe that still offers one at its pins.
+  task automatic check_flush_count(bit [11:0] addr, longint handshakes, bit [31:0] offering, string step);
+    bit [31:0] data;
+    longint held = $countones(offering);
+    read_register(addr, data);
+    if (longint'(data) < handshakes + held || longint'(data) > handshakes + 2 * held)
+      fail($sformatf("%s: register 0x%03h reads %0d, with %0d flush handshakes at the pins and %0d pipes holding a flush",
+                     step, addr, data, handshakes, held));
   endtask
 
   // column done bits are live, so they are read while the drain runs
@@ -862,9 +1013,7 @@ module kaikoura_pst_tb;
     tick(1);
     if (tracker.dirty_lines() != 64) fail($sformatf("%0d lines tracked in the first cycle after the init pass, expected 64",
                                                     tracker.dirty_lines()));
-    check_static_registers("registers after core reset");
-    check_drops("drops after core reset");
-    expect_register(ADDR_STATUS, 0, "STATUS after core reset");
+    check_reset_values("registers after core reset");
     random_traffic(300, 30, 70, 128, cycle + 2);
     settle(1000, "traffic after core reset");
     run_sequence(8000, "walk after core reset");
@@ -916,6 +1065,7 @@ module kaikoura_pst_tb;
     tag_pipes.clear();
     tag_pipes.set_ready(100);
     wait_until(UNTIL_OPEN, 300, "init pass after reset in a walk");
+    check_reset_values("registers after reset in a walk");
     sparse_dirty(3);
     settle(200, "traffic after reset in a walk");
     run_sequence(8000, "walk after reset in a walk");
@@ -988,8 +1138,7 @@ module kaikoura_pst_tb;
         // the next reset may land in this one's init pass, which it restarts
         if (core) begin
           for (int p = 0; p < 64; p++) dirty_line(p, random_below(ROWS), 0, 0, 1);
-          expect_register(ADDR_STATUS, 0, step);
-          expect_register(ADDR_DROPS, 0, step);
+          check_reset_values(step);
         end
         expect_register(ADDR_CORE_LIMIT, registers.core_limit, step);
         if (pwr_fail_warn) begin
@@ -1029,6 +1178,7 @@ module kaikoura_pst_tb;
     outcome = normal_outcome();
     check_done(outcome, "warning held through reset");
     end_sequence("warning held through reset");
+    calibrate_software_walk();
     tag_pipes.answer_flushes = 1;
 
     // warning during a software walk
@@ -1062,6 +1212,37 @@ module kaikoura_pst_tb;
     tick(20);
     if (done_count != span + 1 || pf_active !== 1'b0) fail("a short warning, raised again in its sequence, did not run exactly one sequence");
 
+    // DR-17: answers come after the hold-off, so each line is flushed again, and the ports stop taking flushes
+    // while the repeats are offered. The first answers then clean the lines, but the banks are not done while
+    // a repeat waits in a slice, so DONE comes only after the ports take them, and the monitor holds DONE
+    // and the walk command's fall to the flushes held in the slices.
+    begin
+      longint first;
+      bit [63:0] held;
+      tag_pipes.answer_min = HOLDOFF + 40;
+      tag_pipes.answer_max = HOLDOFF + 40;
+      tracker.begin_walk();
+      sparse_dirty(1);
+      settle(200, "DR-17 repeats held at the end of the walk");
+      raise_warning();
+      wait_until(UNTIL_WALK_COMMAND, 2000, "DR-17 repeats held at the end of the walk");
+      first = cycle;
+      while (tracker.flush_count.sum() < 64 && cycle < first + 100) tick();
+      while (cycle < first + HOLDOFF) tick();
+      tag_pipes.set_ready(0);
+      tick(HOLDOFF + 80);
+      held = tp_flush_valid;
+      if (held != '1 || pf_done === 1'b1)
+        fail($sformatf("DR-17: repeats held on pipes 0x%016h, DONE %b, when the ports open", held, pf_done));
+      tag_pipes.set_ready(100);
+      wait_until(UNTIL_DONE, 4000, "DR-17 repeats held at the end of the walk");
+      $display("FIGURE held_repeats_at_done %0d", $countones(held));
+      check_done(normal_outcome(), "DR-17 repeats held at the end of the walk");
+      end_sequence("DR-17 repeats held at the end of the walk");
+      tag_pipes.answer_min = 8;
+      tag_pipes.answer_max = 40;
+    end
+
     // silent core, then a second warning clears the status
     write_register(ADDR_CORE_LIMIT, 60);
     cores.silent = 32'h0000_0020;
@@ -1069,8 +1250,9 @@ module kaikoura_pst_tb;
     settle(200, "traffic before the silent core");
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent core");
+    // a phase that reaches its limit lasts exactly that many cycles
     span = walk_edge - seq_start_edge;
-    if (span < 59 || span > 62) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 60", span));
+    if (span != 60) fail($sformatf("CORE_FLUSH of %0d cycles with CORE_LIMIT 60", span));
     outcome = normal_outcome();
     outcome.core_timeout = 1;
     outcome.core_miss = 32'h0000_0020;
@@ -1095,8 +1277,10 @@ module kaikoura_pst_tb;
     cores.ack_max = 85;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
+    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and pf_miss rises MISS_DELAY edges later,
+    // after the compare halves and the miss register; both edges are sampled a cycle late
     span = miss_edge - seq_start_edge;
-    if (span < 60 || span > 63) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
+    if (span != 60 + MISS_DELAY) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
     outcome = normal_outcome();
     outcome.miss = 1;
     check_done(outcome, "deadline miss");
@@ -1135,7 +1319,7 @@ module kaikoura_pst_tb;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "silent channel");
     span = done_edge - drain_edge;
-    if (span < 69 || span > 72) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 70", span));
+    if (span != 70) fail($sformatf("DRAM_DRAIN of %0d cycles with DRAIN_LIMIT 70", span));
     outcome = normal_outcome();
     outcome.drain_timeout = 1;
     outcome.drain_miss = 10'h008;
@@ -1159,7 +1343,7 @@ module kaikoura_pst_tb;
     dram.ack_min = 4;
     dram.ack_max = 16;
     span = drain_edge - walk_edge;
-    if (span < 249 || span > 252) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 250", span));
+    if (span != 250) fail($sformatf("LLC_WALK of %0d cycles with WALK_LIMIT 250", span));
     if (drain_attempts != 1) fail($sformatf("final drain made %0d attempts", drain_attempts));
     outcome = normal_outcome();
     outcome.walk_timeout = 1;
@@ -1192,8 +1376,8 @@ module kaikoura_pst_tb;
     write_register(12'h800, 32'hFFFF_FFFF);
     check_static_registers("writes to read-only registers");
     expect_register(ADDR_STATUS, 0, "STATUS after writes");
-    expect_register(ADDR_FLUSH_LEFT, 0, "FLUSH_LEFT after writes");
-    expect_register(ADDR_FLUSH_RIGHT, 0, "FLUSH_RIGHT after writes");
+    check_flush_count(ADDR_FLUSH_LEFT, flushes_left, tp_flush_valid[31:0], "FLUSH_LEFT after writes");
+    check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], "FLUSH_RIGHT after writes");
     check_drops("drops after writes");
     foreach (writable[i]) write_register(writable[i], 32'hFFFF_FFFF);
     check_static_registers("all ones");
@@ -1248,7 +1432,7 @@ module kaikoura_pst_tb;
     // core reset clears them
     pulse_reset(1, 0, 8.0);
     wait_until(UNTIL_OPEN, 300, "init pass after drops");
-    check_drops("drop counts after core reset");
+    check_reset_values("drop counts after core reset");
   endtask
 
   // review cases on the walk: random macro contents, first flush bound, update around the read
@@ -1271,6 +1455,7 @@ module kaikoura_pst_tb;
     pulse_reset(1, 1, 8.0);
     tag_pipes.clear();
     wait_until(UNTIL_OPEN, 300, "init pass over dirty macros");
+    check_reset_values("registers after a reset over dirty macros");
     tracker.begin_walk();
     run_sequence(4000, "walk after a reset over dirty macros");
     if (tracker.flush_count.sum() != 0) fail($sformatf("%0d flushes after a reset", tracker.flush_count.sum()));
@@ -1290,11 +1475,11 @@ module kaikoura_pst_tb;
     end_sequence("calibration");
 
     // No clean update has arrived since the reset, so no pair is marked and every set pair holds a dirty line.
-    // Each bank's first read then finds one, and its flush register is loaded at cycle 8 of the walk.
+    // Each bank's first read then finds one, and its flush reaches the slice's head register at cycle 9.
     for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1 - p, p % 2, p % 4, p % 15);
     settle(100, "unmarked pairs");
-    tick(20);
-    first_flush_bound = 8;
+    tick(WALK_REST);
+    first_flush_bound = FIRST_FLUSH_PIPELINE;
     run_sequence(4000, "first flush of unmarked pairs");
     first_flush_bound = FIRST_FLUSH_BOUND;
 
@@ -1305,7 +1490,11 @@ module kaikoura_pst_tb;
       for (int row = 0; row < ROWS; row++)
         if (p >= 56 || row != (p * 37 + 5) % ROWS) clean_line(p, row, row % 2, row % 4, p % 15);
     settle(400, "dirty and clean pairs");
-    tracker.stale_limit = 24;
+    // A clean update at the pins is seen by every read issued two cycles after it reaches the partition. A
+    // read issued before that still flushes the line after the read pipeline, a wait behind the queue's pairs
+    // and the way search's pair of at most two lines each, the pick, flush and slice registers and the
+    // handshake, and a later flush of it is stale.
+    tracker.stale_limit = SLICE_LATENCY + 2 + READ_STAGES + (QUEUE_DEPTH + 1) * 2 + 4;
     tracker.begin_walk();
     run_sequence(4000, "one dirty pair behind clean ones");
 
@@ -1418,6 +1607,7 @@ module kaikoura_pst_tb;
       check_done(normal_outcome(), "case 5 walk");
       end_sequence("case 5 walk");
     end
+    walk_bound_line_dirtied_after_command(calibration);
     cores.ack_min = 2;
     cores.ack_max = 12;
 
@@ -1438,8 +1628,11 @@ module kaikoura_pst_tb;
       $display("FIGURE sparse_repeated_flushes_%0d %0d", delay, tracker.repeated_flushes);
       if (pass == 0 && tracker.repeated_flushes != 0)
         fail($sformatf("%0d repeated flushes with answers inside the hold-off", tracker.repeated_flushes));
-      if (most > delay / 64 + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
+      // flushes of one line come at least a hold-off apart, and one more may be on its way when the answer lands
+      if (most > delay / HOLDOFF + 2) fail($sformatf("a sparse line flushed %0d times with answers after %0d cycles", most, delay));
     end
+
+    holdoff_round_trip_edge();
 
     // dirtying updates to pairs in the read pipeline, in the way-search queue and in the way search
     update_pairs_in_flight();
@@ -1449,11 +1642,262 @@ module kaikoura_pst_tb;
 
     // one flush a cycle from pairs of one line
     single_line_rate();
+
+    // review of the tag-pipe slices
+    held_sparse_flushes();
+    held_flushes_after_fall();
+    walk_rest_after_marks(0);
+    walk_rest_after_marks(1);
     $display("FIGURE first_flush_cycles %0d", first_flush_worst);
   endtask
 
+  // Every pipe evicts one line at the walk command's rise (cycle 0) and dirties it again at cycle 1, in a pair
+  // with no other dirty line. That line is not dirty at cycle 0, so the first-flush bound leaves it out, but
+  // it must be flushed in the same pass. Odd pipes also hold a line dirty at cycle 0 in another pair, which
+  // keeps the bound, and the gap check sees a flush of a later pass there.
+  task automatic walk_bound_line_dirtied_after_command(int calibration);
+    string step = "line dirtied after the walk command";
+    int row[64];
+    longint cycle0;
+    longint latest;
+    for (int p = 0; p < 64; p++) begin
+      row[p] = random_below(ROWS);
+      dirty_line(p, row[p], p % 2, 1, 5);
+      if (p % 2) dirty_line(p, (row[p] + ROWS / 2) % ROWS, 0, 3, 9);
+    end
+    settle(100, step);
+    tick(WALK_REST);
+    cores.allow_ack = 0;
+    raise_warning();
+    wait_until(UNTIL_CORE_REQUESTS, 20, step);
+    tick(10);
+    cycle0 = cycle + 12 + 1 + calibration;
+    for (int p = 0; p < 64; p++) begin
+      clean_line(p, row[p], p % 2, 1, 5, cycle0);
+      dirty_line(p, row[p], p % 2, 1, 5, cycle0 + 1);
+    end
+    tracker.begin_walk();
+    missed_first_flush = 0;
+    tick(12);
+    cores.allow_ack = 1;
+    wait_until(UNTIL_WALK, 40, step);
+    if (walk_edge != cycle0 + 1) fail($sformatf("%s: walk command at %0d, predicted %0d", step, walk_edge - 1, cycle0));
+    for (int p = 0; p < 64; p++)
+      if (last_clean[p] != cycle0 || last_update[p] != cycle0 + 1)
+        fail($sformatf("%s: pipe %0d took its eviction at %0d and its dirtying update at %0d, not at cycles 0 and 1",
+                       step, p, last_clean[p] - cycle0, last_update[p] - cycle0));
+    gap_check = 1;
+    start_pass_record();
+    wait_until(UNTIL_DONE, 4000, step);
+    gap_check = 0;
+    pass_record = 0;
+    latest = 0;
+    for (int p = 0; p < 64; p++) begin
+      longint flushed = first_flush_of(p, row[p], p % 2, 1, 5);
+      if (flushed < 0) fail($sformatf("%s: pipe %0d did not flush the line dirtied at cycle 1", step, p));
+      else if (flushed - cycle0 > latest) latest = flushed - cycle0;
+    end
+    $display("%s: walk command at edge %0d, last first flush of a line dirtied at cycle 1 at cycle %0d", step, cycle0,
+             latest);
+    if (missed_first_flush != 0) fail($sformatf("%s: first-flush bound missed on pipes 0x%016h", step, missed_first_flush));
+    check_done(normal_outcome(), step);
+    end_sequence(step);
+  endtask
+
+  // Each bank's only flush is answered by its clean update 63 cycles after the flush handshake at the pins,
+  // the longest round trip that the hold-off allows, and the line must not be flushed again.
+  task automatic holdoff_round_trip_edge();
+    string step = "round trip of the hold-off less one";
+    int answer_min = tag_pipes.answer_min;
+    int answer_max = tag_pipes.answer_max;
+    tag_pipes.answer_min = HOLDOFF - 1;
+    tag_pipes.answer_max = HOLDOFF - 1;
+    for (int p = 0; p < 64; p++) dirty_line(p, (p * 11 + 2) % ROWS, 1 - p % 2, 3, (p + 7) % 15);
+    settle(100, step);
+    tick(WALK_REST);
+    tracker.begin_walk();
+    start_pass_record();
+    run_sequence(4000, step);
+    pass_record = 0;
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("%s: %0d repeated flushes with every answer %0d cycles after its flush handshake", step,
+                     tracker.repeated_flushes, HOLDOFF - 1));
+    tag_pipes.answer_min = answer_min;
+    tag_pipes.answer_max = answer_max;
+  endtask
+
+  // DR-16: a sparse bank's flushes wait 30 cycles in the slices behind a low tp_flush_ready, and each answer
+  // comes 40 cycles after the handshake at the pins. The hold-off restarts when the slice empties, so the
+  // answer is inside it and no line is flushed twice.
+  task automatic held_sparse_flushes();
+    bit [63:0] offering;
+    int waited;
+    tag_pipes.answer_min = 40;
+    tag_pipes.answer_max = 40;
+    for (int p = 0; p < 64; p++) dirty_line(p, (p * 5 + 3) % ROWS, 1 - p % 2, 2, (p + 4) % 15);
+    settle(100, "DR-16 sparse bank");
+    tick(WALK_REST);
+    tracker.begin_walk();
+    tag_pipes.set_ready(0);
+    raise_warning();
+    wait_until(UNTIL_WALK_COMMAND, 2000, "DR-16 sparse bank");
+    waited = 0;
+    offering = 0;
+    while (offering != '1 && waited < 40) begin
+      offering |= tp_flush_valid;
+      tick();
+      waited++;
+    end
+    if (offering != '1) fail($sformatf("DR-16: no flush offered on pipes 0x%016h", ~offering));
+    tick(30);
+    tag_pipes.set_ready(100);
+    wait_until(UNTIL_DONE, 4000, "DR-16 sparse bank");
+    $display("FIGURE held_sparse_repeated_flushes %0d", tracker.repeated_flushes);
+    if (tracker.repeated_flushes != 0)
+      fail($sformatf("DR-16: %0d repeated flushes with every answer 40 cycles after its handshake at the pins",
+                     tracker.repeated_flushes));
+    check_done(normal_outcome(), "DR-16 sparse bank");
+    end_sequence("DR-16 sparse bank");
+  endtask
+
+  // DR-18: a software walk is cleared while every port is not ready and each bank holds more flushes than
+  // its pick register, skid buffer and slice can take. The monitor counts what each pipe offers after the
+  // fall, at most five, and the port checker holds each offer until it is taken. A later walk flushes the
+  // rest.
+  task automatic held_flushes_after_fall();
+    longint fall_edge;
+    int taken[64];
+    int most;
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 12;
+    for (int p = 0; p < 64; p++) begin
+      taken[p] = 0;
+      for (int i = 0; i < 10; i++) dirty_line(p, 30 + 7 * i, i % 2, (i + p) % 4, (i + 2 * p) % 15);
+    end
+    settle(100, "DR-18 held flushes");
+    tick(WALK_REST);
+    tag_pipes.set_ready(0);
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, "DR-18 held flushes");
+    tick(40);
+    set_sw_walk(0);
+    wait_until(UNTIL_WALK_LOW, 20, "DR-18 held flushes");
+    fall_edge = walk_command.fall_edge;
+    tick(20);
+    tag_pipes.set_ready(100);
+    while (cycle < fall_edge + 80) begin
+      for (int p = 0; p < 64; p++) if (tp_flush_valid[p] === 1'b1 && tp_flush_ready[p] === 1'b1) taken[p]++;
+      tick();
+    end
+    most = 0;
+    for (int p = 0; p < 64; p++) if (taken[p] > most) most = taken[p];
+    $display("FIGURE held_flushes_after_fall %0d", most);
+    if (most == 0 || held_most == 0) fail("DR-18: no flush was held when the walk command fell");
+    if (most > HELD_FLUSHES) fail($sformatf("DR-18: %0d flushes taken on one pipe after the walk command fell", most));
+    if (tp_flush_valid !== '0) fail($sformatf("DR-18: pipes 0x%016h still offer a flush with the walk command low", tp_flush_valid));
+
+    // the remaining lines
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, "DR-18 remaining lines");
+    while (tracker.owed_total != 0 && cycle < fall_edge + 600) tick();
+    if (tracker.owed_total != 0) fail($sformatf("DR-18: %0d lines not flushed by the next walk", tracker.owed_total));
+    settle(100, "DR-18 remaining lines");
+    set_sw_walk(0);
+    tick(WALK_REST);
+  endtask
+
+  // DR-14: a software walk flushes one line in each of the 128 pairs of every bank, and their clean updates
+  // leave them marked with their summary bits set during the hold-off. Pair 127 then takes a dirtying update,
+  // and the walk command is dropped and raised again, so without the walk rest the walk would read every
+  // clean marked pair before pair 127. In the first variant software clears and sets CTRL.sw_walk; in the
+  // second CTRL.sw_walk stays set through a warning whose walk and drain limits expire with the DRAM
+  // channels silent, so the command falls at DONE and is raised again one cycle later, in IDLE. The rest
+  // lets the scrub clear every mark, the walk reads pair 127 first, and the monitor holds every port to the
+  // first-flush bound. The rest is measured from the first flush, which leaves the slice
+  // FIRST_FLUSH_PIPELINE cycles after the walk command rises.
+  task automatic walk_rest_after_marks(bit through_done);
+    string step = through_done ? "DR-14 through DONE" : "DR-14 through CTRL";
+    longint last_flush;
+    longint fall_edge;
+    longint first_sample;
+    longint burst;
+    tag_pipes.answer_min = 8;
+    tag_pipes.answer_max = 12;
+    for (int p = 0; p < 64; p++)
+      for (int row = 0; row < ROWS; row++) dirty_line(p, row, row % 2, (row / 2) % 4, (row + p) % 14);
+    wait_until(UNTIL_TRAFFIC_SENT, 400, step);
+    if (through_done) begin
+      // the walk limit expires long before the columns can be done, and the final drain runs past the flushes
+      write_register(ADDR_WALK_LIMIT, 20);
+      write_register(ADDR_DRAIN_LIMIT, 90);
+      dram.silent = '1;
+      expect_complete = 0;
+    end
+    tick(WALK_REST);
+    set_sw_walk(1);
+    wait_until(UNTIL_WALK_COMMAND, 200, step);
+    burst = cycle;
+    if (through_done) begin
+      while (cycle < burst + 40) tick();
+      raise_warning();
+      tick(2);
+      pwr_fail_warn = 0;
+      wait_until(UNTIL_DRAIN, 400, step);
+      while ((tracker.owed_total != 0 || !tag_pipes.idle()) && cycle < drain_edge + 80) tick();
+      $display("%s: drain from cycle %0d of the walk, flushed and answered at cycle %0d", step,
+               drain_edge - burst, cycle - burst);
+    end else begin
+      while (tracker.owed_total != 0 && cycle < burst + 600) tick();
+      wait_until(UNTIL_SETTLED, 200, step);
+    end
+    if (tracker.owed_total != 0 || !tag_pipes.idle())
+      fail($sformatf("%s: %0d lines not flushed and answered before the walk command falls", step, tracker.owed_total));
+    last_flush = 0;
+    for (int p = 0; p < 64; p++) if (pipe_last_flush[p] > last_flush) last_flush = pipe_last_flush[p];
+    for (int p = 0; p < 64; p++) dirty_line(p, ROWS - 1, 0, 0, 14);
+    if (through_done) begin
+      // every ack is low and so is the warning, so DONE lasts one cycle
+      wait_until(UNTIL_DONE, 200, step);
+      if (pf_done !== 1'b0) fail($sformatf("%s: DONE lasts more than one cycle", step));
+      dram.silent = '0;
+      expect_complete = 1;
+    end else begin
+      settle(20, step);
+      set_sw_walk(0);
+      set_sw_walk(1);
+    end
+    fall_edge = walk_command.fall_edge;
+    $display("%s: walk command fell at edge %0d, requested again at edge %0d", step, fall_edge,
+             through_done ? fall_edge + 1 : axi.write_accept_edge + walk_command.software_delay);
+    if (tp_flush_valid !== '0) fail($sformatf("%s: pipes 0x%016h hold a flush when the walk command falls", step, tp_flush_valid));
+    if (fall_edge < last_flush || fall_edge - last_flush >= HOLDOFF)
+      fail($sformatf("%s: the walk command fell %0d cycles after the last flush, outside the hold-off", step,
+                     fall_edge - last_flush));
+    // nothing is held at the fall, so the first flush after it comes from the next walk
+    first_sample = 0;
+    while (first_sample == 0 && cycle < fall_edge + WALK_REST + FIRST_FLUSH_BOUND + 4) begin
+      if (tp_flush_valid !== '0) first_sample = cycle + 1;
+      tick();
+    end
+    if (!walk_command.high) fail($sformatf("%s: the walk command was not raised again after the rest", step));
+    $display("%s: first flush sampled %0d cycles after the fall, %0d after the modelled rise", step,
+             first_sample - fall_edge, first_sample - walk_rise_sample);
+    if (first_sample != 0 && first_sample - 1 - FIRST_FLUSH_PIPELINE - fall_edge < WALK_REST)
+      fail($sformatf("%s: flush %0d cycles after the walk command fell, before the walk rest and the pipeline allow it",
+                     step, first_sample - 1 - fall_edge));
+    wait_until(UNTIL_SETTLED, 400, step);
+    set_sw_walk(0);
+    if (through_done) begin
+      write_register(ADDR_WALK_LIMIT, WALK_LIMIT_RESET);
+      write_register(ADDR_DRAIN_LIMIT, DRAIN_LIMIT_RESET);
+    end
+    tick(40);
+  endtask
+
   // The sustained rate is one flush a bank a cycle. Pairs of one dirty line each need a read a cycle for it,
-  // so with the flush ports always ready the 32 flushes of each pipe come on consecutive cycles.
+  // which the way-search queue allows, since its QUEUE_DEPTH pairs leave room for the two reads in flight and
+  // the way search takes a single-line pair a cycle. With the flush ports always ready the 32 flushes of each
+  // pipe therefore come on consecutive cycles.
   task automatic single_line_rate();
     longint first[64];
     longint last[64];
@@ -1556,10 +2000,12 @@ module kaikoura_pst_tb;
     end_sequence("pairs in flight");
   endtask
 
-  // Pair 80 takes a clean update at cycle 1 of the walk, so it is marked when the bank's walk register
-  // freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled, single-line pairs
-  // at rows 1 to 12 fill the way-search queue, and pair 80 and then the unmarked pair 120 take dirtying
-  // updates while no read can issue. When the ports open, pair 120 is read before pair 80.
+  // Pair 80 takes a clean update at the partition's port at cycle 1 of the walk, so it is marked when the
+  // bank's walk register freezes the marks at cycle 3, and holds a dirty line. With the flush ports stalled,
+  // single-line pairs at rows 1 to 14 fill the slice, the skid buffer and the way-search queue, and pair 80
+  // and then the unmarked pair 120 take dirtying updates while no read can issue. When the ports open, pair
+  // 120 is read before pair 80. Updates are sent a slice's latency ahead of the partition's cycles. The
+  // stalled ports lose no flush, so every line goes in the first pass.
   task automatic walk_marks_order(int calibration);
     longint release_edge;
     longint cycle0;
@@ -1570,6 +2016,7 @@ module kaikoura_pst_tb;
     tick(150);
     tag_pipes.set_ready(0);
     start_pass_record();
+    gap_check = 1;
     cores.allow_ack = 0;
     raise_warning();
     wait_until(UNTIL_CORE_REQUESTS, 20, "walk marks order");
@@ -1577,10 +2024,10 @@ module kaikoura_pst_tb;
     release_edge = cycle + 12;
     cycle0 = release_edge + 1 + calibration;
     for (int p = 0; p < 64; p++) begin
-      clean_line(p, 80, 1, 0, 6, cycle0 + 1);
-      for (int i = 0; i < 12; i++) dirty_line(p, 1 + i, i % 2, i % 4, i % 15, cycle0 + 5 + i);
-      dirty_line(p, 80, 1, 1, 7, cycle0 + 17);
-      dirty_line(p, 120, 0, 3, 8, cycle0 + 18);
+      clean_line(p, 80, 1, 0, 6, cycle0 + 1 - SLICE_LATENCY);
+      for (int i = 0; i < 14; i++) dirty_line(p, 1 + i, i % 2, i % 4, i % 15, cycle0 + 5 - SLICE_LATENCY + i);
+      dirty_line(p, 80, 1, 1, 7, cycle0 + 19 - SLICE_LATENCY);
+      dirty_line(p, 120, 0, 3, 8, cycle0 + 20 - SLICE_LATENCY);
     end
     tick(12);
     cores.allow_ack = 1;
@@ -1590,6 +2037,7 @@ module kaikoura_pst_tb;
     tag_pipes.set_ready(100);
     wait_until(UNTIL_DONE, 4000, "walk marks order");
     pass_record = 0;
+    gap_check = 0;
     for (int p = 0; p < 64; p++) begin
       longint marked = first_flush_of(p, 80, 1, 1, 7);
       longint unmarked = first_flush_of(p, 120, 0, 3, 8);
@@ -1693,27 +2141,27 @@ module kaikoura_pst_tb;
       wait_until(UNTIL_ACTIVE, 100, "walk limit over returns");
       tick(2);
       wait_until(UNTIL_WALK, 2000, "walk limit over returns");
-      phase_start = walk_edge;
+      phase_start = walk_edge - 1;
       while (returns < 20) begin
         wait_until(UNTIL_DRAIN, 2000, "walk limit over returns");
-        walking += last_drain_edge - phase_start;
-        $display("walk phase %0d: %0d cycles, %0d in all", returns, last_drain_edge - phase_start, walking);
+        walking += last_drain_edge - 1 - phase_start;
+        $display("walk phase %0d: %0d cycles, %0d in all", returns, last_drain_edge - 1 - phase_start, walking);
         read_register(ADDR_STATUS, status);
         if (status[STATUS_WALK_TIMEOUT]) break;
         dirty_line(returns % 64, 30 + returns, 0, 0, 0);
         wait_until(UNTIL_NO_DRAIN, 2000, "walk limit over returns");
         while (dram_drain_ack !== 8'h00) tick();
-        // acks seen low at the next edge, and the walk register rises on it
-        phase_start = cycle + 2;
+        tick(2);
+        phase_start = drain_fall_edge + 1;
+        if (acks_fall_sample > drain_fall_edge && acks_fall_sample + 1 > phase_start) phase_start = acks_fall_sample + 1;
         returns++;
         read_register(ADDR_STATUS, status);
         if (status[2:0] !== STATE_LLC_WALK && dram_drain_req === 8'h00)
           fail($sformatf("STATUS 0x%08h after the drain acks fell, not back in LLC_WALK", status));
       end
-      // each return can add a few cycles of handshake to the measured walk
       if (!status[STATUS_WALK_TIMEOUT]) fail($sformatf("no walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300",
                                                       walking, returns));
-      else if (walking < 300 - 2 * (returns + 1) || walking > 300 + 4 * (returns + 1))
+      else if (walking != 300)
         fail($sformatf("walk timeout after %0d cycles of walk over %0d returns, WALK_LIMIT 300", walking, returns));
       $display("walk limit reached after %0d returns and %0d cycles of walk", returns, walking);
       wait_until(UNTIL_DONE, 2000, "walk limit over returns");
@@ -1732,11 +2180,14 @@ module kaikoura_pst_tb;
 
   // A software walk flushes one line a pipe and ends well inside the hold-off. In the next software walk,
   // after its first pass has found nothing, a dirtying update comes more than a hold-off after the bank's
-  // last flush handshake, so it starts a pass at once and its line is offered within PASS_START_BOUND cycles.
+  // last flush handshake, so it starts a pass at once and its line reaches the pins within PASS_START_BOUND
+  // cycles of the update's handshake there.
   task automatic pass_after_holdoff();
     bit [63:0] waiting;
     longint sent;
+    longint accepted[64];
     int waited;
+    int worst;
     tag_pipes.answer_min = 4;
     tag_pipes.answer_max = 4;
     for (int p = 0; p < 64; p++) dirty_line(p, 10, p % 2, 0, 3);
@@ -1754,15 +2205,26 @@ module kaikoura_pst_tb;
     set_sw_walk(1);
     tick(12);
     sent = cycle;
-    for (int p = 0; p < 64; p++) dirty_line(p, 20, p % 2, 1, 4);
-    waiting = '1;
-    while (waiting != 0 && cycle - sent <= PASS_START_BOUND + 1) begin
-      tick();
-      waiting &= ~tp_flush_valid;
+    for (int p = 0; p < 64; p++) begin
+      dirty_line(p, 20, p % 2, 1, 4);
+      accepted[p] = -1;
     end
-    if (waiting != 0)
-      fail($sformatf("pass after the hold-off: no flush within %0d cycles of a dirtying update on pipes 0x%016h",
-                     PASS_START_BOUND, waiting));
+    waiting = '1;
+    worst = 0;
+    while (waiting != 0 && cycle - sent <= PASS_START_BOUND + 4) begin
+      tick();
+      for (int p = 0; p < 64; p++) begin
+        if (accepted[p] < 0 && last_update[p] > sent) accepted[p] = last_update[p];
+        if (waiting[p] && accepted[p] >= 0 && tp_flush_valid[p] === 1'b1) begin
+          waiting[p] = 0;
+          if (cycle - accepted[p] > worst) worst = int'(cycle - accepted[p]);
+        end
+      end
+    end
+    $display("pass after the hold-off: flush at the pins %0d cycles after the update's handshake", worst);
+    if (waiting != 0 || worst > PASS_START_BOUND)
+      fail($sformatf("pass after the hold-off: no flush within %0d cycles of a dirtying update on pipes 0x%016h, worst %0d",
+                     PASS_START_BOUND, waiting, worst));
     settle(200, "pass after the hold-off");
     set_sw_walk(0);
     tick(40);
@@ -1783,6 +2245,7 @@ module kaikoura_pst_tb;
     error_count = 0;
     watchdog_cycles = 50000;
     tracker = new();
+    walk_command = new();
     registers = new();
     if (!$value$plusargs("test=%s", test_name)) test_name = "workload";
     if (!$value$plusargs("trace_pipe=%d", trace_pipe)) trace_pipe = -1;
