@@ -588,10 +588,10 @@ The divider's clock gate stands beside that branch's buffer and takes the same c
 Each half buffer also drives a branch for each of its two rows to each strip, along the row channel beside it and then up or down the strip to the row's middle, with a repeater at least every 100 um so that the branch's delay is mostly in cells and scales with the partitions' trees between corners.
 The branch ends in two leaves.
 The early leaf clocks the update slice's two entries, which capture the die pins, and the late leaf clocks every other slice register, including the flush slice, which launches the flush pins.
-The late leaf comes 28 ps after the early one at FF (about 45 ps at SS), because every register on a port path must stay within 5% of the period (35.7 ps) of the mean at every corner.
-Each branch's mean arrival, and the spine's, are set 20 ps ahead of the partitions' mean at SS after the tree.
+The late leaf comes 22 ps after the early one at FF (about 35 ps at SS), because every register on a port path must stay within 5% of the period (35.7 ps) of the mean at every corner.
+Each branch's mean arrival, and the spine's, are set 20 ps ahead of the partitions' mean at SS after the tree, and come about 25 ps ahead after routing.
 The partitions hold their flush outputs only 25 ps past their own mean, so a late leaf behind the partitions' mean would need padding on every flush input of the slices.
-The lead is limited by the skew over both levels and by the setup of the update pins.
+The lead is limited by the skew over both levels and by the update pins, whose window between setup at SS and hold at FF is about zero.
 ``tp_flush_ready`` selects the flush slice's next head on the late leaf.
 Its window between setup at SS and hold at FF is 30 ps or more short of what padding can give, so only the short legs of its select are padded and the rest of its hold stays open.
 

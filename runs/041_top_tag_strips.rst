@@ -82,11 +82,51 @@ Results
    PASS skew slow                94.6 ps (late 368.9 to 463.6 ps), bound 120 ps
    PASS hold buffers             6.92% of the cell area (3046 buffers, 257.2 um2), bound under 7%
 
+On main's partition views
+-------------------------
+
+After main's partition (tag-pipe budgets against the slices, ``flush_empty`` pins beside the flush pins) was merged, the top was rebuilt on its views.
+With the late leaf 28 ps after the early at FF the clocks check failed again (38.4 ps against 35.7 ps), so the offset is now 22 ps.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - leaves 28 ps apart
+     - leaves 22 ps apart (c36e2b5 and after)
+   * - sign-off setup at SS
+     - -0.7 ps (one update pin)
+     - -6.7 ps (310 update-pin ends)
+   * - sign-off hold at SS / FF
+     - -46.8 / -45.4 ps
+     - -44.5 / -43.4 ps, ``tp_flush_ready``; update pins -15.7 ps at FF
+   * - clocks check
+     - fail, 224 port registers over
+     - pass
+   * - flow check setup at SS, hold at SS / FF
+     - +2.4, -37.7 / -36.0 ps
+     - +2.2, -38.4 / -36.3 ps
+   * - skew over both levels, SS / FF
+     - 105.1 / 87.7 ps
+     - 100.7 / 88.6 ps
+   * - tap spread at SS / FF
+     - 5.2 / 3.7 ps
+     - 10.7 / 8.1 ps
+   * - hold buffers
+     - 5.12% (2,047)
+     - 5.14% (2,091 buffers, 186.8 um2 of 3,633.6 um2)
+   * - cells
+     - 24,386
+     - 24,577
+
+Sign-off's session at FF now takes an early-leaf register (``g_stage[41].u_stage.upd_capture_data_q[11]``) as the reference of every port budget, where its session at SS takes a spine register; the flow, which picks one register for both corners, keeps the spine register.
+The update pins' budgets then count from a register of their own leaf at FF, without the leaf's lead, and their hold misses by up to 15.7 ps, while the flow reads them met; this is the flow's remaining disagreement with sign-off, up to 9 ps on the update pins' setup at SS.
+The update pins' own window, setup at SS plus hold at FF, is about zero on these views.
+
 What stays open
 ---------------
 
 ``tp_flush_ready`` misses hold by 48 ps at FF: with its 65% budget, the on-chip variation of the whole insertion at both ends of the port path, which sign-off's timer does not credit between a reference pin and a register, and the select's short leg, its window is short whatever the leaf it ends on.
 The three update-pin misses at FF are within 2.1 ps and were not mended by an ECO stage.
 The flat run reads the update pins 13.9 ps short of setup at SS, because the flat reference is the mean of both levels, which the top's registers lead by about 35 ps at SS.
-The partition's new ``flush_empty`` pins stand on its top edge, where the default pin placer put them, and not beside each pipe's flush pins.
 Only the timing checks (slack, clocks, electrical) of sign-off were run on this layout.

@@ -378,7 +378,7 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not read
      - 0
      - 3,717
-     - tag-pipe slices in the strips, strips 20 ps ahead of the partitions, leaves 28 ps apart at FF; clocks pass, skew 94.6 ps, hold buffers 6.92%, hold open on tp_flush_ready (041_top_tag_strips.rst)
+     - tag-pipe slices in the strips, strips 20 ps ahead of the partitions, leaves 28 ps apart at FF; clocks pass, skew 94.6 ps, hold buffers 6.92%, hold open on tp_flush_ready; on main's partition views with leaves 22 ps apart setup -6.7 ps on the update pins, hold -43.4 ps at FF, hold buffers 5.14% (041_top_tag_strips.rst)
    * - 050
      - 2026-12-23
      - 9c37dbd

@@ -86,7 +86,7 @@ export TOP_STRIP_DELAY_CELL    = BUFx2_ASAP7_75t_SL
 # period (35.7 ps) of the mean at every corner, which binds at SS, where
 # the offset is about 1.6 times that at FF.
 export TOP_EARLY_LEAF          = upd_capture_ upd_held_
-export TOP_STRIP_LEAF_OFFSET   = 28
+export TOP_STRIP_LEAF_OFFSET   = 22
 export TOP_STRIP_LEAD          = 20
 # padding ahead of fanouts: the cell, its delay at FF and SS in ps, and
 # the setup slack that the padded legs keep
