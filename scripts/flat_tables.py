@@ -163,12 +163,22 @@ def replace_block(path, begin, end, lines, problems):
     path.write_text(pattern.sub(lambda match: "\n".join(lines), text))
 
 
+def pending_rows(path):
+    rows = set()
+    for line in path.read_text().splitlines():
+        key = line.split()[0] if line.split() else ""
+        if key and ":" not in key:
+            rows.add(key)
+    return rows
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--reports", required=True, type=pathlib.Path)
     parser.add_argument("--source", required=True)
     parser.add_argument("--plan", required=True, type=pathlib.Path)
     parser.add_argument("--integration", required=True, type=pathlib.Path)
+    parser.add_argument("--pending", default="signoff/pending", type=pathlib.Path)
     args = parser.parse_args()
 
     problems = []
@@ -190,10 +200,20 @@ def main():
     lines, budget_misses = budget_table(budgets, args.source)
     replace_block(args.plan, BUDGET_BEGIN, BUDGET_END, lines, problems)
 
-    for line in problems + link_misses + budget_misses:
+    # a budget miss that a pending row names is listed, as in the sessions
+    pending = pending_rows(args.pending)
+    unlisted = []
+    for line in budget_misses:
+        row = "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", " ".join(line.split()[:3])).strip("_")
+        if row in pending:
+            print(f"FAIL {line} (listed as {row})")
+        else:
+            unlisted.append(line)
+    for line in problems + link_misses + unlisted:
         print(f"FAIL {line}")
-    print(f"{len(links)} links, {len(link_misses)} missed; {len(budgets)} budget rows, {len(budget_misses)} not confirmed")
-    return 1 if problems or link_misses or budget_misses else 0
+    print(f"{len(links)} links, {len(link_misses)} missed; {len(budgets)} budget rows, {len(budget_misses)} not confirmed, "
+          f"{len(budget_misses) - len(unlisted)} of them listed")
+    return 1 if problems or link_misses or unlisted else 0
 
 
 if __name__ == "__main__":

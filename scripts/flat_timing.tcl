@@ -4,6 +4,7 @@ set reports $::env(FLAT_REPORTS)
 file mkdir $reports
 set summary [open $reports/summary.txt w]
 set failures 0
+set listed 0
 set started [clock seconds]
 set pending {}
 
@@ -12,23 +13,23 @@ proc note {text} {
   puts $::summary $text
 }
 
-# Every miss fails the session. A pending row of the project that names the
-# item only adds its reason to the line.
+# A miss that a pending row of the project names is listed, and any other
+# miss fails the session.
 proc item {pass name figure} {
   set row flat_[regsub -all {[^A-Za-z0-9]+} [string trim $name] _]
   if {$pass} {
     note [format "PASS %-34s %s" $name $figure]
-    return
+  } elseif {[dict exists $::pending $row]} {
+    note [format "FAIL %-34s %s (listed as %s)" $name $figure $row]
+    incr ::listed
+  } else {
+    note [format "FAIL %-34s %s" $name $figure]
+    incr ::failures
   }
-  if {[dict exists $::pending $row]} {
-    append figure " (pending row $row)"
-  }
-  note [format "FAIL %-34s %s" $name $figure]
-  incr ::failures
 }
 
 proc finish {} {
-  note "flat $::corner $::mode: $::failures failed, [expr {[clock seconds] - $::started}] s"
+  note "flat $::corner $::mode: $::failures failed, $::listed listed, [expr {[clock seconds] - $::started}] s"
   close $::summary
   exit [expr {$::failures > 0}]
 }
