@@ -355,6 +355,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 1,174
      - 122 minutes on the partition views of f8fa628; SIGNOFF OPEN, 27 passed, slack (hold on tp_flush_ready) and levels open; DRC passes again (032_top_signoff.rst)
+   * - 040
+     - 2026-12-24
+     - 35a96ff
+     - top
+     - routed (77f25d1, before the slices)
+     - +7.2
+     - not read
+     - -57.1
+     - not read
+     - 0
+     - not read
+     - the flow check against sign-off: SPEF read for each corner, outputs against a register clock pin as sign-off times them; -49.1 ps became +7.2 against +9.0 (040_top_flow_correlation.rst)
    * - 050
      - 2026-12-23
      - 9c37dbd
