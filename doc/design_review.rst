@@ -140,3 +140,22 @@ The tag-pipe slices at the die edge (Tag-pipe slices in :doc:`plan`) change the 
      - The pick register and skid buffer keep a flush that was offered when the walk command fell, and the slice adds two more entries, so up to five stale flushes stay offered with the walk command low. This predates the slices.
      - The interface states the exception: held flushes stay offered until taken, at most five a pipe, and no new flush is picked.
      - review_walk run (walk command dropped with flushes held at a port that is not ready)
+
+Results at the layouts of run 070 (partition) and 3cfe49a (top):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 92
+
+   * - id
+     - result
+   * - DR-14
+     - The review_walk run drops and raises the walk command in two ways (software clears and sets ``CTRL.sw_walk``, and the command falls at a one-cycle DONE and rises again in IDLE) with every pair but one marked and clean; every port's first flush comes 10 cycles after the command's rise, within 11. Without the walk rest the case fails with a flush 137 cycles after the fall.
+   * - DR-15
+     - Open at the top. The update slices' capture registers stand on the early leaf and meet input hold, but the flush slices' registers take ``tp_flush_ready`` on the late leaf, and hold misses by 49.3 ps at FF in sign-off (run 071) and 32.1 ps at SS in flat timing. The early leaf stands 43.3 ps from the port registers' mean at SS, over sign-off's 35.7 ps. Every spine and slice link meets setup and hold in flat timing, and the top's hold buffers fell from 17.55% to 8.20% of its cell area.
+   * - DR-16
+     - The sparse-bank case with ``tp_flush_ready`` low for 30 cycles and answers 40 cycles after each pin handshake gives no repeated flush; a hold-off that ignores the slice gives 64. The bank pipeline model checks the same rule.
+   * - DR-17
+     - The warning run holds a repeated flush in every slice at the end of the walk, and DONE comes only after all of them are taken; with done ignoring the slice the run fails, and both protocol models find the same fault.
+   * - DR-18
+     - The review_walk case clears a software walk with every port not ready: at most five flushes a pipe are offered after the fall, each until it is taken, and none is new; a way search that keeps picking fails it.
