@@ -427,3 +427,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,715
      - SIGNOFF PASS, 28 passed, on the layout of 98170f6 (070_partition_signoff.rst)
+   * - 072
+     - 2026-12-24
+     - 3cfe49a
+     - both levels
+     - final, flat and project scripts
+     - -26.4 (flat)
+     - -21,558 (flat)
+     - -22.9 (flat)
+     - not read
+     - 0
+     - 9,715 and 3,719
+     - the tag-pipe slices measured: partition closed, top hold open on tp_flush_ready, every link met, hold buffers 2.68% and 8.20%, skew 107.8 ps (072_tag_slices_measured.rst)
