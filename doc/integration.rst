@@ -332,7 +332,7 @@ The tap report of the top's H-tree (``make top-taps``) and the flat timing repor
 Not signed off
 --------------
 
-Neither level has passed the sign-off command, and every open item stands in ``signoff/pending`` with its figure and cause.
-The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above.
-The top can pass its levels check only once the partition passes its own run on the same GDS.
-The top's IR drop is fed from its M9 pin shapes, not from the chip's bumps, and the figures of the Estimates section above are not signed off at any corner.
+The partition passes the sign-off command (run 070); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
+At the top, hold on ``tp_flush_ready`` into the flush slices, the strips' port-register skew, the hold-buffer share and the supply drop are open; the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060).
+The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and the ``flush_empty`` budget is listed as a miss.
+The figures of the Estimates section above are not signed off at any corner.
