@@ -439,3 +439,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,715 and 3,719
      - the tag-pipe slices measured: partition closed, top hold open on tp_flush_ready, every link met, hold buffers 2.68% and 8.20%, skew 107.8 ps (072_tag_slices_measured.rst)
+   * - 073
+     - 2026-12-24
+     - 3cfe49a
+     - top
+     - final, tap report
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,719
+     - the eight tap arrivals within 1.9 ps at SS and 1.2 ps at FF (073_tap_report.rst)
