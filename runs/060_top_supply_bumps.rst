@@ -18,9 +18,9 @@ The M9 straps stay the top's supply pins, since the bumps land on them, but end 
 Results
 -------
 
-The layouts are those of 77f25d1, before the tag-pipe slices, because the top of the current RTL does not build yet.
-Its synthesis source list has no ``pst_tag_stage``, and the pin plan finds no partition pin behind the tag-pipe ports.
+The comparison was built on the RTL of 77f25d1, before the tag-pipe slices, while the top of the slices did not build yet.
 Both tops were built from the same partition (power 170.27 mW at TT, read again by sign-off on that partition), one with the old grid and one with the new, and the router reported no violations on either.
+The top of 552919c, with the slices and the new grid, was built once they landed; the feed points written from its DEF equal the committed ones, its router reported no violations, and sign-off reads the same drop on it (``so_power_main_bumps_mw``, 4.641% and 4.220%).
 The drop is sign-off's ``--only ir``, in the folders given, all under ``/var/cache/kaikoura``.
 
 .. code-block:: text
@@ -94,8 +94,8 @@ It is not a sign-off figure.
 Unchecked
 ---------
 
-The drop of the current RTL's top is not measured, and the partition's power there is taken from run 031.
+The partition's power is taken from run 031 and was not read again on the RTL of the slices.
 The macros' power is what their Liberty views give, as sign-off notes, so every figure here is an estimate.
-Sign-off's DRC on the new M8 and M9 is given below once its run ends.
+Sign-off's DRC passed on the new grid (``so_power_new77_drc``, 83 minutes), on 486 of the die's 2,430 windows as it draws them, so the other windows of the new M8 and M9 are unchecked.
 The top's ir check now fails at 4.64%, and nothing in ``signoff/pending`` covers it yet.
 With the partitions counted, sign-off's power at the top reads 1,365.5 mW (``so_power_new77_powermw``) instead of 3.64 mW, so the top's power figure in ``runs/signoff.csv`` no longer holds.
