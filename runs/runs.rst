@@ -414,8 +414,7 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not read
      - 0
      - not read
-<<<<<<< HEAD
-     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins (060_top_supply_bumps.rst)
+     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins; the same on 552919c, sign-off DRC passes (060_top_supply_bumps.rst)
    * - 070
      - 2026-12-24
      - 616a549
@@ -452,6 +451,3 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,719
      - the eight tap arrivals within 1.9 ps at SS and 1.2 ps at FF (073_tap_report.rst)
-=======
-     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins; the same on 552919c, sign-off DRC passes (060_top_supply_bumps.rst)
->>>>>>> power
