@@ -560,8 +560,8 @@ The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in
      - sequencer, registers, repeaters and the trunks of the clock tree along the column height
      - about 20 um wide
    * - west and east strips
-     - 1,120 tag-pipe port buffers a side (32 pipes of 35 signals), in rows wide enough for well taps
-     - at least 14 um
+     - 32 tag-pipe slices a side with their 1,120 port buffers, in rows wide enough for well taps
+     - at least 14 um (15 um with the 1 um halo)
    * - north and south margins (estimate)
      - buffers of the spine's ports and the hop wiring to partitions 0, 3, 4 and 7
      - about 20 um
@@ -570,7 +570,10 @@ The top is a 2 by 4 array of partitions, 0 to 3 in the left column and 4 to 7 in
      - about 244 by 664 um
 
 Signals route up to M7, the clock tree's trunks use M6 and M7, and M8 and M9 carry power to the partitions' M6 pins.
-The tag-pipe pins on the die's west and east edges face the partitions' outer-edge pins.
+The tag-pipe pins on the die's west and east edges face the partitions' outer-edge pins of the same signals.
+Each slice is placed in a region of its strip that spans the height of its pipe's pins, so that it stands between the die pins and the partition pins it joins.
+A lane of 7 um along the die edge is left outside the regions for the port buffers, padding and repair buffers, because the placer keeps every other cell out of a region.
+The spine's hop registers are placed in the end margin under the hop outputs of partitions 3 and 7.
 
 Clock tree
 ----------
@@ -579,8 +582,15 @@ The top's own script builds an H-tree.
 Its root is at the die centre, a trunk runs north and south to the centre of each half and then of each row, and branches run east and west to the eight partition clock pins, which sit on the inner edges at mid-height.
 The eight tap buffers have identical wiring, and their arrivals must lie within 20 ps of each other at SS.
 The tap spread is reported at SS and FF.
-The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it.
+The spine's registers hang on a separate branch from the root whose delay matches a tap plus the partition's mean register arrival, as the partition's routed database gives it, less the strips' lead below.
 The divider's clock gate stands beside that branch's buffer and takes the same clock, so that the ``axi_clk`` registers arrive level with the ``clk`` registers.
+
+Each half buffer also drives a branch for each of its two rows to each strip, along the row channel and then along the strip to the row's middle, with a repeater at least every 100 um so that the branch's delay is mostly in cells and scales with the partitions' trees between corners.
+The branch ends in two leaves.
+The early leaf clocks the update slice's two entries, which capture the die pins, and the late leaf clocks every other slice register, including the flush slice, which launches the flush pins and takes ``tp_flush_ready`` as its select.
+The late leaf is set 46 ps after the early one at FF (``TOP_STRIP_LEAF_OFFSET``), and each branch's mean arrival, like the spine's, 20 ps ahead of the partitions' mean at SS (``TOP_STRIP_LEAD``), because the partitions hold their flush outputs only 25 ps past their own mean.
+Sign-off holds every port register within 5% of the period (35.7 ps) of the mean, which this offset exceeds at SS by 7.6 ps.
+``tp_flush_ready``'s window between setup at SS and hold at FF is 30 ps or more short of what padding can give, so only the short legs of its select are padded ahead of their fanout and the rest of its hold stays open.
 
 The clock enters on the west edge at mid-height, in the row channel between the second and third rows of partitions, which is the edge point nearest the root.
 One repeater stands just inside the die and the feed runs along the channel to the root, and the feed and the trunks route on M6 and M7.
@@ -626,8 +636,8 @@ The sender's 293 ps, 20 ps of wire (estimate) and 45 ps of OCV and tap spread ad
 The tag-pipe ports face the slices in the top's strips (see Tag-pipe slices).
 The strips' registers are aimed at the partitions' mean, and their branch leaves the tree near the root like a tap's, so a tag-pipe path carries the same 45 ps.
 A slice sends through one register and one gate and receives through at most four gates, about 110 ps at SS either way, so its share is 150 ps on both sides.
-The capture entries and the skid buffers' second entries stand on a leaf 30 to 40 ps ahead of the reference at FF, and about 75 ps ahead at SS (estimate), as the clock buffers' delay grows from FF to SS.
-They drive every tag-pipe input, so the inputs' hold margin is 25 ps of OCV, 20 ps of spread and 40 ps of lead, 85 ps in all.
+The update slice's two entries stand on a leaf 30 to 40 ps ahead of the reference at FF, and about 75 ps ahead at SS (estimate), as the clock buffers' delay grows from FF to SS.
+The inputs' hold margin is therefore 25 ps of OCV, 20 ps of spread and 40 ps of lead, 85 ps in all, and the same margin is kept on ``flush_ready`` and ``flush_empty``, which come from the flush slice on the later leaf, so that either leaf may take the flush slice.
 Their early launch also helps setup, and that gain is left in hand.
 An input's maximum is the slice's 150 ps, 20 ps of wire (estimate) and 45 ps, 215 ps in all, so the partition keeps 478 ps inside for its port buffer, the hold padding and the logic to its register.
 The padding for 85 ps at FF costs about twice that at SS, which this leaves room for.
