@@ -427,6 +427,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,715
      - SIGNOFF PASS, 28 passed, on the layout of 98170f6 (070_partition_signoff.rst)
+   * - 071
+     - 2026-12-24
+     - 3cfe49a
+     - top
+     - whole sign-off run
+     - met
+     - 0
+     - -49.3
+     - not read
+     - 0
+     - 3,719
+     - SIGNOFF FAIL, 26 passed: clocks failed on the strips' port skew (43.3 ps against 35.7, no row at the run's start), slack open on tp_flush_ready hold, ir open on the point load; DRC, LVS, levels and mutants pass (071_top_signoff.rst)
    * - 072
      - 2026-12-24
      - 3cfe49a

@@ -1,25 +1,28 @@
 name,figure,value
-kaikoura_pst,bench_first_flush_cycles,8
+kaikoura_pst,bench_first_flush_cycles,9
+kaikoura_pst,bench_held_flushes_after_fall,5
+kaikoura_pst,bench_held_repeats_at_done,64
+kaikoura_pst,bench_held_sparse_repeated_flushes,0
 kaikoura_pst,bench_repeated_flushes,0
 kaikoura_pst,bench_sparse_repeated_flushes_150,128
 kaikoura_pst,bench_sparse_repeated_flushes_40,0
 kaikoura_pst,bench_walk_cycles,15360
-kaikoura_pst,bench_walk_end_cycles,15368
-kaikoura_pst,bench_walk_end_ns,22067
-kaikoura_pst,bench_walk_start_ns,11101
-kaikoura_pst,cell_area_um2,1174.13
+kaikoura_pst,bench_walk_end_cycles,15369
+kaikoura_pst,bench_walk_end_ns,22395
+kaikoura_pst,bench_walk_start_ns,11429
+kaikoura_pst,cell_area_um2,3718.92
 kaikoura_pst,core_area_um2,238678
 kaikoura_pst,die_area_um2,241065
 kaikoura_pst,excepted_endpoints,30
 kaikoura_pst,exceptions,5
-kaikoura_pst,hold_slack_ns,-0.06844
+kaikoura_pst,hold_slack_ns,-0.058018
 kaikoura_pst,max_delays_ns,0.714
 kaikoura_pst,period_ns,0.714
-kaikoura_pst,power_mw,3.64034
-kaikoura_pst,setup_slack_ns,0.009013
-kaikoura_pst,synth_cells,2719
-kaikoura_pst,timed_endpoints,8450
-kaikoura_pst,wire_length_um,187191
+kaikoura_pst,power_mw,1380.18
+kaikoura_pst,setup_slack_ns,0.002782
+kaikoura_pst,synth_cells,17687
+kaikoura_pst,timed_endpoints,26284
+kaikoura_pst,wire_length_um,243101
 pst_partition,bench_first_flush_cycles,9
 pst_partition,bench_held_flushes_after_fall,5
 pst_partition,bench_held_repeats_at_done,64
