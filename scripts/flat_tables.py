@@ -147,7 +147,9 @@ def budget_table(budgets, source):
         if entry["untimed"]:
             state += f", {entry['untimed']} pins untimed"
         if not met:
-            misses.append(f"budget {port} {entry['direction']} {bits}: {budget_text} ps, flat {figure(max_value)} / {figure(min_value)}")
+            # the sessions name the same miss by this row of the pending list
+            row = "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", f"budget {port} {entry['direction']}")
+            misses.append((row, f"budget {port} {entry['direction']} {bits}: {budget_text} ps, flat {figure(max_value)} / {figure(min_value)}"))
         lines += [f"   * - ``{port}``", f"     - {entry['direction']}", f"     - {bits}", f"     - {budget_text}",
                   f"     - {max_text}", f"     - {min_text}", f"     - {state}"]
     lines += ["", BUDGET_END]
@@ -203,8 +205,7 @@ def main():
     # a budget miss that a pending row names is listed, as in the sessions
     pending = pending_rows(args.pending)
     unlisted = []
-    for line in budget_misses:
-        row = "flat_" + re.sub(r"[^A-Za-z0-9]+", "_", " ".join(line.split()[:3])).strip("_")
+    for row, line in budget_misses:
         if row in pending:
             print(f"FAIL {line} (listed as {row})")
         else:
