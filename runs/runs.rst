@@ -426,7 +426,7 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - not read
      - 0
      - not read
-     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins (060_top_supply_bumps.rst)
+     - supply at bumps over the whole die, on the RTL of 77f25d1: with the partitions' power the drop reads 4.64% on VDD and 4.22% on VSS, against 6.59% and 5.12% over the old grid's M9 pins, most of it where sign-off draws each partition's current at the middle of its M6 pins; the same on 552919c, sign-off DRC passes (060_top_supply_bumps.rst)
    * - 070
      - 2026-12-24
      - 616a549
@@ -439,3 +439,39 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 9,715
      - SIGNOFF PASS, 28 passed, on the layout of 98170f6 (070_partition_signoff.rst)
+   * - 071
+     - 2026-12-24
+     - 3cfe49a
+     - top
+     - whole sign-off run
+     - met
+     - 0
+     - -49.3
+     - not read
+     - 0
+     - 3,719
+     - SIGNOFF FAIL, 26 passed: clocks failed on the strips' port skew (43.3 ps against 35.7, no row at the run's start), slack open on tp_flush_ready hold, ir open on the point load; DRC, LVS, levels and mutants pass (071_top_signoff.rst)
+   * - 072
+     - 2026-12-24
+     - 3cfe49a
+     - both levels
+     - final, flat and project scripts
+     - -26.4 (flat)
+     - -21,558 (flat)
+     - -22.9 (flat)
+     - not read
+     - 0
+     - 9,715 and 3,719
+     - the tag-pipe slices measured: partition closed, top hold open on tp_flush_ready, every link met, hold buffers 2.68% and 8.20%, skew 107.8 ps (072_tag_slices_measured.rst)
+   * - 073
+     - 2026-12-24
+     - 3cfe49a
+     - top
+     - final, tap report
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,719
+     - the eight tap arrivals within 1.9 ps at SS and 1.2 ps at FF (073_tap_report.rst)
