@@ -5,8 +5,14 @@
 # cell between such an input and its register, and the register, is swapped
 # to its SLVT twin of the same size. The script runs after the clock tree and
 # again before the routed repair, to catch the padding added in between.
+# A caller names its own inputs in ::port_vt_inputs; the partition's tag-pipe
+# and hop inputs are the default.
 
-set port_inputs {upd_valid* upd_data* flush_ready* flush_empty* hop_in*}
+if {[info exists ::port_vt_inputs]} {
+  set port_inputs $::port_vt_inputs
+} else {
+  set port_inputs {upd_valid* upd_data* flush_ready* flush_empty* hop_in*}
+}
 set ::port_depth 8
 
 proc port_is_register {inst} {

@@ -3,6 +3,17 @@
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 set_propagated_clock [all_clocks]
+
+# tag-pipe input paths in SLVT
+# Every cell between a tag-pipe input pin and its registers, and the
+# registers, take their SLVT twins before the branches are set and the
+# paths padded: the window of these paths between setup at SS and hold at
+# FF is short, and in RVT the SS delay of a gate is up to 2.2 times its FF
+# delay (in run 071 an RVT OR4x1 on tp_flush_ready's short leg fell in
+# 52 ps at SS and rose in 9 ps at FF), in SLVT about 1.7 times, and an SLVT
+# scan flop needs about 13 ps less setup at SS.
+set ::port_vt_inputs {tp_upd_valid* tp_upd_data* tp_flush_ready*}
+source [file join [file dirname [info script]] tag_port_vt.tcl]
 estimate_parasitics -placement
 
 # clk's arrival at a pin, midway between early and late; empty where
@@ -157,10 +168,12 @@ read_sdc $::env(TOP_SDC)
 # The partitions' flush and ready outputs reach two entries of the slice
 # each, and the update pins one register each. Padding at the registers,
 # as the repair puts it, delays every leg of a gate and pads each entry on
-# its own. Instead, on each net from such a pin forward, the loads whose
-# paths miss hold but keep setup get a chain of padding cells of their
-# own, ahead of their fanout, and the others stay on the net and are
-# followed further. A level of all nets is decided on one timing.
+# its own. Instead, on each net from such a pin forward, each load whose
+# paths miss hold gets as many padding cells ahead of its fanout as its
+# hold needs and its setup allows, loads that take the same number share a
+# chain, and a load that its setup keeps short of its need is followed
+# further, where its other legs may have more room. A level of all nets is
+# decided on one timing.
 set ::hold_aim $::env(HOLD_SLACK_MARGIN)
 proc pin_slacks {iterm} {
   set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -200,38 +213,37 @@ proc pad_level {nets prefix} {
   set plans {}
   set next {}
   foreach net $nets {
-    set short {}
-    set worst_hold 1e30
-    set worst_setup 1e30
+    set chains {}
     foreach iterm [$net getITerms] {
       if {![$iterm isInputSignal]} continue
       set inst [$iterm getInst]
       if {[regexp {^(SDF|DFF|DLL)} [[$inst getMaster] getName]] || [[$inst getMaster] isBlock]} continue
       lassign [pin_slacks $iterm] hold setup
       if {$hold >= $::hold_aim} continue
-      if {$setup > $::env(TOP_PAD_SETUP_KEEP) + $::env(TOP_PAD_CELL_SLOW)} {
-        lappend short $iterm
-        set worst_hold [expr {min($worst_hold, $hold)}]
-        set worst_setup [expr {min($worst_setup, $setup)}]
-      } else {
+      # cells at the fast corner's delay; setup keeps TOP_PAD_SETUP_KEEP
+      set need [expr {int(ceil(($::hold_aim - $hold) / $::env(TOP_PAD_CELL_FAST)))}]
+      set room [expr {int(floor(($setup - $::env(TOP_PAD_SETUP_KEEP)) / $::env(TOP_PAD_CELL_SLOW)))}]
+      set cells [expr {max(0, min($need, $room))}]
+      if {$cells >= 1} {
+        dict lappend chains $cells $iterm
+      }
+      # a load that its tightest leg keeps short of its need is followed
+      # further, where its other legs may have more room
+      if {$cells < $need} {
         set output [$inst getFirstOutput]
         if {$output ne "NULL" && [$output getNet] ne "NULL"} {
           lappend next [$output getNet]
         }
       }
     }
-    if {![llength $short]} continue
-    # cells at the fast corner's delay; setup keeps TOP_PAD_SETUP_KEEP
-    set cells [expr {int(ceil(($::hold_aim - $worst_hold) / $::env(TOP_PAD_CELL_FAST)))}]
-    set room [expr {int(floor(($worst_setup - $::env(TOP_PAD_SETUP_KEEP)) / $::env(TOP_PAD_CELL_SLOW)))}]
-    set cells [expr {min($cells, $room)}]
-    if {$cells >= 1} {
-      lappend plans [list $net $short $cells]
+    # loads that take the same number of cells share a chain
+    dict for {cells loads} $chains {
+      lappend plans [list $net $loads $cells]
     }
   }
   foreach plan $plans {
-    lassign $plan net short cells
-    pad_loads $net ${prefix}_[incr ::pad_count] $short $cells
+    lassign $plan net loads cells
+    pad_loads $net ${prefix}_[incr ::pad_count] $loads $cells
   }
   if {[llength $plans]} {
     estimate_parasitics -placement
