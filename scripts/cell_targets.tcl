@@ -29,7 +29,8 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # cells, with macros, taps and fill apart
-# Hold buffers are the repair's own, which it names hold followed by a number.
+# Hold buffers are the repair's own, which it names hold followed by a
+# number, and the top's padding chains on the tag-pipe inputs (pad_).
 set cell_count 0
 set cell_area 0.0
 set macro_area 0.0
@@ -49,7 +50,7 @@ foreach inst [$block getInsts] {
   }
   incr cell_count
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^(hold[0-9]+|pad_.*)$} [$inst getName]]} {
     incr hold_count
     set hold_area [expr {$hold_area + $area}]
   }
