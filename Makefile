@@ -16,6 +16,7 @@ all: place
 include tools/flow.mk
 $(eval $(call flow_level,part,pst_partition,flow/pst_partition/config.mk,$(PART_SDC),$(PART_LAYOUT_SDC),$(PART_SOURCES)))
 include tools/top.mk
+include tools/ir.mk
 include tools/equiv.mk
 include tools/sim.mk
 include tools/mutants_tb.mk
