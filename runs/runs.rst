@@ -463,3 +463,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,719
      - the eight tap arrivals within 1.9 ps at SS and 1.2 ps at FF (073_tap_report.rst)
+   * - 074
+     - 2026-12-24
+     - 3cfe49a
+     - top
+     - final, drop estimate
+     - not read
+     - not read
+     - not read
+     - not read
+     - 0
+     - 3,719
+     - the top's static drop with each partition's current spread over its pins, by the router's solver: 1.54% (10.8 mV) on VDD at u_part7 and 1.47% (10.3 mV) on VSS at u_part6 against 2.5%; one bump a net fails (074_top_ir_estimate.rst)
