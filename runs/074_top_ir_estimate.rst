@@ -62,6 +62,17 @@ Settings with no feed points (``tests/cases/top_ir_no_sources.toml``) stop the r
 
 A missing power table and a missing database were also seen to fail the target, with ``FAIL input`` and exit status 2 from make.
 
+Sign-off's check again
+----------------------
+
+Sign-off's ir check was run again with sign-off 1.6d on the same layout (``--only ir``, 771 s), and still draws each partition's current at one point of each pin.
+
+.. code-block:: text
+
+   OPEN  ir           0 of 2 items passed, 771 s
+           fail drop/VDD: 4.6413 % (at most 2.5), 32.5 mV at u_part3 (77.526, 112.437)
+           fail drop/VSS: 4.2197 % (at most 2.5), 29.5 mV at u_part6 (220.338, 306.453)
+
 Unchecked
 ---------
 

@@ -379,6 +379,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,717
      - tag-pipe slices in the strips, strips 20 ps ahead of the partitions, leaves 28 ps apart at FF; clocks pass, skew 94.6 ps, hold buffers 6.92%, hold open on tp_flush_ready; on main's partition views with leaves 22 ps apart setup -6.7 ps on the update pins, hold -43.4 ps at FF, hold buffers 5.14% (041_top_tag_strips.rst)
+   * - 042
+     - 2026-12-24
+     - 843e8ad
+     - top
+     - routed, sign-off timing only
+     - -3.7
+     - -261
+     - -20.9
+     - not read
+     - 0
+     - 3,753
+     - tag-pipe input cones in SLVT, padding sized by each leg's need and room; hold -43.4 -> -20.9 ps at FF, setup -6.7 -> -3.7 ps, clocks pass; the rest in the strips' rows 0/1 (hold) and 2/3 (setup), which sign-off extracts 16 ps apart (042_top_port_cones.rst)
    * - 050
      - 2026-12-23
      - 9c37dbd
