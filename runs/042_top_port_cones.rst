@@ -73,11 +73,16 @@ The tree stage sets every strip branch to the same mean at SS, but after routing
    east 2                                     366.5   405.2
    all top registers                          392.9
 
-Three further trials were made and dropped:
+Four further trials were made and dropped:
 
 * Setting the branches and padding on a global route instead of the placement's estimate: rows stayed 15 ps apart after routing, and the tree's repair put in 7,614 hold buffers (14.9% of the cell area).
 * Trimming the strip branches after routing by moving their delay cells to slower thresholds, measured on the router's extraction: it closed the 6 ps that the router sees, sign-off still read 10 ps between the rows, and setup on the update pins went to -7.1 ps.
 * Giving the cuts the kit's resistance in ohms on the database: the router already reads the platform's values in kilohms, and every via came out a thousand times too heavy.
+* The same trim measured in OpenROAD on its own extraction of the routed DEF, which reproduces sign-off's branch means within 0.1 ps: it set the rows level in sign-off's view ahead of the routed repair, but the repair, on the router's extraction, then saw rows 2 and 3 late and slowed their cones.
+  Sign-off read hold -17.4 ps at FF, setup -7.6 ps on ``tp_flush_ready`` in rows 2 and 3, and 10.13% of the cell area in hold buffers and padding.
+
+Sign-off's extraction makes the H-tree's north half (``htree_half_north``, rows 0 and 1 of both columns and strips) 83.0 ps at SS where the router's makes it 70.8 ps; both read the net at 43 fF and 4.7 kohm, but sign-off's gathers its capacitance at a few nodes and the router's spreads it along the wire.
+The south half reads 67.6 and 66.4 ps.
 
 Neither the router's extraction nor the tree stage's estimate shows the row difference that sign-off extracts, so the padding and the routed repair aim at the wrong rows.
 Only the timing checks of sign-off (slack, clocks, electrical) were run on the layouts of these trials.
