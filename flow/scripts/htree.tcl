@@ -220,6 +220,15 @@ foreach iterm $spine_sinks {
 # Trunks and strip branches run on M6 and M7, and wires of one level are
 # held to one length.
 set trunk_names [lmap net [concat [list $clock_net] $feed_nets [list $root] $half_nets $row_nets $strip_nets] {$net getName}]
+
+# The north half's trunk ran on the track next to the root's over 97 um and
+# the south half's 2.5 tracks away, and sign-off's extraction then read the
+# north half 15 ps slower at SS than the south, which the router's did not;
+# the trunks keep twice the spacing.
+create_ndr -name htree_trunk -spacing *2
+foreach name $trunk_names {
+  assign_ndr -ndr htree_trunk -net $name
+}
 set_dont_touch [get_cells htree_*]
 
 # the clock tree step builds trees only below the spine branch and the
