@@ -391,6 +391,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,753
      - tag-pipe input cones in SLVT, padding sized by each leg's need and room; hold -43.4 -> -20.9 ps at FF, setup -6.7 -> -3.7 ps, clocks pass; the rest in the strips' rows 0/1 (hold) and 2/3 (setup), which sign-off extracts 16 ps apart (042_top_port_cones.rst)
+   * - 043
+     - 2026-12-24
+     - a6b0a68
+     - top
+     - routed, sign-off timing only
+     - -0.8
+     - not read
+     - -13.8
+     - not read
+     - 0
+     - 3,752
+     - H-tree trunks at twice the spacing: the north half had run beside the root's trunk, and sign-off read it 15 ps slower than the south; hold -20.9 -> -13.8 ps, setup -3.7 -> -0.8 ps, tap spread in sign-off's parasitics 20.4 -> 12.5 ps (043_top_trunk_spacing.rst)
    * - 050
      - 2026-12-23
      - 9c37dbd
