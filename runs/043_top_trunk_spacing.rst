@@ -48,6 +48,14 @@ The router reports no violation, and the layout changed nowhere else.
      - 9.32%
      - 9.31%
 
+Update outputs in SLVT, dropped
+-------------------------------
+
+Flat timing of this layout reads the update slices' outputs at ``u_part3/upd_data[95]`` 227.7 ps after the mean at SS, against the partition's 215 ps: the held-valid register, an x1 LVT scan flop, drives the sixteen data selects through one INVx1, about 120 ps from clock to output.
+A trial swapped every cell between a partition's update inputs and their registers to SLVT after the tree (4,315 cells).
+Flat timing then confirmed the row at 205.5 ps, but the rerouted top read hold -17.5 ps at FF and setup -2.7 ps at SS in sign-off, with a new output setup miss of 2.0 ps on ``core_flush_req[1]``, and the SLVT share rose to 25.8%.
+The trial was dropped and the row stays listed.
+
 What is left
 ------------
 
