@@ -1,23 +1,27 @@
 Top: H-tree tap report on the final layout
 ==========================================
 
-``make top-taps TAP_STAGE=6_final`` reads the clock arrival at each partition's clock pin on the top's final database of 3cfe49a, with the extraction of that stage, at both corners.
+``make top-taps TAP_STAGE=6_final`` reads the clock arrival at each partition's clock pin on the top's final database, with the router's extraction of that stage, at both corners.
 The H-tree is built by ``flow/scripts/htree.tcl``; the report is written by ``flow/scripts/htree_report.tcl``.
-The eight tap arrivals lie within 1.9 ps of each other at SS and 1.2 ps at FF, against the specification's 20 ps at SS (9.9 and 7.9 ps at f8fa628).
+On the final layout of a6b0a68 the eight tap arrivals lie within 4.1 ps of each other at SS and 3.2 ps at FF, against the specification's 20 ps at SS (1.9 and 1.2 ps at 3cfe49a).
 
 .. code-block:: text
 
    tap          slow_early    slow_late   fast_early    fast_late
-   u_part0           188.2        215.6        135.9        155.2
-   u_part1           188.9        216.4        136.6        156.0
-   u_part2           188.1        215.5        136.3        155.7
-   u_part3           187.4        214.7        135.6        154.9
-   u_part4           188.0        215.3        135.7        155.0
-   u_part5           188.8        216.3        136.5        155.9
-   u_part6           187.9        215.2        136.0        155.4
-   u_part7           187.2        214.5        135.4        154.7
-   spread slow 1.9 mean 215.4
-   spread fast 1.2 mean 136.0
+   u_part0           184.1        211.2        133.8        153.0
+   u_part1           184.8        212.1        134.5        153.8
+   u_part2           181.9        208.8        132.0        151.0
+   u_part3           181.3        208.2        131.5        150.4
+   u_part4           183.9        211.0        133.6        152.7
+   u_part5           184.7        211.9        134.4        153.7
+   u_part6           181.7        208.5        131.8        150.7
+   u_part7           181.2        207.9        131.3        150.2
+   spread slow 4.1 mean 209.9
+   spread fast 3.2 mean 132.8
 
 The report loads both corners in one session.
-Its slow figures agree with ``make clock-targets``, which loads one corner a session (the partitions' clock pins at 214.5 to 216.4 ps late at SS); its fast figures were not cross-checked in a session of their own.
+Its slow figures agree with ``make clock-targets``, which loads one corner a session; its fast figures were not cross-checked in a session of their own.
+
+Sign-off's extraction reads the H-tree's north half slower than the router's does (runs/042, runs/043).
+The same taps, timed in OpenROAD on the parasitics of the top's sign-off run of this layout, arrive within 12.5 ps of each other at SS (late arrivals, 209.6 to 222.1 ps) and 10.9 ps at FF, the taps of rows 0 and 1 being the later ones; at 3cfe49a they lay 11.5 ps apart at SS and, before the trunks were spaced, 20.4 ps.
+That reading is not a committed script of the project.
