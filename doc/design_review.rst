@@ -141,7 +141,7 @@ The tag-pipe slices at the die edge (Tag-pipe slices in :doc:`plan`) change the 
      - The interface states the exception: held flushes stay offered until taken, at most five a pipe, and no new flush is picked.
      - review_walk run (walk command dropped with flushes held at a port that is not ready)
 
-Results at the layouts of run 070 (partition) and 3cfe49a (top):
+Results at the layouts of run 070 (partition) and a6b0a68 (top):
 
 .. list-table::
    :header-rows: 1
@@ -152,7 +152,7 @@ Results at the layouts of run 070 (partition) and 3cfe49a (top):
    * - DR-14
      - The review_walk run drops and raises the walk command in two ways (software clears and sets ``CTRL.sw_walk``, and the command falls at a one-cycle DONE and rises again in IDLE) with every pair but one marked and clean; every port's first flush comes 10 cycles after the command's rise, within 11. Without the walk rest the case fails with a flush 137 cycles after the fall.
    * - DR-15
-     - Open at the top. The update slices' capture registers stand on the early leaf and meet input hold, but the flush slices' registers take ``tp_flush_ready`` on the late leaf, and hold misses by 49.3 ps at FF in sign-off (run 071) and 32.1 ps at SS in flat timing. The early leaf stands 43.3 ps from the port registers' mean at SS, over sign-off's 35.7 ps. Every spine and slice link meets setup and hold in flat timing, and the top's hold buffers fell from 17.55% to 8.20% of its cell area.
+     - Open at the top. The update slices' capture registers stand on the early leaf and the flush slices' registers on the late leaf, 22 ps later at FF, and every port register lies within sign-off's 35.7 ps of the mean. The input cones are SLVT and the ready select is padded leg by leg. Sign-off misses hold on ``tp_flush_ready`` by 13.8 ps at FF and setup on the update pins by 0.8 ps at SS, mostly because its extraction puts the strips' rows 0 and 1 later than the flow does (runs 042, 043 and 075). Every spine and slice link meets setup and hold in flat timing, and the top's hold buffers and padding are 9.31% of its cell area (17.55% before the slices).
    * - DR-16
      - The sparse-bank case with ``tp_flush_ready`` low for 30 cycles and answers 40 cycles after each pin handshake gives no repeated flush; a hold-off that ignores the slice gives 64. The bank pipeline model checks the same rule.
    * - DR-17

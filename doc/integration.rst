@@ -333,6 +333,6 @@ Not signed off
 --------------
 
 The partition passes the sign-off command (run 070); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
-At the top, hold on ``tp_flush_ready`` into the flush slices, the strips' port-register skew, the hold-buffer share and the supply drop are open; the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060).
-The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and the ``flush_empty`` budget is listed as a miss.
+At the top, hold on ``tp_flush_ready`` into the flush slices, setup on the update pins in the strips' rows 2 and 3, the hold-buffer share and the supply drop are open; the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
+The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and the ``upd_data`` input budget is listed as a miss.
 The figures of the Estimates section above are not signed off at any corner.
