@@ -23,5 +23,17 @@ The report loads both corners in one session.
 Its slow figures agree with ``make clock-targets``, which loads one corner a session; its fast figures were not cross-checked in a session of their own.
 
 Sign-off's extraction reads the H-tree's north half slower than the router's does (runs/042, runs/043).
-The same taps, timed in OpenROAD on the parasitics of the top's sign-off run of this layout, arrive within 12.5 ps of each other at SS (late arrivals, 209.6 to 222.1 ps) and 10.9 ps at FF, the taps of rows 0 and 1 being the later ones; at 3cfe49a they lay 11.5 ps apart at SS and, before the trunks were spaced, 20.4 ps.
-That reading is not a committed script of the project.
+``make signoff-taps`` times the same taps in OpenROAD on the layout and the SS parasitics of the top's sign-off run (``scripts/signoff_taps.tcl``), and it must fail a tighter bound and a missing run (``make signoff-taps-refuses``).
+On this layout the taps arrive within 12.5 ps of each other at SS (late arrivals, 209.6 to 222.1 ps), the taps of rows 0 and 1 being the later ones; read the same way by hand, they lay 10.9 ps apart at FF, 11.5 ps apart at SS at 3cfe49a and, before the trunks were spaced, 20.4 ps.
+
+.. code-block:: text
+
+   tap u_part0 192.8 220.8
+   tap u_part1 193.9 222.1
+   tap u_part2 183.6 210.7
+   tap u_part3 182.8 209.8
+   tap u_part4 192.7 220.7
+   tap u_part5 193.8 222.0
+   tap u_part6 183.4 210.4
+   tap u_part7 182.7 209.6
+   PASS taps SS: spread 12.5 ps of late arrivals (at most 20)

@@ -72,3 +72,25 @@ targets-refuse:
 	grep -q '^FAIL insertion slow' $(REFUSED)/clock_late.txt
 	grep -q '^FAIL skew slow' $(REFUSED)/clock_late.txt
 	rm -f $(REFUSED)/bad_cells.odb
+
+# tap spread on the top's sign-off run, its layout and its parasitics at SS
+TAPS_RUN  ?= $(SIGNOFF_OUT)/kaikoura_pst
+TAPS_LIBS  = $(filter $(NLDM)/%,$(SYNTH_CELL_LIBS)) $(MACRO_LIBS) $(abspath $(PARTITION_VIEWS))/pst_partition_slow.lib
+signoff_taps = TAPS_RUN=$(abspath $(1)) TAPS_CORNER=SS TAPS_LIMIT=$(2) TAPS_LIBS='$(TAPS_LIBS)' \
+	TAPS_SDC=$(abspath $(TOP_SDC)) TAPS_SDC_HELPERS=$(SIGNOFF_HELPERS) \
+	openroad -no_splash -no_init -threads $(THREADS) -exit $(abspath scripts/signoff_taps.tcl)
+
+.PHONY: signoff-taps
+signoff-taps:
+	@mkdir -p $(TARGET_WORK)/reports
+	@$(call signoff_taps,$(TAPS_RUN),20) > $(TARGET_WORK)/reports/signoff_taps.txt 2>&1; \
+		status=$$?; grep -E '^(PASS|FAIL|tap) ' $(TARGET_WORK)/reports/signoff_taps.txt; exit $$status
+
+# the check must fail a spread over a tighter bound and a run that is missing
+.PHONY: signoff-taps-refuses
+signoff-taps-refuses:
+	@mkdir -p $(REFUSED)
+	! $(call signoff_taps,$(TAPS_RUN),5) > $(REFUSED)/signoff_taps_tight.txt 2>&1
+	grep '^FAIL taps SS: spread' $(REFUSED)/signoff_taps_tight.txt
+	! $(call signoff_taps,$(REFUSED)/no_run,20) > $(REFUSED)/signoff_taps_missing.txt 2>&1
+	grep '^FAIL taps SS: no final.odb' $(REFUSED)/signoff_taps_missing.txt
