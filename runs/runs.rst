@@ -511,3 +511,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,719
      - the top's static drop with each partition's current spread over its pins, by the router's solver: 1.54% (10.8 mV) on VDD at u_part7 and 1.47% (10.3 mV) on VSS at u_part6 against 2.5%; one bump a net fails (074_top_ir_estimate.rst)
+   * - 076
+     - 2026-12-24
+     - 5c33970
+     - partition
+     - whole sign-off run
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - SIGNOFF PASS, 28 passed, on the layout of run 070 rebuilt unchanged, into build/signoff (077_signoff.rst)
+   * - 077
+     - 2026-12-24
+     - 5c33970
+     - top
+     - whole sign-off run
+     - -0.8
+     - -7
+     - -13.8
+     - not read
+     - 0
+     - 3,752
+     - SIGNOFF OPEN, 27 passed: slack (hold on tp_flush_ready, setup on update pins) and ir (tool row) open; clocks, DRC, LVS, levels, mutants pass (077_signoff.rst); runs 075 and 076 of the same layout failed only the levels check, for want of the partition's verdict when they started
