@@ -6,6 +6,7 @@ top_TARGET_DIR  ?= $(top_RESULTS)
 
 # bounds of the specification
 TARGET_BOUNDS := TARGET_INSERTION=646 TARGET_SKEW=120 TARGET_HOLD_SHARE=0.07 TARGET_SLVT_SHARE=0.35
+TARGET_TAP_SPREAD := 20
 PART_UTILIZATION := TARGET_UTILIZATION=0.62
 
 # $(call target_run,PREFIX,DESIGN,SCRIPT,LOG)
@@ -83,7 +84,7 @@ signoff_taps = TAPS_RUN=$(abspath $(1)) TAPS_CORNER=SS TAPS_LIMIT=$(2) TAPS_LIBS
 .PHONY: signoff-taps
 signoff-taps:
 	@mkdir -p $(TARGET_WORK)/reports
-	@$(call signoff_taps,$(TAPS_RUN),20) > $(TARGET_WORK)/reports/signoff_taps.txt 2>&1; \
+	@$(call signoff_taps,$(TAPS_RUN),$(TARGET_TAP_SPREAD)) > $(TARGET_WORK)/reports/signoff_taps.txt 2>&1; \
 		status=$$?; grep -E '^(PASS|FAIL|tap) ' $(TARGET_WORK)/reports/signoff_taps.txt; exit $$status
 
 # the check must fail a spread over a tighter bound and a run that is missing
@@ -92,5 +93,5 @@ signoff-taps-refuses:
 	@mkdir -p $(REFUSED)
 	! $(call signoff_taps,$(TAPS_RUN),5) > $(REFUSED)/signoff_taps_tight.txt 2>&1
 	grep '^FAIL taps SS: spread' $(REFUSED)/signoff_taps_tight.txt
-	! $(call signoff_taps,$(REFUSED)/no_run,20) > $(REFUSED)/signoff_taps_missing.txt 2>&1
+	! $(call signoff_taps,$(REFUSED)/no_run,$(TARGET_TAP_SPREAD)) > $(REFUSED)/signoff_taps_missing.txt 2>&1
 	grep '^FAIL taps SS: no final.odb' $(REFUSED)/signoff_taps_missing.txt
