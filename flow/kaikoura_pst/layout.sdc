@@ -15,6 +15,17 @@ set_input_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_i
 set_output_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_out]
 set_max_delay $shift_period -to $shift_ends
 
+# references by corner
+# Sign-off times each corner in a session of its own, where the constraints'
+# reference register is the one nearest that corner's mean arrival. In the
+# flow's session with both corners, the one register nearest both means
+# stands a few picoseconds from each (4 ps at the slow corner and 10 ps at
+# the fast one on the top of a6b0a68), so the flow read hold on the die pins
+# 9 ps short of sign-off. After the tree every port budget against the
+# reference is therefore set again: its maximum against the register nearest
+# the slow corner's mean, where setup binds, and its minimum against the one
+# nearest the fast corner's mean, where hold binds.
+#
 # outputs against a register's clock pin
 # For an output timed against a register's clock pin, the router's timer
 # takes that pin's early clock arrival for setup and its late one for hold,
@@ -39,15 +50,50 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside
         set names [lmap corner [sta::scenes] {$corner name}]
         expr {$name in $names ? $name : [lindex $names 0]}
     }
+    # the register nearest the mean at one corner, by the latencies that the
+    # constraints' reference is chosen from
+    proc nearest_mean_register {clock scene} {
+        if {[info commands ::clock_arrival::sinks] eq ""} {
+            error "layout.sdc: the sign-off helper gives no register latencies"
+        }
+        set sinks [::clock_arrival::sinks $clock]
+        if {![dict exists $sinks $scene]} {
+            error "layout.sdc: no register latencies of $clock in $scene"
+        }
+        set latencies [dict get $sinks $scene]
+        set mean [::clock_arrival::mean $latencies]
+        set best ""
+        dict for {pin latency} $latencies {
+            set gap [expr {abs($latency - $mean)}]
+            set name [get_full_name $pin]
+            if {$best eq "" || $gap < $best_gap || ($gap == $best_gap && [string compare $name $best_name] < 0)} {
+                lassign [list $pin $gap $name] best best_gap best_name
+            }
+        }
+        return $best
+    }
     set slow [corner_named slow]
     set fast [corner_named fast]
-    set reference [lindex $outside end]
+    set setup_reference [nearest_mean_register clk $slow]
+    set hold_reference [nearest_mean_register clk $fast]
+    set setup_outside [list -clock clk -reference_pin $setup_reference]
+    set hold_outside [list -clock clk -reference_pin $hold_reference]
+    foreach {ports share} [list $tag_inputs 0.65 [get_ports core_flush_ack] 0.55 \
+                               [get_ports dram_drain_ack] 0.50] {
+        set_input_delay {*}$setup_outside -max [expr {$share * 714}] $ports
+        set_input_delay {*}$hold_outside -min 0 $ports
+    }
+    set_input_delay {*}$setup_outside -max [expr {0.25 * $shift_period}] [get_ports scan_in]
+    set_input_delay {*}$hold_outside -min 0 [get_ports scan_in]
+
     set root [get_pins htree_root/Y]
-    set setup_shift [expr {[clock_spread $reference $slow] - [clock_spread $root $slow]}]
-    set hold_shift [expr {[clock_spread $reference $fast] - [clock_spread $root $fast]}]
+    set setup_shift [expr {[clock_spread $setup_reference $slow] - [clock_spread $root $slow]}]
+    set hold_shift [expr {[clock_spread $hold_reference $fast] - [clock_spread $root $fast]}]
     foreach {ports share} [list $tag_outputs 0.65 [get_ports core_flush_req] 0.55 \
                                [get_ports dram_drain_req] 0.50 $status_outputs 0.50] {
-        set_output_delay {*}$outside -max [expr {$share * 714 - $setup_shift}] $ports
-        set_output_delay {*}$outside -min $hold_shift $ports
+        set_output_delay {*}$setup_outside -max [expr {$share * 714 - $setup_shift}] $ports
+        set_output_delay {*}$hold_outside -min $hold_shift $ports
     }
+    set_output_delay {*}$setup_outside -max [expr {0.25 * $shift_period}] [get_ports scan_out]
+    set_output_delay {*}$hold_outside -min 0 [get_ports scan_out]
 }
