@@ -111,7 +111,22 @@ export SETUP_SLACK_MARGIN      = 0
 # estimates it padded 4,300 slice inputs that the tree's repair had left
 # within 3 ps.
 export SKIP_INCREMENTAL_REPAIR = 1
-export PRE_FILLCELL_TCL    = $(PROJECT_ROOT)/tools/routed_repair.tcl
+export PRE_FILLCELL_TCL    = $(FLOW_SCRIPTS)/top_routed_repair.tcl
+export ROUTED_REPAIR_TCL   = $(PROJECT_ROOT)/tools/routed_repair.tcl
 export ROUTED_REPAIR_SDC   = $(PROJECT_ROOT)/flow/kaikoura_pst/layout.sdc
 export ROUTED_HOLD_MARGIN  = 2
 export ROUTED_SETUP_MARGIN = 2
+# After that repair, the flow repairs again on the parasitics of the open
+# extractor that sign-off runs, which read the H-tree's north half slower
+# than the router's own extraction (flow/scripts/routed_eco.tcl).
+export ROUTED_ECO_ROUNDS       = 3
+export ROUTED_ECO_TCL          = $(FLOW_SCRIPTS)/routed_eco.tcl
+export ROUTED_ECO_EXTRACT_TCL  = $(FLOW_SCRIPTS)/extract_routed.tcl
+export ROUTED_ECO_EXTRACTOR   ?= openroad
+export ROUTED_ECO_HOLD_MARGIN  = 2
+export ROUTED_ECO_SETUP_MARGIN = 1
+# On these parasitics the flow reads the padded legs' setup within about
+# 1 ps of sign-off, so a padded leg keeps less setup than at the tree stage.
+# The tree stage's chains add levels, so the padding goes deeper.
+export ROUTED_ECO_PAD_SETUP_KEEP = 4
+export ROUTED_ECO_PAD_DEPTH      = 8

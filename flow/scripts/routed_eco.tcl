@@ -1,0 +1,90 @@
+# timing repair on sign-off's parasitics, after the routed repair
+# The routed repair extracts with the router's own engine, which reads the
+# H-tree's north half about 7 ps faster at the slow corner than the open
+# extractor that sign-off runs (runs 042 and 043), so it pads and sizes for
+# the wrong rows. Each round here writes the routed layout as DEF, extracts
+# it in OpenROAD as flow/scripts/extract_routed.tcl does, times it on that
+# SPEF at both corners, pads the tp_flush_ready cones leg by leg as the
+# tree stage does (top_padding.tcl; the repair holds those nets), repairs
+# the other ends' hold and setup with cells left in place, and routes the
+# changes. Rounds stop once both corners meet their
+# margins or a round gains nothing.
+# Settings: ROUTED_ECO_ROUNDS, ROUTED_ECO_HOLD_MARGIN, ROUTED_ECO_SETUP_MARGIN,
+# ROUTED_ECO_PAD_SETUP_KEEP and ROUTED_ECO_PAD_DEPTH.
+
+proc routed_eco_extract {name} {
+  set def $::env(RESULTS_DIR)/$name.def
+  set spef $::env(RESULTS_DIR)/$name.spef
+  write_def $def
+  set lefs [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(ADDITIONAL_LEFS)]
+  exec env EXTRACT_LEFS=$lefs EXTRACT_DEF=$def EXTRACT_RULES=$::env(RCX_RULES) \
+    EXTRACT_RC=$::env(PLATFORM_DIR)/setRC.tcl EXTRACT_SPEF=$spef \
+    $::env(ROUTED_ECO_EXTRACTOR) -exit -no_splash -threads $::env(NUM_CORES) \
+    $::env(ROUTED_ECO_EXTRACT_TCL) > $::env(LOG_DIR)/$name.extract.log 2>@1
+  read_spef $spef
+  file delete $def $spef
+  # the constraints choose their reference registers by the clock's
+  # arrivals, which these parasitics move
+  read_sdc $::env(ROUTED_REPAIR_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc routed_eco_worst {side scene} {
+  set paths [find_timing_paths -path_delay $side -scenes $scene -sort_by_slack]
+  if {![llength $paths]} { error "routed_eco.tcl: no $side path at $scene" }
+  sta::time_sta_ui [[lindex $paths 0] slack]
+}
+
+proc routed_eco_report {name} {
+  set line "$name:"
+  foreach scene [lmap corner [sta::scenes] {$corner name}] {
+    append line [format " %s setup %.1f hold %.1f" $scene [routed_eco_worst max $scene] [routed_eco_worst min $scene]]
+  }
+  puts "ECO $line"
+  return $line
+}
+
+set eco_hold $::env(ROUTED_ECO_HOLD_MARGIN)
+set ::hold_aim $eco_hold
+set ::pad_estimate 0
+set ::pad_setup_keep $::env(ROUTED_ECO_PAD_SETUP_KEEP)
+source [file join [file dirname [info script]] top_padding.tcl]
+set eco_setup $::env(ROUTED_ECO_SETUP_MARGIN)
+set eco_slow [lindex [lmap corner [sta::scenes] {$corner name}] 0]
+set eco_fast [lindex [lmap corner [sta::scenes] {$corner name}] end]
+set eco_last ""
+for {set round 1} {$round <= $::env(ROUTED_ECO_ROUNDS)} {incr round} {
+  routed_eco_extract 5_3_eco_$round
+  set line [routed_eco_report "round $round before"]
+  set hold [tcl::mathfunc::min [routed_eco_worst min $eco_slow] [routed_eco_worst min $eco_fast]]
+  set setup [tcl::mathfunc::min [routed_eco_worst max $eco_slow] [routed_eco_worst max $eco_fast]]
+  if {$hold >= $eco_hold && $setup >= $eco_setup} {
+    puts "ECO round $round: both corners meet the margins"
+    break
+  }
+  if {$line eq $eco_last} {
+    puts "ECO round $round: the last round changed nothing"
+    break
+  }
+  set eco_last $line
+  global_route -start_incremental
+  set ::pad_count 0
+  set ::pad_touched {}
+  set chains [pad_from [port_nets tp_flush_ready*] pad_eco${round} $::env(ROUTED_ECO_PAD_DEPTH)]
+  puts "ECO round $round: $chains padding chains on the tp_flush_ready nets"
+  repair_timing -hold -hold_margin $eco_hold -skip_cell_moves -skip_last_gasp
+  repair_timing -setup -setup_margin $eco_setup -skip_cell_moves -skip_last_gasp
+  detailed_placement
+  # the nets whose loads moved onto a chain are routed anew
+  foreach net [lsort -unique $::pad_touched] {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+}
+routed_eco_extract 5_3_eco_final
+routed_eco_report "final"
