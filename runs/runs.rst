@@ -535,3 +535,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,752
      - SIGNOFF OPEN, 27 passed: slack (hold on tp_flush_ready, setup on update pins) and ir (tool row) open; clocks, DRC, LVS, levels, mutants pass (077_signoff.rst); runs 075 and 076 of the same layout failed only the levels check, for want of the partition's verdict when they started
+   * - 044
+     - 2026-12-24
+     - 004888b
+     - top
+     - sign-off slack, clocks and electrical only
+     - +2.1
+     - 0
+     - -10.0
+     - not read
+     - 0
+     - not read
+     - select drivers, references by corner and the repair on sign-off's parasitics: hold at FF 296 -> 32 ends, setup met, flat upd_data budget confirmed at 211.1 ps; flat setup -38.1 and hold -26.6 ps grew (044_top_select_drivers_routed_eco.rst)
