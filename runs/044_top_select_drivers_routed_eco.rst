@@ -77,3 +77,9 @@ Results
 The remaining hold misses are ``tp_flush_ready`` into the flush slices' ``skid_valid_q`` through an OR4x1 in LVT, where the padded leg keeps 18.6 ps of setup, under one pad cell's 19 ps at SS.
 The flat setup and hold rows grew: flat timing counts from the mean of both levels, which the strips' early leaf leads, and the new padding lengthens the ready paths.
 The whole sign-off run of these layouts (DRC, LVS, routing and the rest) was not made in this session; the README's verdicts stay those of runs 076 and 077.
+
+Found by the fresh-clone CI run at bb53f58
+------------------------------------------
+
+* ``make clock-targets``: skew across both levels at SS 121.2 ps (late 354.9 to 476.1 ps) against at most 120 ps, 93.5 ps at a6b0a68; the top's earliest registers now come about 25 ps earlier, and the cause is not yet traced. Fast corner 97.2 ps, insertion 476.1 ps at SS (bound 646). Listed as ``targets_kaikoura_pst_skew_slow``.
+* ``make top-check`` (the flow check, which times the router's own extraction): setup -9.5 ps at SS, hold +11.6 / -12.2 ps at SS / FF, where sign-off reads +2.1 ps setup and -10.0 ps hold at FF; the setup figure is listed as ``flow_kaikoura_pst_setup``.
