@@ -51,12 +51,8 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside
         expr {$name in $names ? $name : [lindex $names 0]}
     }
     # the register nearest the mean at one corner, by the latencies that the
-    # constraints' reference is chosen from
-    proc nearest_mean_register {clock scene} {
-        if {[info commands ::clock_arrival::sinks] eq ""} {
-            error "layout.sdc: the sign-off helper gives no register latencies"
-        }
-        set sinks [::clock_arrival::sinks $clock]
+    # constraints' reference is chosen from ({corner {pin latency}})
+    proc nearest_mean_register {sinks clock scene} {
         if {![dict exists $sinks $scene]} {
             error "layout.sdc: no register latencies of $clock in $scene"
         }
@@ -74,8 +70,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside
     }
     set slow [corner_named slow]
     set fast [corner_named fast]
-    set setup_reference [nearest_mean_register clk $slow]
-    set hold_reference [nearest_mean_register clk $fast]
+    if {[info commands ::clock_arrival::sinks] eq ""} {
+        error "layout.sdc: the sign-off helper gives no register latencies"
+    }
+    set register_latencies [::clock_arrival::sinks clk]
+    set setup_reference [nearest_mean_register $register_latencies clk $slow]
+    set hold_reference [nearest_mean_register $register_latencies clk $fast]
     set setup_outside [list -clock clk -reference_pin $setup_reference]
     set hold_outside [list -clock clk -reference_pin $hold_reference]
     foreach {ports share} [list $tag_inputs 0.65 [get_ports core_flush_ack] 0.55 \

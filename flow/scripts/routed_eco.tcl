@@ -7,8 +7,8 @@
 # SPEF at both corners, pads the tp_flush_ready cones leg by leg as the
 # tree stage does (top_padding.tcl; the repair holds those nets), repairs
 # the other ends' hold and setup with cells left in place, and routes the
-# changes. Rounds stop once both corners meet their
-# margins or a round gains nothing.
+# changes. Rounds stop once both corners meet their margins or a round
+# gains nothing.
 # Settings: ROUTED_ECO_ROUNDS, ROUTED_ECO_HOLD_MARGIN, ROUTED_ECO_SETUP_MARGIN,
 # ROUTED_ECO_PAD_SETUP_KEEP and ROUTED_ECO_PAD_DEPTH.
 
@@ -35,13 +35,19 @@ proc routed_eco_worst {side scene} {
   sta::time_sta_ui [[lindex $paths 0] slack]
 }
 
+# prints the worst setup and hold of each corner; returns the printed line
+# and the worst setup and hold over the corners
 proc routed_eco_report {name} {
   set line "$name:"
+  set setups {}
+  set holds {}
   foreach scene [lmap corner [sta::scenes] {$corner name}] {
-    append line [format " %s setup %.1f hold %.1f" $scene [routed_eco_worst max $scene] [routed_eco_worst min $scene]]
+    lappend setups [routed_eco_worst max $scene]
+    lappend holds [routed_eco_worst min $scene]
+    append line [format " %s setup %.1f hold %.1f" $scene [lindex $setups end] [lindex $holds end]]
   }
   puts "ECO $line"
-  return $line
+  list $line [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]
 }
 
 set eco_hold $::env(ROUTED_ECO_HOLD_MARGIN)
@@ -50,14 +56,10 @@ set ::pad_estimate 0
 set ::pad_setup_keep $::env(ROUTED_ECO_PAD_SETUP_KEEP)
 source [file join [file dirname [info script]] top_padding.tcl]
 set eco_setup $::env(ROUTED_ECO_SETUP_MARGIN)
-set eco_slow [lindex [lmap corner [sta::scenes] {$corner name}] 0]
-set eco_fast [lindex [lmap corner [sta::scenes] {$corner name}] end]
 set eco_last ""
 for {set round 1} {$round <= $::env(ROUTED_ECO_ROUNDS)} {incr round} {
   routed_eco_extract 5_3_eco_$round
-  set line [routed_eco_report "round $round before"]
-  set hold [tcl::mathfunc::min [routed_eco_worst min $eco_slow] [routed_eco_worst min $eco_fast]]
-  set setup [tcl::mathfunc::min [routed_eco_worst max $eco_slow] [routed_eco_worst max $eco_fast]]
+  lassign [routed_eco_report "round $round before"] line setup hold
   if {$hold >= $eco_hold && $setup >= $eco_setup} {
     puts "ECO round $round: both corners meet the margins"
     break

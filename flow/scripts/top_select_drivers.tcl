@@ -10,7 +10,6 @@
 # register and the inverters that it drives are sized to x4 here, in their
 # own threshold, ahead of the placement's repair.
 set select_drive 4
-set db [ord::get_db]
 set sized_registers 0
 set sized_inverters 0
 foreach inst [[ord::get_db_block] getInsts] {
