@@ -34,14 +34,17 @@ Fix: after the routed repair, ``flow/scripts/routed_eco.tcl`` runs up to three r
 
 .. code-block:: text
 
-   flow's reading on sign-off's parasitics, before and after the rounds
-   round 1 before: slow setup -5.7 hold -0.1 fast setup 102.2 hold -14.3
-   round 1: 104 padding chains
-   round 2 before: slow setup -5.7 hold 11.0 fast setup 102.2 hold -8.1
-   round 2: 12 padding chains, round 3: 1
-   final:          slow setup -5.7 hold 11.0 fast setup 102.1 hold -8.1
+   flow's reading on sign-off's parasitics (log of the layout of 004888b)
+   round 1 before: slow setup 1.9 hold -2.4 fast setup 102.4 hold -16.3
+   round 1: 114 padding chains
+   round 2 before: slow setup 0.7 hold 13.9 fast setup 101.2 hold -10.1
+   round 2: 24 padding chains
+   round 3 before: slow setup 0.9 hold 13.9 fast setup 101.1 hold -10.1
+   round 3: 10 padding chains
+   final:          slow setup 0.6 hold 13.9 fast setup 101.2 hold -10.1
 
-The flow's setup reading at SS (-5.7 ps) is the constraints' reference chosen on the router's parasitics in the first round; sign-off reads setup met.
+The flow's final reading (setup +0.6 ps at SS, hold -10.1 ps at FF) stands within 1.5 ps of sign-off's (+2.1 and -10.0 ps).
+Before the rounds read the constraints again on these parasitics, the references stayed those chosen on the router's parasitics, and the flow read setup at -5.7 ps; that build padded 104, 12 and 1 chains and gave sign-off the same slack figures.
 
 Results
 -------
@@ -64,7 +67,7 @@ Results
    * - clocks, electrical
      - pass, pass
      - pass, pass
-     - not run, pass (clocks passed on the same changes before the last ECO fix)
+     - not run, pass (clocks passed on the build before the constraints were read again in each round)
    * - flat ``upd_data`` input, max at SS
      - 227.7 ps against 215 (not confirmed)
      - 210.9 ps (confirmed)
@@ -74,7 +77,7 @@ Results
      - -27.4, -17.0 / -22.7 ps
      - -38.1, -14.2 / -26.6 ps
 
-The remaining hold misses are ``tp_flush_ready`` into the flush slices' ``skid_valid_q`` through an OR4x1 in LVT, where the padded leg keeps 18.6 ps of setup, under one pad cell's 19 ps at SS.
+The remaining hold misses are ``tp_flush_ready`` into the flush slices' ``skid_valid_q`` through an OR4x1 in LVT; on the build before the constraints were read again in each round, the padded leg kept 18.6 ps of setup there, under one pad cell's 19 ps at SS (not read again on the final build).
 The flat setup and hold rows grew: flat timing counts from the mean of both levels, which the strips' early leaf leads, and the new padding lengthens the ready paths.
 The whole sign-off run of these layouts (DRC, LVS, routing and the rest) was not made in this session; the README's verdicts stay those of runs 076 and 077.
 
