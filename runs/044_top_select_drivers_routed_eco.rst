@@ -86,3 +86,15 @@ Found by the fresh-clone CI run at bb53f58
 
 * ``make clock-targets``: skew across both levels at SS 121.2 ps (late 354.9 to 476.1 ps) against at most 120 ps, 93.5 ps at a6b0a68; the top's earliest registers now come about 25 ps earlier, and the cause is not yet traced. Fast corner 97.2 ps, insertion 476.1 ps at SS (bound 646). Listed as ``targets_kaikoura_pst_skew_slow``.
 * ``make top-check`` (the flow check, which times the router's own extraction): setup -9.5 ps at SS, hold +11.6 / -12.2 ps at SS / FF, where sign-off reads +2.1 ps setup and -10.0 ps hold at FF; the setup figure is listed as ``flow_kaikoura_pst_setup``.
+
+Excerpt of sign-off's slack check on the layout of 004888b (``--only slack,electrical``), reasons of the pending rows cut:
+
+.. code-block:: text
+
+   PASS  electrical   13 of 13 items passed, 79 s
+   FAIL  slack        38 of 43 items passed, 79 s
+           fail pending/setup/func/SS: nothing fails under the pending row kaikoura_pst:slack:setup/func/SS: remove the row
+           fail hold/func/TT: -0.003013 ns (at least 0), tp_flush_ready[42] to g_stage[42].u_stage.u_flush_skid.skid_valid_q$_DFF_P_/D; 4 of 11964 endpoints miss, by 0.006448 ns in all
+           fail hold/func/FF: -0.009977 ns (at least 0), tp_flush_ready[42] to g_stage[42].u_stage.u_flush_skid.skid_valid_q$_DFF_P_/D; 32 of 11964 endpoints miss, by 0.09321 ns in all
+           fail hold/shift/TT: -0.003013 ns (at least 0), tp_flush_ready[42] to g_stage[42].u_stage.u_flush_skid.skid_valid_q$_DFF_P_/D; 4 of 11972 endpoints miss, by 0.006448 ns in all
+           fail hold/shift/FF: -0.010916 ns (at least 0), tp_flush_ready[42] to g_stage[42].u_stage.u_flush_skid.skid_valid_q$_DFF_P_/D; 38 of 11972 endpoints miss, by 0.1267 ns in all
