@@ -16,23 +16,23 @@ set ::port_vt_inputs {tp_upd_valid* tp_upd_data* tp_flush_ready*}
 source [file join [file dirname [info script]] tag_port_vt.tcl]
 estimate_parasitics -placement
 
-# clk's arrival at a pin, midway between early and late; empty where
+# a clock's arrival at a pin, midway between early and late; empty where
 # another clock or edge comes
-proc arrival {pin scene} {
+proc arrival {pin scene {clock clk}} {
   with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp {\(clk \^\) r ([-0-9.]+):([-0-9.]+)} $text -> early late]} {
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
     return ""
   }
   expr {($early + $late) / 2}
 }
 
-proc arrival_range {pins scene} {
-  set values [lmap pin $pins {arrival $pin $scene}]
+proc arrival_range {pins scene {clock clk}} {
+  set values [lmap pin $pins {arrival $pin $scene $clock}]
   format "%.1f to %.1f" [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values]
 }
 
-proc mean_arrival {pins scene} {
-  set values [lmap pin $pins {arrival $pin $scene}]
+proc mean_arrival {pins scene {clock clk}} {
+  set values [lmap pin $pins {arrival $pin $scene $clock}]
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
@@ -60,10 +60,17 @@ proc insert_delay {buffer name {cell ""}} {
 set block [ord::get_db_block]
 set spine_pins {}
 set strip_pins {}
+set divider_pins {}
 set early_pattern "^([join $::env(TOP_EARLY_LEAF) |])"
 foreach pin [all_registers -clock_pins] {
   set name [get_full_name $pin]
-  if {[string match u_part* $name] || [arrival $pin slow] eq ""} continue
+  if {[string match u_part* $name]} continue
+  if {[arrival $pin slow] eq ""} {
+    if {[arrival $pin slow axi_clk] ne ""} {
+      lappend divider_pins $pin
+    }
+    continue
+  }
   if {[regexp {^g_stage\[(\d+)\]\.u_stage\.(.*)$} $name -> pipe register]} {
     set side [expr {$pipe / 32 == 0 ? "west" : "east"}]
     set leaf [expr {[regexp $early_pattern $register] ? "early" : "late"}]
@@ -156,6 +163,43 @@ puts [format "spine branch: %d delay cells, registers at %.1f ps, taps at %.1f p
   [expr {[tcl::mathop::+ {*}[lmap index {0 1 2 3 4 5 6 7} {arrival [get_pins u_part$index/clk] fast}]] / 8.0}]]
 if {$aim - $mean > $step / 2} {
   puts "WARNING: spine branch still [format %.1f [expr {$aim - $mean}]] ps early"
+}
+
+# divider branch delay
+# The divider's gate and the tree that the clock tree step builds below it
+# for the bus registers take less delay than the spine's branch, so these
+# registers would come first of all the registers of both levels (about
+# 355 ps at SS against the spine's 422 ps). Delay cells go between the
+# spine branch's delay and the gate until the bus registers' mean arrival
+# at the slow corner comes within half a cell of the same aim; axi_clk_out
+# is forwarded from the gate, so the bus ports' budgets move with it.
+set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
+set step 20.0
+set added 0
+set mean [mean_arrival $divider_pins slow axi_clk]
+while {$aim - $mean > $step / 2 && $added < $limit} {
+  set feed [$gate_clock getNet]
+  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)] htree_divider_delay_$added]
+  lassign [[$gate_clock getInst] getLocation] x y
+  $repeater setLocation $x $y
+  $repeater setPlacementStatus PLACED
+  [$repeater findITerm A] connect $feed
+  set link [odb::dbNet_create $block htree_divider_delay_${added}_net]
+  $link setSigType CLOCK
+  [$repeater findITerm Y] connect $link
+  $gate_clock disconnect
+  $gate_clock connect $link
+  set_dont_touch [get_cells htree_divider_delay_$added]
+  estimate_parasitics -placement
+  set before $mean
+  set mean [mean_arrival $divider_pins slow axi_clk]
+  set step [expr {max(5.0, $mean - $before)}]
+  incr added
+}
+puts [format "divider branch: %d delay cells, %d bus registers at %.1f ps (%s) at SS, aim %.1f ps; %.1f ps at FF" \
+  $added [llength $divider_pins] $mean [arrival_range $divider_pins slow axi_clk] $aim [mean_arrival $divider_pins fast axi_clk]]
+if {$aim - $mean > $step / 2} {
+  puts "WARNING: divider branch still [format %.1f [expr {$aim - $mean}]] ps early"
 }
 
 # the port budgets follow the branches
