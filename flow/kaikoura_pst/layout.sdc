@@ -85,6 +85,12 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built && [llength $outside
     }
     set_input_delay {*}$setup_outside -max [expr {0.25 * $shift_period}] [get_ports scan_in]
     set_input_delay {*}$hold_outside -min 0 [get_ports scan_in]
+    # In shift mode the divider's gate stays open, axi_clk_out carries clk
+    # itself and the bus inputs are timed against clk's reference, while the
+    # bus registers stand on the divider's branch. Their hold is set against
+    # that reference too, beside func's against axi_clk_out, so that the
+    # repairs see the shift mode's hold on them.
+    set_input_delay {*}$hold_outside -min 0 -add_delay $axi_inputs
 
     set root [get_pins htree_root/Y]
     set setup_shift [expr {[clock_spread $setup_reference $slow] - [clock_spread $root $slow]}]
