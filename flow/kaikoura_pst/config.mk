@@ -118,8 +118,11 @@ export ROUTED_HOLD_MARGIN  = 2
 export ROUTED_SETUP_MARGIN = 2
 # After that repair, the flow repairs again on the parasitics of the open
 # extractor that sign-off runs, which read the H-tree's north half slower
-# than the router's own extraction (flow/scripts/routed_eco.tcl).
-export ROUTED_ECO_ROUNDS       = 3
+# than the router's own extraction (flow/scripts/routed_eco.tcl). A round's
+# setup repair can speed a shared part of a ready cone and shorten the hold
+# of a leg that only the next round pads, so the rounds go on while they
+# change something, up to five.
+export ROUTED_ECO_ROUNDS       = 5
 export ROUTED_ECO_TCL          = $(FLOW_SCRIPTS)/routed_eco.tcl
 export ROUTED_ECO_EXTRACT_TCL  = $(FLOW_SCRIPTS)/extract_routed.tcl
 export ROUTED_ECO_EXTRACTOR   ?= openroad

@@ -8,7 +8,8 @@
 # tree stage does (top_padding.tcl; the repair holds those nets), repairs
 # the other ends' hold and setup with cells left in place, and routes the
 # changes. Rounds stop once both corners meet their margins or a round
-# gains nothing.
+# gains nothing; ends still short of hold then take higher thresholds
+# (top_vt_pad.tcl).
 # Settings: ROUTED_ECO_ROUNDS, ROUTED_ECO_HOLD_MARGIN, ROUTED_ECO_SETUP_MARGIN,
 # ROUTED_ECO_PAD_SETUP_KEEP and ROUTED_ECO_PAD_DEPTH.
 
@@ -89,4 +90,14 @@ for {set round 1} {$round <= $::env(ROUTED_ECO_ROUNDS)} {incr round} {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
 }
 routed_eco_extract 5_3_eco_final
-routed_eco_report "final"
+lassign [routed_eco_report "final"] line setup hold
+# the ends still short of hold take higher thresholds on their paths, which
+# moves no cell and no wire, so the same parasitics serve, and each swap's
+# setup is read on them as sign-off reads it; a swap keeps the setup
+# repair's own margin
+if {$hold < $eco_hold} {
+  source [file join [file dirname [info script]] top_vt_pad.tcl]
+  set ::vt_setup_keep $eco_setup
+  vt_pad
+  routed_eco_report "final after threshold swaps"
+}
