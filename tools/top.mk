@@ -8,7 +8,7 @@ PARTITION_VIEWS ?= build/flow/pst_partition/views
 top_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl top_pdn.tcl scan_swap.tcl top_rc.tcl)
 top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_regions.tcl top_scan_stitch.tcl top_port_registers.tcl top_place_repair.tcl top_select_drivers.tcl port_buffers.tcl top_rc.tcl)
 top_CTS_HOOKS       := $(addprefix flow/scripts/,htree.tcl clock_gate_vt.tcl top_post_cts.tcl top_padding.tcl tag_port_vt.tcl top_rc.tcl) tools/htree_routing.tcl
-top_ROUTE_HOOKS     := $(addprefix flow/scripts/,top_rc.tcl top_routed_repair.tcl routed_eco.tcl top_padding.tcl extract_routed.tcl)
+top_ROUTE_HOOKS     := $(addprefix flow/scripts/,top_rc.tcl top_routed_repair.tcl routed_eco.tcl top_padding.tcl extract_routed.tcl top_vt_pad.tcl)
 
 $(eval $(call flow_level,top,kaikoura_pst,flow/kaikoura_pst/config.mk,$(TOP_SDC),$(TOP_LAYOUT_SDC),$(TOP_SOURCES)))
 
