@@ -547,3 +547,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - not read
      - select drivers, references by corner and the repair on sign-off's parasitics: hold at FF 296 -> 32 ends, setup met, flat upd_data budget confirmed at 211.1 ps; flat setup -38.1 and hold -26.6 ps grew (044_top_select_drivers_routed_eco.rst)
+   * - 045
+     - 2026-12-24
+     - 9a654e3
+     - top
+     - sign-off slack and electrical only, on each trial
+     - +1.1
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 3,764
+     - divider branch balanced (skew 121.2 -> 91.8 ps at SS), bus inputs' hold in shift in the layout constraints, threshold step after the routed repair (hold at FF -10.0 -> +0.05 ps); two dropped trials on the hold-buffer share (7.16% with timing lost, 9.40%) (045_top_divider_branch_threshold_step.rst)
+   * - 078
+     - 2026-12-24
+     - 9a654e3
+     - top
+     - whole sign-off run
+     - +1.1
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 3,764
+     - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (078_signoff.rst)
