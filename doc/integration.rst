@@ -332,7 +332,8 @@ The tap report of the top's H-tree (``make top-taps``) and the flat timing repor
 Not signed off
 --------------
 
-The partition passes the sign-off command (run 070); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
-At the top, hold on ``tp_flush_ready`` into the flush slices, setup on the update pins in the strips' rows 2 and 3, the hold-buffer share and the supply drop are open; the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
-The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and the ``upd_data`` input budget is listed as a miss.
+The partition passes the sign-off command (runs 070 and 076); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
+The top's whole run 078 (layout of 9a654e3) meets setup and hold in both modes at every corner, hold at FF by only 0.05 ps, and leaves the supply drop open: the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
+The project's own checks leave the top's hold-buffer share (9.38% against under 7%), flat timing at the die pins and the flow check's readings on the router's extraction open.
+The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and every budget row is confirmed, while flat setup into the strips' input registers (-30.5 ps at SS) and flat hold on ``tp_flush_data`` (-13.5 ps at FF) are open, counted from the mean of both levels.
 The figures of the Estimates section above are not signed off at any corner.
