@@ -85,3 +85,12 @@ Allowed for the repair after the tree only, they took the share to 7.16% (3,690 
 The trial was not committed. Earlier changes moved the share as a side effect (the slices with padding ahead of the fanout, 6.92% in run 041 and 8.20% in run 072; the padding on sign-off's parasitics, 9.31% in run 044); this trial is the first aimed at the share's own cells.
 A second trial ran the threshold step of the routed repair (``top_vt_pad.tcl``, keeping the tree stage's 10 ps of setup) ahead of the repair after the tree: it swapped 4,002 cells on the paths of 1,012 ends and left 1,011 of them still short, the repair then inserted 2,456 hold buffers against 2,453 without it, and the share read 9.40%; the input paths that need the buffers have no setup to give at the tree stage.
 It was not committed either.
+
+A dropped trial on flat timing
+------------------------------
+
+Flat timing counts the die pins' budgets from the mean of both levels, which the strips lead by ``TOP_STRIP_LEAD`` (20 ps at SS) and their capturing leaf by half the leaf offset more.
+With the lead at 10 ps nothing changed: every branch already stood within half a delay cell of the new aim.
+With the lead at 0 (strips at 439.1 ps, spine at 442.8 ps, bus registers at 446.8 ps at SS) flat setup went from -30.5 to -22.6 ps and flat hold from -13.5 / -12.4 to -7.8 / -7.7 ps, but the ``upd_data`` budget row failed (218.4 ps against 215), the flow's last repair ended at -3.7 ps of setup at SS and -5.6 ps of hold at FF, and the hold-buffer share rose to 12.50% (6,267 cells): the partitions' flush outputs then need padding into the slices, as run 041 found.
+The trial was not committed; it is the first attempt aimed at the flat figures.
+
