@@ -85,7 +85,7 @@ Allowed for the repair after the tree only, they took the share to 7.16% (3,690 
 The trial was not committed. Earlier changes moved the share as a side effect (the slices with padding ahead of the fanout, 6.92% in run 041 and 8.20% in run 072; the padding on sign-off's parasitics, 9.31% in run 044); this trial is the first aimed at the share's own cells.
 A second trial ran the threshold step of the routed repair (``top_vt_pad.tcl``, keeping the tree stage's 10 ps of setup) ahead of the repair after the tree: it swapped 4,002 cells on the paths of 1,012 ends and left 1,011 of them still short, the repair then inserted 2,456 hold buffers against 2,453 without it, and the share read 9.40%; the input paths that need the buffers have no setup to give at the tree stage.
 It was not committed either.
-The kit's tables give every one of these cells about the same ratio of SS to FF delay at the smallest load (BUFx2 in RVT 24.4 / 12.8 ps, HB1 to HB4 22.5 / 11.6 to 67.1 / 33.8 ps, 1.9 to 2.0 times), so a hold cell saves area for the same delay but leaves no more setup; the die-pin inputs have about 1 ps of setup at SS (``tp_upd_data`` into the capture registers) against some 25 ps of hold to pad at FF, which is what holds the share up.
+The kit's tables give every one of these cells about the same ratio of SS to FF delay at the smallest load (BUFx2 in RVT 24.4 / 12.8 ps, HB1 to HB4 22.5 / 11.6 to 67.1 / 33.8 ps, 1.9 to 2.0 times), so a hold cell saves area for the same delay but leaves no more setup; the die-pin inputs have about 1 ps of setup at SS (``tp_upd_data`` into the capture registers) while their hold at FF takes about two BUFx2 each (2,110 buffers on these pins), which is what holds the share up.
 
 A dropped trial on flat timing
 ------------------------------
