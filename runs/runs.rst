@@ -571,3 +571,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,764
      - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (078_signoff.rst)
+   * - 079
+     - 2026-12-24
+     - b8f3d16
+     - both
+     - make signoff on a clean checkout
+     - +1.1
+     - 0
+     - +0.05
+     - not read
+     - 0
+     - 3,764
+     - partition SIGNOFF PASS (28), top SIGNOFF OPEN (28, ir on its 'tool:' rows), the project's scripts run with their listed misses; both DEFs equal runs 076 and 078 (079_clean_signoff.rst)
