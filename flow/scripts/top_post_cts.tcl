@@ -36,11 +36,12 @@ proc mean_arrival {pins scene {clock clk}} {
   expr {[tcl::mathop::+ {*}$values] / [llength $values]}
 }
 
-# a delay cell ahead of a branch buffer, in its place
-proc insert_delay {buffer name {cell ""}} {
+# a delay cell ahead of a branch buffer's input (or another cell's clock
+# pin), in its place
+proc insert_delay {buffer name {cell ""} {pin A}} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster [expr {$cell eq "" ? $::env(HTREE_DELAY_CELL) : $cell}]]
-  set input [$buffer findITerm A]
+  set input [$buffer findITerm $pin]
   set repeater [odb::dbInst_create $block $master $name]
   lassign [$buffer getLocation] x y
   $repeater setLocation $x $y
@@ -173,24 +174,12 @@ if {$aim - $mean > $step / 2} {
 # spine branch's delay and the gate until the bus registers' mean arrival
 # at the slow corner comes within half a cell of the same aim; axi_clk_out
 # is forwarded from the gate, so the bus ports' budgets move with it.
-set gate_clock [[$block findInst u_spine.u_divider.u_gate.u_icg] findITerm CLK]
+set divider_gate [$block findInst u_spine.u_divider.u_gate.u_icg]
 set step 20.0
 set added 0
 set mean [mean_arrival $divider_pins slow axi_clk]
 while {$aim - $mean > $step / 2 && $added < $limit} {
-  set feed [$gate_clock getNet]
-  set repeater [odb::dbInst_create $block [[ord::get_db] findMaster $::env(HTREE_DELAY_CELL)] htree_divider_delay_$added]
-  lassign [[$gate_clock getInst] getLocation] x y
-  $repeater setLocation $x $y
-  $repeater setPlacementStatus PLACED
-  [$repeater findITerm A] connect $feed
-  set link [odb::dbNet_create $block htree_divider_delay_${added}_net]
-  $link setSigType CLOCK
-  [$repeater findITerm Y] connect $link
-  $gate_clock disconnect
-  $gate_clock connect $link
-  set_dont_touch [get_cells htree_divider_delay_$added]
-  estimate_parasitics -placement
+  insert_delay $divider_gate htree_divider_delay_$added "" CLK
   set before $mean
   set mean [mean_arrival $divider_pins slow axi_clk]
   set step [expr {max(5.0, $mean - $before)}]

@@ -10,12 +10,13 @@
 # ::vt_setup_keep of setup at the slow corner; else it goes back. The
 # caller sets ::hold_aim and ::vt_setup_keep.
 
-proc vt_pad_pin_slack {inst side} {
+# the worst setup slack over a cell's connected inputs
+proc vt_pad_setup_slack {inst} {
   set worst ""
   foreach iterm [$inst getITerms] {
     if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
     set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set slack [get_property $pin [expr {$side eq "max" ? "slack_max" : "slack_min"}]]
+    set slack [get_property $pin slack_max]
     if {![string is double -strict $slack]} continue
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -63,7 +64,7 @@ proc vt_pad {} {
         set held [$inst isDoNotTouch]
         $inst setDoNotTouch 0
         $inst swapMaster $twin
-        set setup [vt_pad_pin_slack $inst max]
+        set setup [vt_pad_setup_slack $inst]
         if {[vt_pad_end_slack $end] <= $before || $setup eq "" || $setup < $::vt_setup_keep} {
           $inst swapMaster [$db findMaster $master]
           $inst setDoNotTouch $held
