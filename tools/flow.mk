@@ -15,6 +15,10 @@ MACRO_LIBS := $(NLDM)/fakeregfile_128x64.lib
 # latches come only where the RTL instantiates them
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# the same list without the kit's hold cells (HB1xp67 to HB4xp67), for a
+# level whose hold repairs take them (PREFIX_TREE_DONT_USE, from the tree on)
+LAYOUT_DONT_USE_BUT_HOLD := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
+	O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 
 FORCE:
 .PHONY: FORCE
@@ -35,11 +39,15 @@ $(1)_WORK    := build/flow/$(2)
 $(1)_RESULTS := build/flow/$(2)/results/asap7/$(2)/base
 $(1)_LOGS    := build/flow/$(2)/logs/asap7/$(2)/base
 $(1)_STAMPS  := build/flow/$(2)/stamps
+# cells that the repairs leave out: placement's, and from the tree stage on
+# the level's own list if it sets one (PREFIX_TREE_DONT_USE)
+$(1)_DONT_USE = $$(LAYOUT_DONT_USE)
+$(1)_TREE_DONT_USE ?= $$(LAYOUT_DONT_USE)
 $(1)_ORFS = env -u MAKEFLAGS -u MFLAGS -u MAKELEVEL $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$$(abspath $(3)) WORK_HOME=$$(abspath build/flow/$(2)) FLOW_VARIANT=base \
 	OPENROAD_EXE=$$(LAYOUT_EXE) SDC_FILE=$$(abspath $(5)) \
 	SYNTH_NETLIST_FILES=$$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
-	DONT_USE_CELLS='$$(LAYOUT_DONT_USE)' \
+	DONT_USE_CELLS='$$($(1)_DONT_USE)' \
 	-o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
 
 .PHONY: $(1)-synth $(1)-floorplan $(1)-place $(1)-cts $(1)-grt $(1)-route $(1)-final $(1)-views
@@ -65,12 +73,12 @@ $$($(1)_RESULTS)/1_2_yosys.v: $$($(1)_STAMPS)/synth
 	cp $(5) $$($(1)_RESULTS)/1_2_yosys.sdc
 
 $$($(1)_STAMPS)/floorplan: $$($(1)_RESULTS)/1_2_yosys.v FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $(3) $(4) $$($(1)_FLOORPLAN_HOOKS),)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/1_2_yosys.v $$($(1)_RESULTS)/1_2_yosys.sdc $(3) $(4) $$($(1)_FLOORPLAN_HOOKS),$$(LAYOUT_DONT_USE))
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_STAMPS)/floorplan
 	$$($(1)_ORFS) do-1_synth do-floorplan
 
 $$($(1)_STAMPS)/place: $$($(1)_RESULTS)/2_floorplan.odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/2_floorplan.odb $(3) $(4) $$($(1)_PLACE_HOOKS),)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/2_floorplan.odb $(3) $(4) $$($(1)_PLACE_HOOKS),$$(LAYOUT_DONT_USE))
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_STAMPS)/place
 	$$($(1)_ORFS) do-place
 
@@ -81,23 +89,23 @@ $$($(1)_WORK)/reports/%_timing.rpt: $$($(1)_RESULTS)/%.odb $(4) $(5) flow/script
 	@grep -E '^(stage|wns|tns|worst)' $$@
 
 $$($(1)_STAMPS)/cts: $$($(1)_RESULTS)/3_place.odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_place.odb $(3) $(4) $(5) $$($(1)_CTS_HOOKS),)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/3_place.odb $(3) $(4) $(5) $$($(1)_CTS_HOOKS),$$($(1)_TREE_DONT_USE))
 $$($(1)_RESULTS)/4_cts.odb: $$($(1)_STAMPS)/cts
 	$$($(1)_ORFS) do-cts
 
 $$($(1)_STAMPS)/grt: $$($(1)_RESULTS)/4_cts.odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $(3) $$($(1)_ROUTE_HOOKS),)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/4_cts.odb $(3) $$($(1)_ROUTE_HOOKS),$$($(1)_TREE_DONT_USE))
 $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_STAMPS)/grt
 	$$($(1)_ORFS) do-5_1_grt
 
 $$($(1)_STAMPS)/route: $$($(1)_RESULTS)/5_1_grt.odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_1_grt.odb $(3) $$($(1)_ROUTE_HOOKS),)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_1_grt.odb $(3) $$($(1)_ROUTE_HOOKS),$$($(1)_TREE_DONT_USE))
 $$($(1)_RESULTS)/5_2_route.odb: $$($(1)_STAMPS)/route
 	$$($(1)_ORFS) do-5_2_route
 
 # timing repair on the routed database, ahead of the fillers (PRE_FILLCELL_TCL)
 $$($(1)_STAMPS)/routed_repair: $$($(1)_RESULTS)/5_2_route.odb FORCE
-	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_2_route.odb $(3) $(5) $$($(1)_ROUTE_HOOKS) tools/routed_repair.tcl,)
+	$$(call content_stamp,$$@,$$($(1)_RESULTS)/5_2_route.odb $(3) $(5) $$($(1)_ROUTE_HOOKS) tools/routed_repair.tcl,$$($(1)_TREE_DONT_USE))
 $$($(1)_RESULTS)/5_route.odb: $$($(1)_STAMPS)/routed_repair
 	$$($(1)_ORFS) do-5_3_fillcell do-5_route do-5_route.sdc
 
@@ -107,6 +115,8 @@ $$($(1)_RESULTS)/6_final.odb: $$($(1)_STAMPS)/final
 	$$($(1)_ORFS) do-finish
 $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb
 	$$($(1)_ORFS) do-gds
+$$(addprefix $$($(1)_RESULTS)/,4_cts.odb 5_1_grt.odb 5_2_route.odb 5_route.odb 6_final.odb 6_final.gds): \
+	private $(1)_DONT_USE = $$($(1)_TREE_DONT_USE)
 
 # DEF copies of the databases for the floorplan check and the sign-off command
 $$($(1)_RESULTS)/%.def: $$($(1)_RESULTS)/%.odb

@@ -9,6 +9,11 @@ top_FLOORPLAN_HOOKS := $(addprefix flow/scripts/,top_floorplan.tcl top_pins.tcl 
 top_PLACE_HOOKS     := $(addprefix flow/scripts/,top_regions.tcl top_scan_stitch.tcl top_port_registers.tcl top_place_repair.tcl top_select_drivers.tcl port_buffers.tcl top_rc.tcl)
 top_CTS_HOOKS       := $(addprefix flow/scripts/,htree.tcl clock_gate_vt.tcl top_post_cts.tcl top_padding.tcl tag_port_vt.tcl top_rc.tcl) tools/htree_routing.tcl
 top_ROUTE_HOOKS     := $(addprefix flow/scripts/,top_rc.tcl top_routed_repair.tcl routed_eco.tcl top_padding.tcl extract_routed.tcl top_vt_pad.tcl)
+# From the tree stage on, the top's repairs may also take the kit's hold
+# cells (HB1xp67 to HB4xp67) at every threshold, which give more delay at FF
+# for their area than BUFx2 chains; run 045 had allowed them in RVT after
+# the tree alone, and run 046 at every threshold from the tree on.
+top_TREE_DONT_USE   := $(LAYOUT_DONT_USE_BUT_HOLD)
 
 $(eval $(call flow_level,top,kaikoura_pst,flow/kaikoura_pst/config.mk,$(TOP_SDC),$(TOP_LAYOUT_SDC),$(TOP_SOURCES)))
 
