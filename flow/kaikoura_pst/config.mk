@@ -128,6 +128,10 @@ export ROUTED_ECO_EXTRACT_TCL  = $(FLOW_SCRIPTS)/extract_routed.tcl
 export ROUTED_ECO_EXTRACTOR   ?= openroad
 export ROUTED_ECO_HOLD_MARGIN  = 2
 export ROUTED_ECO_SETUP_MARGIN = 1
+# The threshold step after the rounds reads setup and hold on the same
+# parasitics as sign-off (0.0 against +0.05 ps of hold at FF in run 078),
+# so a swap may leave a path a quarter of a picosecond of setup.
+export ROUTED_ECO_VT_SETUP_KEEP = 0.25
 # On these parasitics the flow reads the padded legs' setup within about
 # 1 ps of sign-off, so a padded leg keeps less setup than at the tree stage.
 # The tree stage's chains add levels, so the padding goes deeper.

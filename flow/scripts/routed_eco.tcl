@@ -51,6 +51,71 @@ proc routed_eco_report {name} {
   list $line [tcl::mathfunc::min {*}$setups] [tcl::mathfunc::min {*}$holds]
 }
 
+# Room for padding on the ready legs. A leg short of hold at FF whose setup
+# at SS is too short for one padding cell can't be padded, and a higher
+# threshold gives it only about a quarter of the setup that it costs. A
+# lower threshold does the reverse: each cell of the leg's worst hold path
+# from the pin on takes its SLVT twin, kept where the end's setup grows,
+# until the setup takes as many padding cells as the hold then needs, and
+# pad_from pads it. Returns the number of swaps.
+proc routed_eco_room {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set swaps 0
+  set ends 0
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $::hold_aim]
+  if {[llength $paths] >= 1000} {
+    utl::warn FLW 946 "padding room: the search stops at 1000 ends under the aim, and ends beyond them are left as they are"
+  }
+  foreach path $paths {
+    # the data part of the path, from a ready pin on (the path lists its
+    # pins from the end back)
+    set started 0
+    set end [$path pin]
+    set cells {}
+    foreach pin [lreverse [[$path path] pins]] {
+      if {[$pin is_top_level_port]} {
+        set started [string match tp_flush_ready* [get_full_name $pin]]
+        continue
+      }
+      if {!$started} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
+      lappend cells $inst
+    }
+    if {!$started} continue
+    set counted 0
+    foreach inst $cells {
+      set hold [get_property $end slack_min]
+      set setup [get_property $end slack_max]
+      set need [expr {int(ceil(($::hold_aim - $hold) / $::env(TOP_PAD_CELL_FAST)))}]
+      if {$hold >= $::hold_aim || $setup - $::pad_setup_keep >= $need * $::env(TOP_PAD_CELL_SLOW)} break
+      if {!$counted} {
+        incr ends
+        set counted 1
+      }
+      set master [[$inst getMaster] getName]
+      if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt] || $vt eq "SL"} continue
+      set twin [$db findMaster ${stem}SL]
+      if {$twin eq "NULL"} continue
+      set held [$inst isDoNotTouch]
+      $inst setDoNotTouch 0
+      $inst swapMaster $twin
+      if {[get_property $end slack_max] <= $setup} {
+        $inst swapMaster [$db findMaster $master]
+      } else {
+        incr swaps
+      }
+      $inst setDoNotTouch $held
+    }
+  }
+  puts "padding room: $ends ready legs without room for padding, $swaps cells to SLVT"
+  return $swaps
+}
+
 set eco_hold $::env(ROUTED_ECO_HOLD_MARGIN)
 set ::hold_aim $eco_hold
 set ::pad_estimate 0
@@ -65,14 +130,17 @@ for {set round 1} {$round <= $::env(ROUTED_ECO_ROUNDS)} {incr round} {
     puts "ECO round $round: both corners meet the margins"
     break
   }
-  if {$line eq $eco_last} {
+  # the figures without the round's name
+  set figures [join [lrange [split $line :] 1 end] :]
+  if {$figures eq $eco_last} {
     puts "ECO round $round: the last round changed nothing"
     break
   }
-  set eco_last $line
+  set eco_last $figures
   global_route -start_incremental
   set ::pad_count 0
   set ::pad_touched {}
+  routed_eco_room
   set chains [pad_from [port_nets tp_flush_ready*] pad_eco${round} $::env(ROUTED_ECO_PAD_DEPTH)]
   puts "ECO round $round: $chains padding chains on the tp_flush_ready nets"
   repair_timing -hold -hold_margin $eco_hold -skip_cell_moves -skip_last_gasp
@@ -97,7 +165,7 @@ lassign [routed_eco_report "final"] line setup hold
 # repair's own margin
 if {$hold < $eco_hold} {
   source [file join [file dirname [info script]] top_vt_pad.tcl]
-  set ::vt_setup_keep $eco_setup
+  set ::vt_setup_keep $::env(ROUTED_ECO_VT_SETUP_KEEP)
   vt_pad
   routed_eco_report "final after threshold swaps"
 }

@@ -244,6 +244,10 @@ foreach bterm [$block getBTerms] {
 puts "ready cones: $held nets held"
 
 # timing repair against the tree
+# The repairs choose among every buffer, not a pruned list of eight; hold
+# takes the kit's HB4 either way, and with every buffer the layout met hold
+# at FF after the routed repair (+0.1 against -1.2 ps in the flow, run 046).
+set_opt_config -disable_buffer_pruning 1
 repair_timing_helper
 detailed_placement
 check_placement -verbose

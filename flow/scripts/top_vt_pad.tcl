@@ -3,10 +3,11 @@
 # cell takes (a BUFx2 in SLVT adds about 19 ps at SS for 11 ps at FF), so
 # the rounds end a few picoseconds short of hold at FF with 15 to 20 ps of
 # setup left on the leg. Here each end that still misses the hold aim at
-# the fast corner is walked back from its register: each cell on the path
-# takes its twin of the next higher threshold (SLVT to LVT to RVT, same
-# size and footprint, so nothing moves or is routed again), and keeps it
-# where the end's hold grows and every path through the cell keeps
+# the fast corner is walked from the start of its path (a path lists its
+# pins from the end back, and the walk takes them in reverse): each cell
+# on the path takes its twin of the next higher threshold (SLVT to LVT to
+# RVT, same size and footprint, so nothing moves or is routed again), and
+# keeps it where the end's hold grows and every path through the cell keeps
 # ::vt_setup_keep of setup at the slow corner; else it goes back. The
 # caller sets ::hold_aim and ::vt_setup_keep.
 
@@ -38,6 +39,9 @@ proc vt_pad {} {
   set short 0
   set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
                -endpoint_path_count 1 -slack_max $::hold_aim]
+  if {[llength $paths] >= 1000} {
+    utl::warn FLW 945 "hold by threshold: the search stops at 1000 ends under the aim, and ends beyond them are left as they are"
+  }
   foreach path $paths {
     set end [$path pin]
     if {[vt_pad_end_slack $end] >= $::hold_aim} continue
@@ -51,7 +55,7 @@ proc vt_pad {} {
       if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
       lappend cells $inst
     }
-    # nearest the register first
+    # from the start of the path
     foreach inst [lreverse $cells] {
       while {[vt_pad_end_slack $end] < $::hold_aim} {
         set master [[$inst getMaster] getName]
