@@ -53,8 +53,9 @@ proc routed_eco_report {name} {
 
 # Room for padding on the ready legs. A leg short of hold at FF whose setup
 # at SS is too short for one padding cell can't be padded, and a higher
-# threshold gives it only about a quarter of the setup that it costs. A
-# lower threshold does the reverse: each cell of the leg's worst hold path
+# threshold gives it hold of a quarter or less of the setup that it costs
+# (runs/046). A lower threshold gives two and a half to five times as much
+# setup as the hold that it takes, so each cell of the leg's worst hold path
 # from the pin on takes its SLVT twin, kept where the end's setup grows,
 # until the setup takes as many padding cells as the hold then needs, and
 # pad_from pads it. Returns the number of swaps.
