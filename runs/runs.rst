@@ -559,6 +559,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,764
      - divider branch balanced (skew 121.2 -> 91.8 ps at SS), bus inputs' hold in shift in the layout constraints, threshold step after the routed repair (hold at FF -10.0 -> +0.05 ps); two dropped trials on the hold-buffer share (7.16% with timing lost, 9.40%) (045_top_divider_branch_threshold_step.rst)
+   * - 046
+     - 2026-12-24
+     - d935f97
+     - top
+     - final, sign-off slack and electrical
+     - +1.8
+     - 0
+     - +0.33
+     - not read
+     - 0
+     - 3,613
+     - the kit's hold cells from the tree on, room for padding on the ready legs (SLVT twins ahead of the padding), every buffer in the repairs; hold-buffer share 9.38% -> 6.77% (met); four trials, two dropped (046_top_hold_cells_padding_room.rst)
    * - 078
      - 2026-12-24
      - 9a654e3
@@ -583,3 +595,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,764
      - partition SIGNOFF PASS (28), top SIGNOFF OPEN (28, ir on its 'tool:' rows), the project's scripts run with their listed misses; both DEFs equal runs 076 and 078 (079_clean_signoff.rst)
+   * - 080
+     - 2026-12-25
+     - d935f97
+     - top
+     - whole sign-off run
+     - +1.8
+     - 0
+     - +0.33
+     - not read
+     - 0
+     - 3,613
+     - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (080_signoff.rst)
