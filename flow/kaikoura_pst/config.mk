@@ -132,6 +132,14 @@ export ROUTED_ECO_SETUP_MARGIN = 1
 # parasitics as sign-off (0.0 against +0.05 ps of hold at FF in run 078),
 # so a swap may leave a path a quarter of a picosecond of setup.
 export ROUTED_ECO_VT_SETUP_KEEP = 0.25
+# Flat timing reads the tag-pipe outputs' hold at FF about 55 ps later than
+# the top's constraints do (make flat at d935f97: 54.6 ps in func and 55.9 ps
+# in shift on tp_flush_data), so those outputs take higher thresholds until
+# their hold at the top reaches 58 ps, 2 ps beyond the later reference (an
+# aim of 60 ps left flat hold 0.6 ps lower, since more of the strips'
+# registers changed and moved their leaves' arrivals; runs/047).
+export ROUTED_ECO_OUTPUT_HOLD_AIM   = 58
+export ROUTED_ECO_OUTPUT_HOLD_PORTS = tp_*
 # On these parasitics the flow reads the padded legs' setup within about
 # 1 ps of sign-off, so a padded leg keeps less setup than at the tree stage.
 # The tree stage's chains add levels, so the padding goes deeper.

@@ -162,11 +162,16 @@ routed_eco_extract 5_3_eco_final
 lassign [routed_eco_report "final"] line setup hold
 # the ends still short of hold take higher thresholds on their paths, which
 # moves no cell and no wire, so the same parasitics serve, and each swap's
-# setup is read on them as sign-off reads it; a swap keeps the setup
-# repair's own margin
+# setup is read on them as sign-off reads it; a swap keeps
+# ROUTED_ECO_VT_SETUP_KEEP of setup
+source [file join [file dirname [info script]] top_vt_pad.tcl]
+set ::vt_setup_keep $::env(ROUTED_ECO_VT_SETUP_KEEP)
 if {$hold < $eco_hold} {
-  source [file join [file dirname [info script]] top_vt_pad.tcl]
-  set ::vt_setup_keep $::env(ROUTED_ECO_VT_SETUP_KEEP)
   vt_pad
   routed_eco_report "final after threshold swaps"
+}
+# the tag-pipe outputs' hold for flat timing, by threshold too
+set ::vt_output_aim $::env(ROUTED_ECO_OUTPUT_HOLD_AIM)
+if {[vt_pad_outputs $::env(ROUTED_ECO_OUTPUT_HOLD_PORTS)]} {
+  routed_eco_report "final after output threshold swaps"
 }

@@ -86,3 +86,88 @@ proc vt_pad {} {
   puts "hold by threshold: $ends ends under the aim, $swaps cells to a higher threshold, $short ends still short"
   return $swaps
 }
+
+# Hold at the tag-pipe outputs for flat timing. Flat timing counts the die
+# pins' budgets from the mean of both levels, which at FF comes about 55 ps
+# after the top's own mean that the layout constraints count from (runs/047),
+# so the flush outputs meet hold at the top but not flat, while their setup
+# at SS has 36 ps or more to spare. Each output that matches the pattern and
+# has less hold at FF than ::vt_output_aim is walked from the port back to
+# its launching register, which is included: each cell takes the twin of the
+# next higher threshold, and keeps it where the output's hold grows, every
+# path through the cell, on its inputs and its outputs, keeps ::vt_setup_keep
+# of setup, and the hold at its inputs (a register's setup and hold times
+# change with it) stays at ::hold_aim or where it was; else it goes back.
+# Returns the number of swaps.
+proc vt_pad_cell_slack {inst side outputs} {
+  set worst ""
+  foreach iterm [$inst getITerms] {
+    if {!([$iterm isInputSignal] || ($outputs && [$iterm isOutputSignal]))} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $side]
+    if {![string is double -strict $slack]} continue
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+
+proc vt_pad_outputs {pattern} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set slower {SL L L R R R}
+  set swaps 0
+  set ends 0
+  set short 0
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] ne "output"} continue
+    set hold [get_property $port slack_min]
+    if {![string is double -strict $hold] || $hold >= $::vt_output_aim} continue
+    incr ends
+    set path [lindex [find_timing_paths -path_delay min -to $port] 0]
+    # the data cells from the port back to the launching register (a path
+    # lists its pins from the end back)
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+      lappend cells $inst
+      if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} break
+    }
+    foreach inst $cells {
+      while {[get_property $port slack_min] < $::vt_output_aim} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
+        set next [dict get $slower $vt]
+        if {$next eq $vt} break
+        set twin [$db findMaster ${stem}$next]
+        if {$twin eq "NULL"} break
+        set before [get_property $port slack_min]
+        set input_hold [vt_pad_cell_slack $inst slack_min 0]
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $twin
+        set setup [vt_pad_cell_slack $inst slack_max 1]
+        set hold_kept 1
+        if {$input_hold ne ""} {
+          set hold_kept [expr {[vt_pad_cell_slack $inst slack_min 0] >= min($input_hold, $::hold_aim)}]
+        }
+        if {[get_property $port slack_min] <= $before || $setup eq "" || $setup < $::vt_setup_keep || !$hold_kept} {
+          $inst swapMaster [$db findMaster $master]
+          $inst setDoNotTouch $held
+          break
+        }
+        $inst setDoNotTouch $held
+        incr swaps
+      }
+      if {[get_property $port slack_min] >= $::vt_output_aim} break
+    }
+    if {[get_property $port slack_min] < $::vt_output_aim} {
+      incr short
+    }
+  }
+  puts "output hold by threshold: $ends outputs under [format %.1f $::vt_output_aim] ps, $swaps cells to a higher threshold, $short outputs still short"
+  return $swaps
+}
