@@ -571,6 +571,18 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,613
      - the kit's hold cells from the tree on, room for padding on the ready legs (SLVT twins ahead of the padding), every buffer in the repairs; hold-buffer share 9.38% -> 6.77% (met); four trials, two dropped (046_top_hold_cells_padding_room.rst)
+   * - 047
+     - 2026-12-25
+     - a607787
+     - top
+     - final, sign-off slack and electrical
+     - +1.8
+     - 0
+     - +0.27
+     - not read
+     - 0
+     - 3,613
+     - the tag-pipe outputs under 58 ps of hold at FF take higher thresholds for the flat reference: flat hold -6.1 / -7.4 -> +1.4 / +0.1 ps (met), flat setup -34.3 ps open; an aim of 60 ps dropped (047_top_output_hold_flat.rst)
    * - 078
      - 2026-12-24
      - 9a654e3
@@ -607,3 +619,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,613
      - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (080_signoff.rst)
+   * - 081
+     - 2026-12-25
+     - a607787
+     - top
+     - whole sign-off run
+     - +1.8
+     - 0
+     - +0.27
+     - not read
+     - 0
+     - 3,613
+     - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (081_signoff.rst)

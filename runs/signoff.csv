@@ -15,10 +15,10 @@ kaikoura_pst,core_area_um2,238678
 kaikoura_pst,die_area_um2,241065
 kaikoura_pst,excepted_endpoints,30
 kaikoura_pst,exceptions,5
-kaikoura_pst,hold_slack_ns,0.000326
+kaikoura_pst,hold_slack_ns,0.000267
 kaikoura_pst,max_delays_ns,0.714
 kaikoura_pst,period_ns,0.714
-kaikoura_pst,power_mw,1380.64
+kaikoura_pst,power_mw,1380.56
 kaikoura_pst,setup_slack_ns,0.001808
 kaikoura_pst,synth_cells,17687
 kaikoura_pst,timed_endpoints,26284
