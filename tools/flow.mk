@@ -16,9 +16,10 @@ MACRO_LIBS := $(NLDM)/fakeregfile_128x64.lib
 SYNTH_DONT_USE  := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* SDF* ICG* DHL* DLL* DFFASRHQN*
 LAYOUT_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
 # the same list without the kit's hold cells (HB1xp67 to HB4xp67), for a
-# level whose hold repairs take them (PREFIX_TREE_DONT_USE, from the tree on)
-LAYOUT_DONT_USE_BUT_HOLD := *x1p*_ASAP7* A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* \
-	O*xp*_ASAP7* X*xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*
+# level whose hold repairs take them (PREFIX_TREE_DONT_USE, from the tree on):
+# its xp pattern gives way to the kit's other xp cells, by their first letters
+XP_BUT_HOLD := A*xp*_ASAP7* HAxp5_ASAP7* I*xp*_ASAP7* M*xp*_ASAP7* N*xp*_ASAP7* O*xp*_ASAP7* X*xp*_ASAP7*
+LAYOUT_DONT_USE_BUT_HOLD := $(patsubst *xp*_ASAP7*,$(XP_BUT_HOLD),$(LAYOUT_DONT_USE))
 
 FORCE:
 .PHONY: FORCE
