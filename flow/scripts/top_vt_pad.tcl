@@ -11,13 +11,14 @@
 # ::vt_setup_keep of setup at the slow corner; else it goes back. The
 # caller sets ::hold_aim and ::vt_setup_keep.
 
-# the worst setup slack over a cell's connected inputs
-proc vt_pad_setup_slack {inst} {
+# the worst slack on a side (slack_max or slack_min) over a cell's connected
+# inputs, and over its outputs too where outputs is 1; clock pins are left out
+proc vt_pad_cell_slack {inst side outputs} {
   set worst ""
   foreach iterm [$inst getITerms] {
-    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
-    set pin [get_pins [$inst getName]/[[$iterm getMTerm] getName]]
-    set slack [get_property $pin slack_max]
+    if {!([$iterm isInputSignal] || ($outputs && [$iterm isOutputSignal]))} continue
+    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
+    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $side]
     if {![string is double -strict $slack]} continue
     if {$worst eq "" || $slack < $worst} {
       set worst $slack
@@ -30,10 +31,45 @@ proc vt_pad_end_slack {end} {
   get_property $end slack_min
 }
 
-proc vt_pad {} {
-  set block [ord::get_db_block]
+# Raises a cell's threshold a step at a time while the end's hold (a pin or
+# a port) is under aim: a step is kept where the end's hold grows and the
+# cell's inputs keep ::vt_setup_keep of setup; with guard at 1 its outputs
+# must keep that setup too, and the hold at its inputs must stay at
+# ::hold_aim or where it was. Returns the number of steps kept.
+proc vt_pad_raise {inst end aim guard} {
   set db [ord::get_db]
   set slower {SL L L R R R}
+  set swaps 0
+  while {[vt_pad_end_slack $end] < $aim} {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
+    set next [dict get $slower $vt]
+    if {$next eq $vt} break
+    set twin [$db findMaster ${stem}$next]
+    if {$twin eq "NULL"} break
+    set before [vt_pad_end_slack $end]
+    set input_hold [expr {$guard ? [vt_pad_cell_slack $inst slack_min 0] : ""}]
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster $twin
+    set setup [vt_pad_cell_slack $inst slack_max $guard]
+    set hold_kept 1
+    if {$input_hold ne ""} {
+      set hold_kept [expr {[vt_pad_cell_slack $inst slack_min 0] >= min($input_hold, $::hold_aim)}]
+    }
+    if {[vt_pad_end_slack $end] <= $before || $setup eq "" || $setup < $::vt_setup_keep || !$hold_kept} {
+      $inst swapMaster [$db findMaster $master]
+      $inst setDoNotTouch $held
+      break
+    }
+    $inst setDoNotTouch $held
+    incr swaps
+  }
+  return $swaps
+}
+
+proc vt_pad {} {
+  set block [ord::get_db_block]
   set swaps 0
   set ends 0
   set short 0
@@ -57,26 +93,7 @@ proc vt_pad {} {
     }
     # from the start of the path
     foreach inst [lreverse $cells] {
-      while {[vt_pad_end_slack $end] < $::hold_aim} {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
-        set next [dict get $slower $vt]
-        if {$next eq $vt} break
-        set twin [$db findMaster ${stem}$next]
-        if {$twin eq "NULL"} break
-        set before [vt_pad_end_slack $end]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster $twin
-        set setup [vt_pad_setup_slack $inst]
-        if {[vt_pad_end_slack $end] <= $before || $setup eq "" || $setup < $::vt_setup_keep} {
-          $inst swapMaster [$db findMaster $master]
-          $inst setDoNotTouch $held
-          break
-        }
-        $inst setDoNotTouch $held
-        incr swaps
-      }
+      incr swaps [vt_pad_raise $inst $end $::hold_aim 0]
       if {[vt_pad_end_slack $end] >= $::hold_aim} break
     }
     if {[vt_pad_end_slack $end] < $::hold_aim} {
@@ -99,24 +116,8 @@ proc vt_pad {} {
 # of setup, and the hold at its inputs (a register's setup and hold times
 # change with it) stays at ::hold_aim or where it was; else it goes back.
 # Returns the number of swaps.
-proc vt_pad_cell_slack {inst side outputs} {
-  set worst ""
-  foreach iterm [$inst getITerms] {
-    if {!([$iterm isInputSignal] || ($outputs && [$iterm isOutputSignal]))} continue
-    if {[$iterm getNet] eq "NULL" || [[$iterm getMTerm] getSigType] eq "CLOCK"} continue
-    set slack [get_property [get_pins [$inst getName]/[[$iterm getMTerm] getName]] $side]
-    if {![string is double -strict $slack]} continue
-    if {$worst eq "" || $slack < $worst} {
-      set worst $slack
-    }
-  }
-  return $worst
-}
-
 proc vt_pad_outputs {pattern} {
   set block [ord::get_db_block]
-  set db [ord::get_db]
-  set slower {SL L L R R R}
   set swaps 0
   set ends 0
   set short 0
@@ -137,32 +138,8 @@ proc vt_pad_outputs {pattern} {
       if {[regexp {^(SDF|DFF|DHL|DLL)} [[$inst getMaster] getName]]} break
     }
     foreach inst $cells {
-      while {[get_property $port slack_min] < $::vt_output_aim} {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
-        set next [dict get $slower $vt]
-        if {$next eq $vt} break
-        set twin [$db findMaster ${stem}$next]
-        if {$twin eq "NULL"} break
-        set before [get_property $port slack_min]
-        set input_hold [vt_pad_cell_slack $inst slack_min 0]
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster $twin
-        set setup [vt_pad_cell_slack $inst slack_max 1]
-        set hold_kept 1
-        if {$input_hold ne ""} {
-          set hold_kept [expr {[vt_pad_cell_slack $inst slack_min 0] >= min($input_hold, $::hold_aim)}]
-        }
-        if {[get_property $port slack_min] <= $before || $setup eq "" || $setup < $::vt_setup_keep || !$hold_kept} {
-          $inst swapMaster [$db findMaster $master]
-          $inst setDoNotTouch $held
-          break
-        }
-        $inst setDoNotTouch $held
-        incr swaps
-      }
-      if {[get_property $port slack_min] >= $::vt_output_aim} break
+      incr swaps [vt_pad_raise $inst $port $::vt_output_aim 1]
+      if {[vt_pad_end_slack $port] >= $::vt_output_aim} break
     }
     if {[get_property $port slack_min] < $::vt_output_aim} {
       incr short
