@@ -58,7 +58,6 @@ module pst_axi_regs (
   localparam logic [9:0] FLUSH_RIGHT_WORD = 10'h00C;
   localparam logic [6:0] DROPS_BLOCK = 7'h002;
 
-  logic        live;
   logic        aw_held_q;
   logic [9:0]  aw_word_q;
   logic        w_held_q;
@@ -87,13 +86,13 @@ module pst_axi_regs (
   logic [31:0] read_data_q;
   logic        read_strobe;
 
-  // No transfer is accepted while the slave or the registers behind it are in reset, and ready and valid
-  // fall as soon as the AXI reset is asserted, before its first edge.
-  assign live = axi_rst_async_n & axi_rst_n;
+  // No transfer is accepted while the slave is in reset. The readies follow the synchronous reset alone, so
+  // that every flop here and the master see one handshake on each edge; the asynchronously asserted reset
+  // reaches only the valid outputs, which fall as soon as it is asserted.
 
   // write address and data, in either order
-  assign awready = live & ~aw_held_q & ~bvalid_q;
-  assign wready = live & ~w_held_q & ~bvalid_q;
+  assign awready = axi_rst_n & ~aw_held_q & ~bvalid_q;
+  assign wready = axi_rst_n & ~w_held_q & ~bvalid_q;
   assign commit = aw_held_q & w_held_q;
 
   always_ff @(posedge axi_clk) begin
@@ -190,7 +189,7 @@ module pst_axi_regs (
   end
 
   // read address
-  assign arready = live & ~ar_held_q & ~rvalid_q;
+  assign arready = axi_rst_n & ~ar_held_q & ~rvalid_q;
 
   always_ff @(posedge axi_clk) begin
     if (!axi_rst_n || ar_held_q) begin

@@ -18,6 +18,8 @@ module pst_deadline_timer (
   logic        high_equal_q;
   logic        low_reached_q;
   logic        reached;
+  logic [1:0]  run_q;
+  logic        window;
 
   // the carry into the upper half is the all-ones test of the lower half, to keep the carry chain at 16 bits
   assign low_full = &low_q;
@@ -57,11 +59,24 @@ module pst_deadline_timer (
     end
   end
 
-  // set on the edge at which elapsed passes the deadline
+  // reached compares the count of two edges before, so the miss may still be
+  // set for two edges after run falls: the counts of the last edges of a
+  // sequence, the DONE edge included, are compared too
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      run_q <= 2'b00;
+    end else begin
+      run_q <= {run_q[0], run};
+    end
+  end
+
+  assign window = run | run_q[0] | run_q[1];
+
+  // set two edges after the edge at which elapsed reaches the deadline
   always_ff @(posedge clk) begin
     if (!rst_n || clear) begin
       miss_q <= 1'b0;
-    end else if (run && reached) begin
+    end else if (window && reached) begin
       miss_q <= 1'b1;
     end
   end
