@@ -461,9 +461,13 @@ No port accepts a transfer while the logic behind it is in reset.
      - low
      - unchanged
      - low until a warning
-   * - AXI ready and valid outputs
+   * - ``s_axi_bvalid``, ``s_axi_rvalid``
      - low at once
      - low at once
+     - may rise once the ``axi_clk`` domain's synchroniser releases
+   * - ``s_axi_awready``, ``s_axi_wready``, ``s_axi_arready``
+     - low from the first ``axi_clk`` edge that samples the reset low
+     - low from the first ``axi_clk`` edge that samples the reset low
      - may rise once the ``axi_clk`` domain's synchroniser releases
    * - ``axi_clk_out``
      - keeps running, with one period stretched by a ``clk`` cycle where the divider takes its phase at the start and at the end of the reset
@@ -502,7 +506,7 @@ Where requests meet
    * - A flush port that stays not ready
      - The bank's flushes wait, its column never becomes done, and ``WALK_LIMIT`` leads to a final drain.
    * - A reset during an AXI transfer
-     - The transfer is aborted without a response. Under ``axi_rst_n`` alone a write whose address and data were both accepted may or may not have taken effect, and every other register keeps its value.
+     - The transfer is aborted without a response. Under ``axi_rst_n`` alone a write whose address and data have both been accepted, at the latest on the first ``axi_clk`` edge that samples the reset low, takes effect whole, any other write takes no effect, and every other register keeps its value.
    * - A core reset during tag-pipe traffic
      - Updates accepted before the reset, also those held in a slice, are lost with the tracked state. An offered flush is withdrawn without a transfer. The LLC must be reset with the tracker.
    * - A software walk cleared and requested again

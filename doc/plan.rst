@@ -330,7 +330,7 @@ The wait for the acks to fall after a token fall counts as drain time.
 A started sequence always runs to DONE, also when the warning falls during it, and only a core reset ends it early.
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
-``pf_miss`` rises two cycles after ``ELAPSED`` reaches ``DEADLINE``, because the compare is registered in halves ahead of the miss register, and stays high until the next sequence starts.
+``pf_miss`` rises two cycles after ``ELAPSED`` first equals or exceeds ``DEADLINE`` at an edge from the start of the sequence to DONE, the DONE edge included, because the compare is registered in halves ahead of the miss register, and it stays high until the next sequence starts.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.
@@ -430,7 +430,7 @@ Resets
 
 ``rst_n`` is the core reset and resets both domains.
 ``pst_reset_sync`` on ``clk`` clears two kit flops at once (``rst_async_n``) and releases them after two edges.
-A third, ordinary flop gives ``rst_sync_n``, so every flop behind it sees the assertion on the same edge.
+A third, ordinary flop gives ``rst_sync_n``, so every flop behind it sees the assertion on the same edge, and ``rst_async_n`` of ``clk`` drives nothing else.
 Each partition, and each side's tag-pipe slices, receives ``rst_sync_n`` through one repeater register in the spine and passes it through a two-stage reset pipeline.
 ``upd_ready`` is cleared from the first stage and the bank logic from the second, so the port refuses updates before the logic behind it is reset.
 The divider forces ``phase_q`` to 0 in the first cycle of reset and again in the first cycle after it, which gives a known phase even from an unknown power-up state.
@@ -440,8 +440,10 @@ The LLC must be reset with it.
 
 ``axi_rst_n`` resets the AXI slave's ``axi_clk`` logic alone.
 The ``axi_clk`` domain's synchroniser takes ``rst_n`` AND ``axi_rst_n`` and is built like the one on ``clk``.
-Every AXI ready and valid output is gated by ``axi_rst_async_n`` and falls as soon as either reset is asserted.
-An AXI reset alone aborts the transfer in progress without a response and keeps every register, the sequencer, the partitions and the initialization pass as they are.
+The AXI valid outputs (``s_axi_bvalid``, ``s_axi_rvalid``) are gated by ``axi_rst_async_n`` and fall as soon as either reset is asserted.
+The ready outputs follow the synchronous reset and are low from the first ``axi_clk`` edge that samples the reset low, so the slave's flops and the master see the same handshake on every edge.
+Beyond the synchroniser's own third flop, ``axi_rst_async_n`` reaches only the two valid outputs and no flop's data or enable input, so an AXI reset can drop a write but never tear one.
+An AXI reset alone aborts the transfer in progress without a response and keeps every register, the sequencer, the partitions and the initialization pass as they are, except for a write whose address and data have both been accepted (see the interface's Where requests meet).
 There is no reset of the ``clk`` domain alone.
 
 .. _reset-lengths:
