@@ -335,9 +335,11 @@ Bits 3 to 6 and 9 of STATUS, CORE_MISS, DRAIN_MISS and ELAPSED clear when a sequ
 Bits 7 and 8 are live and show whether the column's token has been high for ``TOKEN_HOLD`` cycles while the walk command was high outside CORE_FLUSH.
 FLUSH_LEFT and FLUSH_RIGHT follow the count arriving from their column while the walk command is high and keep the last such value while it is low.
 DROPS registers clear only on a core reset.
+A dropped update is counted from the fifth edge after its handshake at the die pins.
 ``CORE_MASK`` and the three limits are taken when a sequence starts, so a write during a sequence applies to the next one.
 A phase that reaches its limit ends after exactly that many cycles, and a limit of 0 acts as 1.
-``DEADLINE`` is compared every cycle.
+A phase that completes on the edge at which its limit runs out completes normally and records nothing.
+``DEADLINE`` is compared in every cycle of a sequence, so a write during a sequence applies at once.
 
 Partition ports
 ---------------
@@ -450,15 +452,15 @@ No port accepts a transfer while the logic behind it is in reset.
      - while ``axi_rst_n`` alone is low
      - after the reset
    * - ``tp_upd_ready``
-     - low from the slice's first reset stage
+     - low from the fourth edge that samples ``rst_n`` low (the slice's first reset stage)
      - unchanged
      - rises one cycle after the partition's ``upd_ready``, when the initialization pass ends
    * - ``tp_flush_valid``
-     - low
+     - low from the fifth edge that samples ``rst_n`` low
      - unchanged
      - low until the walk command rises
    * - ``core_flush_req``, ``dram_drain_req``, ``pf_*``
-     - low
+     - low from the second edge that samples ``rst_n`` low
      - unchanged
      - low until a warning
    * - ``s_axi_bvalid``, ``s_axi_rvalid``
@@ -494,7 +496,7 @@ Where requests meet
    * - Two updates to one set
      - Two in one cycle are impossible, because a set belongs to one pipe and a pipe takes one update a cycle. Successive updates to one line take effect in order and the last one wins. Updates to different ways of a set are independent.
    * - A repeated or stale flush
-     - Allowed and answered like the first. A flush of a line that is already clean gets no write-back. A clean update that the tag pipe sends for it again is harmless.
+     - Allowed and answered like the first. A stale flush names a line that was dirty at the die pins at some time from the cycle before the sequencer's walk register rose, or, for a flush held over a fall of the walk command, during the walk that picked it. A flush of a line that is already clean gets no write-back. A clean update that the tag pipe sends for it again is harmless.
    * - An AXI write and a sequencer update of one register
      - Cannot meet, because the registers that the sequencer updates are read-only and writes to them are ignored. A write to CTRL during a sequence changes only ``sw_walk``.
    * - A warning during a software walk
@@ -508,7 +510,7 @@ Where requests meet
    * - A reset during an AXI transfer
      - The transfer is aborted without a response. Under ``axi_rst_n`` alone a write whose address and data have both been accepted, at the latest on the first ``axi_clk`` edge that samples the reset low, takes effect whole, any other write takes no effect, and every other register keeps its value.
    * - A core reset during tag-pipe traffic
-     - Updates accepted before the reset, also those held in a slice, are lost with the tracked state. An offered flush is withdrawn without a transfer. The LLC must be reset with the tracker.
+     - Updates accepted before the reset, also those held in a slice, are lost with the tracked state. A flush still offered at the fifth edge that samples ``rst_n`` low is withdrawn without a transfer, and one may be taken before it. The LLC must be reset with the tracker.
    * - A software walk cleared and requested again
      - The walk command rises again only after it has been low for ``WALK_REST`` (130) cycles, so that the scrub clears every mark first. A request that ends earlier is not seen.
    * - A walk command that falls while flushes are held

@@ -172,6 +172,9 @@ The hold-off therefore counts from the last flush's handshake at the die pins, a
 The partition registers the slice's ``flush_empty`` and sees it one cycle late, so the bank also waits for the cycle after its own flush handshake, in which the register cannot yet show the flush in the slice.
 A line whose clean update has not arrived by then is flushed again, and the tag pipe must answer a repeated flush like the first.
 A slower round trip costs repeated flushes, never a lost line.
+In a walk without dirtying updates whose clean updates all arrive within 63 cycles of their flushes, the sequencer leaves LLC_WALK at most 224 cycles after the last flush handshake at the die pins.
+The bound adds the hold-off with the cycle of the registered ``flush_empty`` (65), the restart and the load of ``pass_pending`` (2), one pass of 128 reads, the macro read, the read data register, the summary clear and the bank's done (4), ``hop_out`` (1), two cycles for each of three further partitions (6), the spine's input register (1), ``TOKEN_HOLD`` (16) and the sequencer's state register (1).
+A fully dirty walk with 63-cycle round trips takes exactly that long, because the last flushes of every bank, those of partitions 0 and 4 among them, come on one edge.
 
 A bank is done when it is walking, its summary is zero and its read pipeline, queue, skid buffer and slice are empty.
 The partition is done when its eight banks are done.
@@ -254,14 +257,14 @@ A partition is never done while ``spine_walk`` is low.
 
 A column is done when its token has been high at the spine for 16 consecutive cycles (``TOKEN_HOLD``).
 The hold count runs while the walk command is high and is held at zero during CORE_FLUSH, so that no token seen before the cores have acknowledged can end the walk.
-The hold must exceed the delay from a tag-pipe update pin to the token at the spine, which is 12 cycles (estimate): 1 in the slice and 1 more for an update held in its second entry, 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
+The hold must exceed the delay from a tag-pipe update pin to the token at the spine, which is at most 12 cycles: 1 in the slice and 1 more for an update held in its second entry, 1 to the summary, 1 to the bank's done, 1 to ``hop_out``, 2 for each of three further partitions and 1 for the spine's input register.
 
 Sequencer
 ---------
 
 The sequencer runs on ``clk`` and has five states.
 ``pwr_fail_warn`` passes through a two-stage synchroniser, and the synchronised warning's rising edge starts a sequence.
-A warning that is high when reset ends also starts one.
+A warning that is high when reset ends also starts one, so a warning that is high at the pin on the second edge that samples ``rst_n`` high starts a sequence on the fourth such edge.
 The sequence starts at most 4 cycles after the warning rises at the pin.
 
 .. list-table::
@@ -301,6 +304,7 @@ Each masked core takes a four-phase handshake on ``core_flush_req`` and ``core_f
 A core has acknowledged when its ack is high while its request is high.
 Its ack means that every write-back of that core has reached the tracker's update ports.
 Each core's request falls once its ack has been seen, and any request still high falls when the sequencer leaves CORE_FLUSH.
+The sequencer registers every ack, so a request falls on the second edge that samples its ack high.
 The return of the acks to zero completes in the background.
 At ``CORE_LIMIT`` the cores that have not acknowledged are recorded in ``CORE_MISS``.
 
@@ -319,7 +323,7 @@ A final drain ignores the tokens and completes on the acks alone.
 At ``DRAIN_LIMIT`` the channels without a high ack to a high request are recorded, and the sequencer goes to DONE.
 
 After the core flush, dirtying updates can come only from cores that missed ``CORE_LIMIT`` or are outside ``CORE_MASK``.
-The token check catches such an update when it reaches its port earlier than the hop delay (see Hop word) before the drain completes.
+The token check catches such an update when its handshake at the die pins comes 12 or more cycles, the hop delay (see Hop word), before the edge at which the drain completes.
 
 Limits, deadline and DONE
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -331,9 +335,11 @@ A started sequence always runs to DONE, also when the warning falls during it, a
 
 The deadline timer (``ELAPSED``) counts the cycles from the start of the sequence to DONE, holds its value in DONE and saturates at its full 32-bit count.
 ``pf_miss`` rises two cycles after ``ELAPSED`` first equals or exceeds ``DEADLINE`` at an edge from the start of the sequence to DONE, the DONE edge included, because the compare is registered in halves ahead of the miss register, and it stays high until the next sequence starts.
+A ``DEADLINE`` of 0 therefore gives ``pf_miss`` two cycles after the start, and a ``DEADLINE`` written after DONE changes nothing.
 The deadline does not change the course of the sequence.
 
 DONE returns to IDLE when the synchronised warning is low and every ``core_flush_ack`` and ``dram_drain_ack`` is low.
+It returns on the later of the second edge that samples every acknowledge low and the third that samples the warning low.
 A later warning then starts a full new sequence, which clears the status and miss registers.
 
 Software walk
@@ -347,7 +353,8 @@ Walk rest
 ~~~~~~~~~
 
 After the walk command falls it stays low for at least ``WALK_REST`` (130) cycles, counted by a timer in the sequencer that a core reset clears.
-A software walk requested during the rest starts when the rest ends, and so does the walk command of LLC_WALK, whose phase timer runs meanwhile.
+The walk command rises again on the 131st edge after its fall at the earliest (``WALK_REST`` + 1).
+A software walk requested during the rest starts then, and so does the walk command of LLC_WALK, whose phase timer runs meanwhile.
 The rest covers the scrub of all 128 pairs of a bank at one a cycle and the two cycles of the walk command's way to the banks.
 
 
