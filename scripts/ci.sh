@@ -85,6 +85,7 @@ step targets_refuse 1 'top_flow after:partition_targets after:clock_targets' "ma
 
 # the RTL's reset from unknown, and the kept partition mutants against the testbench
 step reset_x 4 '' "make reset-x reset-x-refuses"
+step axi_reset_window 4 '' "make axi-reset-window axi-reset-window-refuses"
 step mutants_tb 2 '' "make mutants-tb"
 
 ci_start=$SECONDS
