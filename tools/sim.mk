@@ -113,3 +113,33 @@ reset-x-refuses:
 	grep '^four_state 1 0$$' $(RESET_ROOT)/refused/miss/status
 	grep -h -m 1 'not idle after reset' $(RESET_ROOT)/refused/state/random_*.log
 	grep '^random_[0-9]* 1 0$$' $(RESET_ROOT)/refused/state/status
+
+# An AXI reset whose pin falls inside the sampling window of an axi_clk edge with a handshake. Poppy has no
+# window, so the bench runs two copies of the spine whose pins fall just before and just after the edge and
+# resolves each flop of the second copy's AXI slave and synchroniser, bit by bit, to either copy's value.
+# The refusing run restores the readies' gating by axi_rst_async_n and must fail the register check.
+AXI_WINDOW_ROOT  ?= $(SIM_ROOT)/axi_reset_window
+AXI_WINDOW_BENCH := tb/cells/asap7_cells.sv tb/pst_axi_reset_window_tb.sv
+AXI_WINDOW_SIM = timeout 300 /usr/bin/time -f '%e s, %M kB' $(SIM_EXE) sim $(SIM_FLAGS) --timescale 1ns/1ps \
+	--top pst_axi_reset_window_tb
+AXI_WINDOW_SHOW := '^(address|data|read|target|flop|[0-9]+ write trials|PASS|FAIL|\()|^[0-9.]+ s,'
+
+.PHONY: axi-reset-window axi-reset-window-refuses
+axi-reset-window:
+	rm -rf $(AXI_WINDOW_ROOT)/good && mkdir -p $(AXI_WINDOW_ROOT)/good
+	$(AXI_WINDOW_SIM) $(PART_SOURCES) rtl/fakeregfile_128x64.sv $(AXI_WINDOW_BENCH) > $(AXI_WINDOW_ROOT)/good/sim.log 2>&1; \
+		status=$$?; grep -E $(AXI_WINDOW_SHOW) $(AXI_WINDOW_ROOT)/good/sim.log | head -60; \
+		test $$status -eq 0 && grep -q '^PASS [0-9]* trials' $(AXI_WINDOW_ROOT)/good/sim.log \
+		&& ! grep -q 'FAIL' $(AXI_WINDOW_ROOT)/good/sim.log
+
+axi-reset-window-refuses:
+	rm -rf $(AXI_WINDOW_ROOT)/refused && mkdir -p $(AXI_WINDOW_ROOT)/refused
+	cp -r rtl $(AXI_WINDOW_ROOT)/refused/
+	patch -p1 -d $(AXI_WINDOW_ROOT)/refused < tests/cases/axi_reset_live_gating.patch
+	! cmp -s rtl/pst_axi_regs.sv $(AXI_WINDOW_ROOT)/refused/rtl/pst_axi_regs.sv
+	$(AXI_WINDOW_SIM) $(addprefix $(AXI_WINDOW_ROOT)/refused/,$(PART_SOURCES) rtl/fakeregfile_128x64.sv) $(AXI_WINDOW_BENCH) \
+		> $(AXI_WINDOW_ROOT)/refused/sim.log 2>&1; \
+		status=$$?; grep -E $(AXI_WINDOW_SHOW) $(AXI_WINDOW_ROOT)/refused/sim.log | head -60; test $$status -eq 1
+	grep -q -E '^FAIL trial [0-9]+ draw [0-9]+ copy [AB]: [A-Z_]+ reads ' $(AXI_WINDOW_ROOT)/refused/sim.log
+	grep -E '^FAIL [0-9]+ of [0-9]+ trials' $(AXI_WINDOW_ROOT)/refused/sim.log
+	! grep -q -E '^PASS|^FAIL (setup|watchdog)' $(AXI_WINDOW_ROOT)/refused/sim.log
