@@ -128,10 +128,12 @@ export ROUTED_ECO_EXTRACT_TCL  = $(FLOW_SCRIPTS)/extract_routed.tcl
 export ROUTED_ECO_EXTRACTOR   ?= openroad
 export ROUTED_ECO_HOLD_MARGIN  = 2
 export ROUTED_ECO_SETUP_MARGIN = 1
-# The threshold step after the rounds reads setup and hold on the same
-# parasitics as sign-off (0.0 against +0.05 ps of hold at FF in run 078),
-# so a swap may leave a path a quarter of a picosecond of setup.
-export ROUTED_ECO_VT_SETUP_KEEP = 0.25
+# The threshold steps after the rounds read setup and hold on the same
+# parasitics as sign-off, within about half a picosecond (0.0 against +0.05
+# ps of hold at FF in run 078; +0.3 against -0.3 ps of setup at SS on a
+# tp_flush_ready leg whose register the output step had raised), so a swap
+# keeps a picosecond of setup on its path.
+export ROUTED_ECO_VT_SETUP_KEEP = 1
 # Flat timing reads the tag-pipe outputs' hold at FF about 55 ps later than
 # the top's constraints do (make flat at d935f97: 54.6 ps in func and 55.9 ps
 # in shift on tp_flush_data), so those outputs take higher thresholds until

@@ -5,12 +5,15 @@ source $::env(TOP_CONSTRAINTS)
 unset_case_analysis [get_ports scan_en]
 
 # shift paths
-# With the enable free, the chains' own paths would be timed at the core
-# period. They run only in shift mode, so their setup is bounded by the shift
-# period, which also holds where axi_clk captures, and their hold stays on the
-# launching edge. The scan ports take the shift mode's budgets.
+# The links into the partitions' scan inputs and into scan_out carry nothing
+# in func, where sign-off leaves them untimed, so their setup is bounded by
+# the shift period and their hold stays on the launching edge. The links into
+# the top's own scan inputs keep the core period, because sign-off times them
+# in func too: a partition's scan_out leaves its lockup latch on the falling
+# edge, so its link into a strip's flop has half a cycle. The scan ports take
+# the shift mode's budgets.
 set shift_period 10000.0
-set shift_ends [concat [get_pins */SI] [get_pins u_part*/scan_in] [get_ports scan_out]]
+set shift_ends [concat [get_pins u_part*/scan_in] [get_ports scan_out]]
 set_input_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_in]
 set_output_delay {*}$outside -max [expr {0.25 * $shift_period}] [get_ports scan_out]
 set_max_delay $shift_period -to $shift_ends

@@ -168,10 +168,43 @@ source [file join [file dirname [info script]] top_vt_pad.tcl]
 set ::vt_setup_keep $::env(ROUTED_ECO_VT_SETUP_KEEP)
 if {$hold < $eco_hold} {
   vt_pad
-  routed_eco_report "final after threshold swaps"
+  lassign [routed_eco_report "final after threshold swaps"] line setup hold
 }
 # the tag-pipe outputs' hold for flat timing, by threshold too
 set ::vt_output_aim $::env(ROUTED_ECO_OUTPUT_HOLD_AIM)
 if {[vt_pad_outputs $::env(ROUTED_ECO_OUTPUT_HOLD_PORTS)]} {
-  routed_eco_report "final after output threshold swaps"
+  lassign [routed_eco_report "final after output threshold swaps"] line setup hold
+}
+# the ends still short of setup take lower thresholds, where their hold
+# allows
+set ::setup_aim $eco_setup
+if {$setup < $eco_setup && [vt_relax_setup]} {
+  lassign [routed_eco_report "final after setup threshold swaps"] line setup hold
+}
+# the ends still short of hold take larger hold cells, with lower thresholds
+# on their setup paths; the larger cells are legalized and their nets routed
+# again
+if {$hold < $eco_hold} {
+  global_route -start_incremental
+  set sized [size_pad]
+  if {[llength $sized]} {
+    detailed_placement
+    foreach inst $sized {
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+          odb::dbWire_destroy $wire
+        }
+      }
+    }
+  }
+  global_route -end_incremental
+  if {[llength $sized]} {
+    global_connect
+    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+    routed_eco_extract 5_3_eco_sized
+    routed_eco_report "final after hold cell sizes"
+  }
 }

@@ -148,3 +148,195 @@ proc vt_pad_outputs {pattern} {
   puts "output hold by threshold: $ends outputs under [format %.1f $::vt_output_aim] ps, $swaps cells to a higher threshold, $short outputs still short"
   return $swaps
 }
+
+# Setup by threshold, the mirror of vt_pad. A round's setup repair is taken
+# back whole where its timing in full ends worse than it began, so a few ends
+# can stay a picosecond or two short of setup at SS while their hold at FF has
+# ten or more to spare (the tag-pipe inputs behind their hold cells, a
+# partition's scan_out into a strip's flop). Each end under ::setup_aim is
+# walked from the end back: each cell takes the twin of the next lower
+# threshold (RVT to LVT to SLVT, same footprint), and keeps it where the end's
+# setup grows and the hold on every pin of the cell stays at ::hold_aim or
+# where it was; else it goes back. Returns the number of swaps.
+proc vt_relax_setup {} {
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set faster {R L L SL SL SL}
+  set swaps 0
+  set ends 0
+  set short 0
+  set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $::setup_aim]
+  if {[llength $paths] >= 1000} {
+    utl::warn FLW 947 "setup by threshold: the search stops at 1000 ends under the aim, and ends beyond them are left as they are"
+  }
+  foreach path $paths {
+    set end [$path pin]
+    if {[get_property $end slack_max] >= $::setup_aim} continue
+    incr ends
+    set cells {}
+    foreach pin [[$path path] pins] {
+      if {[$pin is_top_level_port]} continue
+      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+      set master [[$inst getMaster] getName]
+      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
+      lappend cells $inst
+    }
+    foreach inst $cells {
+      while {[get_property $end slack_max] < $::setup_aim} {
+        set master [[$inst getMaster] getName]
+        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
+        set next [dict get $faster $vt]
+        if {$next eq $vt} break
+        set twin [$db findMaster ${stem}$next]
+        if {$twin eq "NULL"} break
+        set before [get_property $end slack_max]
+        set hold [vt_pad_cell_slack $inst slack_min 1]
+        if {$hold eq ""} break
+        set held [$inst isDoNotTouch]
+        $inst setDoNotTouch 0
+        $inst swapMaster $twin
+        set hold_after [vt_pad_cell_slack $inst slack_min 1]
+        if {[get_property $end slack_max] <= $before || $hold_after eq "" || $hold_after < min($hold, $::hold_aim)} {
+          $inst swapMaster [$db findMaster $master]
+          $inst setDoNotTouch $held
+          break
+        }
+        $inst setDoNotTouch $held
+        incr swaps
+      }
+      if {[get_property $end slack_max] >= $::setup_aim} break
+    }
+    if {[get_property $end slack_max] < $::setup_aim} {
+      incr short
+    }
+  }
+  puts "setup by threshold: $ends ends under the aim, $swaps cells to a lower threshold, $short ends still short"
+  return $swaps
+}
+
+# Hold by the size of the hold cells. An end whose path is already all RVT
+# can still miss hold at FF by a picosecond or two with 15 ps or more of setup
+# at SS, less than one more hold cell takes (an HB1xp67 in RVT adds about
+# 13 ps at FF and 35 ps at SS). A larger hold cell adds about 9 ps at FF for
+# 19 ps at SS, and a lower threshold on another cell of the path gives back
+# about three times as much setup as the hold that it takes, so together they
+# move the end by less than a cell. Each end under ::hold_aim takes the next
+# larger hold cell on its path, from the end back, while its hold grows; where
+# its setup then falls under ::vt_setup_keep, the cells of its worst setup
+# path take lower thresholds, each kept where the setup grows and the end's
+# hold stays at the aim. An end that ends short of either keeps nothing.
+# The larger cells overlap their neighbours until the caller legalizes them.
+# Returns the cells whose master changed.
+proc size_pad_path_cells {path} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
+proc size_pad_swap {inst master changes} {
+  upvar $changes undo
+  lappend undo [list $inst [[$inst getMaster] getName]]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc size_pad_undo {changes} {
+  foreach change [lreverse $changes] {
+    lassign $change inst master
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+  }
+}
+
+proc size_pad {} {
+  set faster {R L L SL SL SL}
+  set changed {}
+  set ends 0
+  set met 0
+  set paths [find_timing_paths -path_delay min -sort_by_slack -group_path_count 1000 \
+               -endpoint_path_count 1 -slack_max $::hold_aim]
+  foreach path $paths {
+    set end [$path pin]
+    set start_hold [get_property $end slack_min]
+    if {$start_hold >= $::hold_aim} continue
+    incr ends
+    set changes {}
+
+    # larger hold cells
+    foreach inst [size_pad_path_cells $path] {
+      while {[get_property $end slack_min] < $::hold_aim} {
+        if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
+        set before [get_property $end slack_min]
+        size_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt changes
+        if {[get_property $end slack_min] <= $before} {
+          size_pad_undo [list [lindex $changes end]]
+          set changes [lrange $changes 0 end-1]
+          break
+        }
+      }
+      if {[get_property $end slack_min] >= $::hold_aim} break
+    }
+
+    # setup back by lower thresholds on the worst setup path
+    if {[llength $changes] && [get_property $end slack_max] < $::vt_setup_keep} {
+      set setup_path [lindex [find_timing_paths -path_delay max -to $end] 0]
+      foreach inst [size_pad_path_cells $setup_path] {
+        while {[get_property $end slack_max] < $::vt_setup_keep} {
+          set master [[$inst getMaster] getName]
+          if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
+          set next [dict get $faster $vt]
+          if {$next eq $vt} break
+          set before [get_property $end slack_max]
+          set hold [vt_pad_cell_slack $inst slack_min 1]
+          if {$hold eq ""} break
+          size_pad_swap $inst ${stem}$next changes
+          set hold_after [vt_pad_cell_slack $inst slack_min 1]
+          if {[get_property $end slack_max] <= $before || $hold_after eq "" \
+                || $hold_after < min($hold, $::hold_aim) || [get_property $end slack_min] < $::hold_aim} {
+            size_pad_undo [list [lindex $changes end]]
+            set changes [lrange $changes 0 end-1]
+            break
+          }
+        }
+        if {[get_property $end slack_max] >= $::vt_setup_keep} break
+      }
+    }
+
+    # every changed cell keeps the setup on its pins
+    set kept [expr {[llength $changes] && [get_property $end slack_min] > $start_hold \
+                      && [get_property $end slack_max] >= $::vt_setup_keep}]
+    foreach change $changes {
+      set setup [vt_pad_cell_slack [lindex $change 0] slack_max 1]
+      if {$setup eq "" || $setup < $::vt_setup_keep} {
+        set kept 0
+      }
+    }
+    if {!$kept} {
+      size_pad_undo $changes
+      continue
+    }
+    if {[get_property $end slack_min] >= $::hold_aim} {
+      incr met
+    }
+    foreach change $changes {
+      lappend changed [lindex $change 0]
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts "hold by cell size: $ends ends under the aim, [llength $changed] cells changed, $met ends met"
+  return $changed
+}
