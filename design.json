@@ -61,7 +61,9 @@
                  "+test=warning",
                  "+test=drops",
                  "+test=review_walk +verilator+rand+reset+2",
-                 "+test=review_sequence"]
+                 "+test=review_sequence",
+                 "+test=deadline",
+                 "+test=deadline_long"]
   },
   "spec": "doc/interface.rst",
   "model": "model/pst_ref_model.sv",

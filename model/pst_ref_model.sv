@@ -34,6 +34,8 @@ package pst_ref_model;
   localparam int UPDATE_TO_SUMMARY = 1;
   // Sequencer: the sequence starts at most this many cycles after the warning rises at the pin
   localparam int SEQUENCE_START_BOUND = 4;
+  // Limits, deadline and DONE: edges from the one at which ELAPSED reaches DEADLINE to the rise of pf_miss
+  localparam int MISS_LATENCY = 2;
   // Initialization pass: rows written, and the rise of upd_ready after the rise of rst_n at the pin
   localparam int INIT_ROWS = 128;
   localparam int INIT_READY_BOUND = 140;

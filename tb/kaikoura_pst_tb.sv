@@ -423,7 +423,13 @@ module kaikoura_pst_tb;
       end
       if (dram_drain_req == 8'h00 && last_drain_req == 8'hFF) drain_fall_edge = cycle - 1;
       if (dram_drain_ack == 8'h00 && last_drain_ack != 8'h00) acks_fall_sample = cycle;
-      if (pf_miss === 1'b1 && last_pf_miss !== 1'b1) miss_edge = cycle;
+      if (pf_miss === 1'b1 && last_pf_miss !== 1'b1) begin
+        miss_edge = cycle;
+        if (!seq_running && cycle > done_edge + MISS_LATENCY)
+          fail($sformatf("pf_miss rose %0d cycles after DONE", cycle - done_edge));
+      end
+      if (pf_miss === 1'b0 && last_pf_miss === 1'b1 && !(pf_active === 1'b1 && last_pf_active !== 1'b1))
+        fail("pf_miss fell before the next sequence started");
       if (pf_done === 1'b1 && last_pf_done !== 1'b1) begin
         seq_running = 0;
         done_count++;
@@ -767,15 +773,21 @@ module kaikoura_pst_tb;
     return outcome;
   endfunction
 
-  // The miss is set only while the sequence runs, so a sequence that reaches DONE less than MISS_DELAY cycles
-  // after ELAPSED reaches DEADLINE ends without one.
-  localparam int MISS_DELAY = 2;
-
-  // read while the sequencer holds DONE
+  // Read while the sequencer holds DONE. The miss follows from ELAPSED and DEADLINE alone, so the caller's
+  // outcome must agree with them; DEADLINE is taken as it stood through the sequence.
   task automatic check_done(outcome_t outcome, string step);
     bit [31:0] elapsed;
+    bit reached;
     if (pf_done !== 1'b1) fail($sformatf("%s: not in DONE when its registers are read", step));
-    expect_register(ADDR_STATUS, done_status(outcome.miss, outcome.core_timeout, outcome.walk_timeout, outcome.drain_timeout),
+    read_register(ADDR_ELAPSED, elapsed);
+    if (longint'(elapsed) != done_edge - seq_start_edge)
+      fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
+                     done_edge - seq_start_edge));
+    reached = elapsed >= registers.deadline;
+    if (outcome.miss != reached)
+      fail($sformatf("%s: ELAPSED %0d and DEADLINE %0d, but the test expects %s", step, elapsed, registers.deadline,
+                     outcome.miss ? "a miss" : "none"));
+    expect_register(ADDR_STATUS, done_status(reached, outcome.core_timeout, outcome.walk_timeout, outcome.drain_timeout),
                     step);
     expect_register(ADDR_CORE_MISS, outcome.core_miss, step);
     expect_register(ADDR_DRAIN_MISS, {22'b0, outcome.drain_miss}, step);
@@ -783,15 +795,10 @@ module kaikoura_pst_tb;
       check_flush_count(ADDR_FLUSH_LEFT, flushes_left, tp_flush_valid[31:0], step);
       check_flush_count(ADDR_FLUSH_RIGHT, flushes_right, tp_flush_valid[63:32], step);
     end
-    read_register(ADDR_ELAPSED, elapsed);
-    if (longint'(elapsed) != done_edge - seq_start_edge)
-      fail($sformatf("%s: ELAPSED %0d, but DONE came %0d cycles after the sequence started", step, elapsed,
-                     done_edge - seq_start_edge));
-    if (!outcome.miss && longint'(elapsed) >= longint'(registers.deadline) + MISS_DELAY)
-      fail($sformatf("%s: ELAPSED %0d at least %0d beyond DEADLINE %0d without a miss", step, elapsed, MISS_DELAY,
-                     registers.deadline));
     expect_register(ADDR_ELAPSED, elapsed, $sformatf("%s, ELAPSED held in DONE", step));
-    if (pf_miss !== outcome.miss) fail($sformatf("%s: pf_miss %b at DONE", step, pf_miss));
+    if (pf_miss !== reached)
+      fail($sformatf("%s: pf_miss %b in DONE with ELAPSED %0d and DEADLINE %0d", step, pf_miss, elapsed,
+                     registers.deadline));
   endtask
 
   // The count is of the partitions' flush handshakes, so it also holds the flushes that wait in a slice, one
@@ -1277,10 +1284,10 @@ module kaikoura_pst_tb;
     cores.ack_max = 85;
     raise_warning();
     wait_until(UNTIL_DONE, 4000, "deadline miss");
-    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and pf_miss rises MISS_DELAY edges later,
+    // ELAPSED reaches DEADLINE on the 60th edge of the sequence, and pf_miss rises MISS_LATENCY edges later,
     // after the compare halves and the miss register; both edges are sampled a cycle late
     span = miss_edge - seq_start_edge;
-    if (span != 60 + MISS_DELAY) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
+    if (span != 60 + MISS_LATENCY) fail($sformatf("pf_miss rose %0d cycles after the sequence started, DEADLINE 60", span));
     outcome = normal_outcome();
     outcome.miss = 1;
     check_done(outcome, "deadline miss");
@@ -2230,9 +2237,129 @@ module kaikoura_pst_tb;
     tick(40);
   endtask
 
+  // Sequences of a fixed length for the deadline tests. Core 0 never answers, so CORE_FLUSH lasts its limit,
+  // and the columns cannot be done within a walk limit of 5. Each drain ack is driven six edges after the
+  // handshake sees its request, so the ack register takes it at the seventh edge and DONE follows at the eighth.
+  localparam int DEADLINE_WALK_LIMIT = 5;
+  localparam int DEADLINE_DRAIN_CYCLES = 8;
+  localparam int SWEEP_CORE_LIMIT = 10;
+  localparam int SWEEP_LENGTH = SWEEP_CORE_LIMIT + DEADLINE_WALK_LIMIT + DEADLINE_DRAIN_CYCLES;
+  localparam int LONG_CORE_LIMIT = 32'h0001_0100;
+  localparam int LONG_LENGTH = LONG_CORE_LIMIT + DEADLINE_WALK_LIMIT + DEADLINE_DRAIN_CYCLES;
+  localparam int LONG_UNREACHED = LONG_LENGTH + 1;
+  localparam int LONG_SWITCH = 32'h0001_0040;
+  localparam int LONG_DEADLINE = 32'h0001_0080;
+
+  task automatic setup_deadline_sequences(int core_limit);
+    write_register(ADDR_CORE_MASK, 32'h0000_0001);
+    write_register(ADDR_CORE_LIMIT, core_limit);
+    write_register(ADDR_WALK_LIMIT, DEADLINE_WALK_LIMIT);
+    cores.silent = 32'h0000_0001;
+    dram.ack_min = DEADLINE_DRAIN_CYCLES - 2;
+    dram.ack_max = DEADLINE_DRAIN_CYCLES - 2;
+  endtask
+
+  task automatic start_deadline_sequence(bit [31:0] deadline, string step);
+    write_register(ADDR_DEADLINE, deadline);
+    raise_warning();
+    wait_until(UNTIL_ACTIVE, 10, step);
+    if (pf_miss !== 1'b0) fail($sformatf("%s: pf_miss %b after the sequence started", step, pf_miss));
+  endtask
+
+  // The rest of a sequence under the DEADLINE that stands: the phase edges, the edge at which pf_miss rises or
+  // that it does not, and STATUS, ELAPSED and pf_miss in DONE and then in IDLE. A late DEADLINE, when given, is
+  // written in DONE.
+  task automatic finish_deadline_sequence(int core_limit, int length, string step, bit late = 0,
+                                          bit [31:0] late_deadline = 0);
+    bit miss = longint'(registers.deadline) <= longint'(length);
+    longint expected_rise = miss ? longint'(registers.deadline) + MISS_LATENCY : -1;
+    longint rise;
+    outcome_t outcome;
+    bit [31:0] status;
+
+    wait_until(UNTIL_DONE, length + 10, step);
+    while (cycle < seq_start_edge + length + MISS_LATENCY + 4) tick();
+
+    // phase edges, counted from the start edge S
+    if (walk_edge - seq_start_edge != core_limit || drain_edge - seq_start_edge != core_limit + DEADLINE_WALK_LIMIT
+        || done_edge - seq_start_edge != length)
+      fail($sformatf("%s: LLC_WALK, DRAM_DRAIN and DONE at S+%0d, S+%0d and S+%0d, expected S+%0d, S+%0d and S+%0d",
+                     step, walk_edge - seq_start_edge, drain_edge - seq_start_edge, done_edge - seq_start_edge,
+                     core_limit, core_limit + DEADLINE_WALK_LIMIT, length));
+
+    // rise of pf_miss
+    rise = miss_edge > seq_start_edge ? miss_edge - seq_start_edge : -1;
+    if (rise != expected_rise) begin
+      if (expected_rise < 0)
+        fail($sformatf("%s: pf_miss rose at S+%0d, but ELAPSED stops at %0d", step, rise, length));
+      else if (rise < 0)
+        fail($sformatf("%s: pf_miss never rose, expected at S+%0d with ELAPSED %0d at DONE", step, expected_rise, length));
+      else
+        fail($sformatf("%s: pf_miss rose at S+%0d, expected at S+%0d", step, rise, expected_rise));
+    end
+
+    outcome = normal_outcome();
+    outcome.miss = miss;
+    outcome.core_timeout = 1;
+    outcome.core_miss = 32'h0000_0001;
+    outcome.walk_timeout = 1;
+    outcome.drain_miss = 10'h300;
+    check_done(outcome, step);
+
+    if (late) begin
+      write_register(ADDR_DEADLINE, late_deadline);
+      tick(MISS_LATENCY + 4);
+      expect_register(ADDR_STATUS, done_status(miss, 1, 1, 0), $sformatf("%s, then %0d in DONE", step, late_deadline));
+      if (pf_miss !== miss)
+        fail($sformatf("%s: pf_miss %b after DEADLINE %0d was written in DONE", step, pf_miss, late_deadline));
+    end
+
+    // kept in IDLE until the next sequence starts
+    end_sequence(step);
+    tick(20);
+    status = done_status(miss, 1, 1, 0);
+    status[2:0] = STATE_IDLE;
+    expect_register(ADDR_STATUS, status, $sformatf("%s in IDLE", step));
+    expect_register(ADDR_ELAPSED, length, $sformatf("%s, ELAPSED in IDLE", step));
+    if (pf_miss !== miss) fail($sformatf("%s: pf_miss %b in IDLE", step, pf_miss));
+  endtask
+
+  // DEADLINE from ELAPSED - 5 to ELAPSED + 1 around a sequence of 23 cycles, so that it is reached on the
+  // edges before DONE, on the DONE edge, and not at all
+  task automatic test_deadline();
+    watchdog_cycles = 4000;
+    power_up();
+    setup_deadline_sequences(SWEEP_CORE_LIMIT);
+
+    // the sweep runs on past a failure, so that every failing DEADLINE is reported
+    if (error_limit < 16) error_limit = 16;
+    for (int deadline = SWEEP_LENGTH - 5; deadline <= SWEEP_LENGTH + 1; deadline++) begin
+      string step = $sformatf("DEADLINE %0d", deadline);
+      start_deadline_sequence(deadline, step);
+      finish_deadline_sequence(SWEEP_CORE_LIMIT, SWEEP_LENGTH, step, deadline > SWEEP_LENGTH, SWEEP_LENGTH - 5);
+    end
+  endtask
+
+  // The upper half of the deadline count, in one sequence past 65,536 cycles. ELAPSED + 1 stands through the
+  // carry and is not reached, then a lower DEADLINE with the same upper half is written while the sequence
+  // runs and is missed. A second sequence as long would double the run's time.
+  task automatic test_deadline_long();
+    string step = $sformatf("DEADLINE %0d, then %0d", LONG_UNREACHED, LONG_DEADLINE);
+    watchdog_cycles = LONG_LENGTH + 2000;
+    power_up();
+    setup_deadline_sequences(LONG_CORE_LIMIT);
+    start_deadline_sequence(LONG_UNREACHED, step);
+    while (cycle - seq_start_edge < LONG_SWITCH) tick();
+    if (pf_miss !== 1'b0) fail($sformatf("%s: pf_miss rose before the second DEADLINE was written", step));
+    write_register(ADDR_DEADLINE, LONG_DEADLINE);
+    if (cycle - seq_start_edge > LONG_DEADLINE - 8)
+      fail($sformatf("%s: the write ended at S+%0d, too late for the rise", step, cycle - seq_start_edge));
+    finish_deadline_sequence(LONG_CORE_LIMIT, LONG_LENGTH, step);
+  endtask
+
   bit started;
   string tests[] = '{"workload", "random", "reset_traffic", "reset_length", "warning", "drops", "review_walk",
-                     "review_sequence"};
+                     "review_sequence", "deadline", "deadline_long"};
 
   initial begin
     longint unsigned seed = 1;
@@ -2330,6 +2457,22 @@ module kaikoura_pst_tb;
     wait (started);
     if (test_name == "review_sequence") begin
       test_review_sequence();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "deadline") begin
+      test_deadline();
+      end_test();
+    end
+  end
+
+  initial begin
+    wait (started);
+    if (test_name == "deadline_long") begin
+      test_deadline_long();
       end_test();
     end
   end

@@ -153,6 +153,7 @@ module pst_tb_port_checker (
 
   // AXI domain
   longint last_axi_edge;
+  int axi_edges_in_reset;
   int writes_open;
   int reads_open;
   bit aw_seen;
@@ -171,6 +172,7 @@ module pst_tb_port_checker (
 
   initial begin
     last_axi_edge = -1;
+    axi_edges_in_reset = 0;
     writes_open = 0;
     reads_open = 0;
     aw_seen = 0;
@@ -205,11 +207,12 @@ module pst_tb_port_checker (
     end
   end
 
-  // ready and valid fall as soon as either reset is asserted
+  // The valids fall as soon as either reset is asserted. The readies follow the synchronised reset, whose
+  // assertion stage takes the pin's low at the first axi_clk edge in reset, so they may still be high there.
   always @(negedge rst_n or negedge axi_rst_n) begin
     #(drive_delay_ns / 4);
-    if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
-      fail($sformatf("AXI ready/valid %b just after reset assertion", {awready, wready, arready, bvalid, rvalid}));
+    if ({bvalid, rvalid} !== 2'b0)
+      fail($sformatf("AXI bvalid/rvalid %b just after reset assertion", {bvalid, rvalid}));
   end
 
   // forwarded clock: every other edge of clk, judged on known edges only
@@ -236,9 +239,14 @@ module pst_tb_port_checker (
     bit in_reset;
     in_reset = !rst_n || !axi_rst_n;
 
+    axi_edges_in_reset = in_reset ? axi_edges_in_reset + 1 : 0;
+
     if (in_reset) begin
-      if ({awready, wready, arready, bvalid, rvalid} !== 5'b0)
-        fail($sformatf("AXI ready/valid %b in reset", {awready, wready, arready, bvalid, rvalid}));
+      if ({bvalid, rvalid} !== 2'b0)
+        fail($sformatf("AXI bvalid/rvalid %b in reset", {bvalid, rvalid}));
+      if (axi_edges_in_reset > 1 && {awready, wready, arready} !== 3'b0)
+        fail($sformatf("AXI awready/wready/arready %b at axi_clk edge %0d in reset", {awready, wready, arready},
+                       axi_edges_in_reset));
       writes_open = 0;
       reads_open = 0;
       aw_seen = 0;
