@@ -182,29 +182,27 @@ if {$setup < $eco_setup && [vt_relax_setup]} {
   lassign [routed_eco_report "final after setup threshold swaps"] line setup hold
 }
 # the ends still short of hold take larger hold cells, with lower thresholds
-# on their setup paths; the larger cells are legalized and their nets routed
-# again
-if {$hold < $eco_hold} {
-  global_route -start_incremental
-  set sized [size_pad]
-  if {[llength $sized]} {
-    detailed_placement
-    foreach inst $sized {
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-          odb::dbWire_destroy $wire
-        }
+# on their setup paths, and so do the tag-pipe outputs still short of their
+# aim; the larger cells are legalized and their nets routed again
+global_route -start_incremental
+set sized [lsort -unique [concat [size_pad] [size_pad_outputs $::env(ROUTED_ECO_OUTPUT_HOLD_PORTS)]]]
+if {[llength $sized]} {
+  detailed_placement
+  foreach inst $sized {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
       }
     }
   }
-  global_route -end_incremental
-  if {[llength $sized]} {
-    global_connect
-    detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
-    routed_eco_extract 5_3_eco_sized
-    routed_eco_report "final after hold cell sizes"
-  }
+}
+global_route -end_incremental
+if {[llength $sized]} {
+  global_connect
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_3_eco_drc.rpt
+  routed_eco_extract 5_3_eco_sized
+  routed_eco_report "final after hold cell sizes"
 }

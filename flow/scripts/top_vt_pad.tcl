@@ -340,3 +340,42 @@ proc size_pad {} {
   puts "hold by cell size: $ends ends under the aim, [llength $changed] cells changed, $met ends met"
   return $changed
 }
+
+# The tag-pipe outputs that the output step left under ::vt_output_aim,
+# because their launching register has too little setup at its data input
+# to take a higher threshold, take larger hold cells (the port buffers are
+# HB1xp67) from the port back, while the output's hold grows and every pin of
+# the cell keeps ::vt_setup_keep of setup. Returns the cells changed.
+proc size_pad_outputs {pattern} {
+  set changed {}
+  set ends 0
+  set short 0
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] ne "output"} continue
+    set hold [get_property $port slack_min]
+    if {![string is double -strict $hold] || $hold >= $::vt_output_aim} continue
+    incr ends
+    set path [lindex [find_timing_paths -path_delay min -to $port] 0]
+    foreach inst [size_pad_path_cells $path] {
+      while {[get_property $port slack_min] < $::vt_output_aim} {
+        if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
+        set before [get_property $port slack_min]
+        set changes {}
+        size_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt changes
+        set setup [vt_pad_cell_slack $inst slack_max 1]
+        if {[get_property $port slack_min] <= $before || $setup eq "" || $setup < $::vt_setup_keep} {
+          size_pad_undo $changes
+          break
+        }
+        lappend changed $inst
+      }
+      if {[get_property $port slack_min] >= $::vt_output_aim} break
+    }
+    if {[get_property $port slack_min] < $::vt_output_aim} {
+      incr short
+    }
+  }
+  set changed [lsort -unique $changed]
+  puts "output hold by cell size: $ends outputs under [format %.1f $::vt_output_aim] ps, [llength $changed] cells changed, $short outputs still short"
+  return $changed
+}
