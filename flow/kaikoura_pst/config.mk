@@ -142,6 +142,11 @@ export ROUTED_ECO_VT_SETUP_KEEP = 1
 # registers changed and moved their leaves' arrivals; runs/047).
 export ROUTED_ECO_OUTPUT_HOLD_AIM   = 58
 export ROUTED_ECO_OUTPUT_HOLD_PORTS = tp_*
+# The outputs whose registers can't take a higher threshold then take larger
+# port buffers, which move no clock leaf. The later reference read up to
+# 60.3 ps at FF on the rebuilt top of 6726a00 (tp_flush_data[831], 58.0 ps
+# at the top and -2.3 ps flat), so this step aims 2 ps beyond it.
+export ROUTED_ECO_OUTPUT_SIZE_AIM   = 62
 # On these parasitics the flow reads the padded legs' setup within about
 # 1 ps of sign-off, so a padded leg keeps less setup than at the tree stage.
 # The tree stage's chains add levels, so the padding goes deeper.

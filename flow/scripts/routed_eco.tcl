@@ -184,6 +184,7 @@ if {$setup < $eco_setup && [vt_relax_setup]} {
 # the ends still short of hold take larger hold cells, with lower thresholds
 # on their setup paths, and so do the tag-pipe outputs still short of their
 # aim; the larger cells are legalized and their nets routed again
+set ::output_size_aim $::env(ROUTED_ECO_OUTPUT_SIZE_AIM)
 global_route -start_incremental
 set sized [lsort -unique [concat [size_pad] [size_pad_outputs $::env(ROUTED_ECO_OUTPUT_HOLD_PORTS)]]]
 if {[llength $sized]} {

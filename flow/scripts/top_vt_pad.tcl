@@ -341,11 +341,12 @@ proc size_pad {} {
   return $changed
 }
 
-# The tag-pipe outputs that the output step left under ::vt_output_aim,
-# because their launching register has too little setup at its data input
-# to take a higher threshold, take larger hold cells (the port buffers are
-# HB1xp67) from the port back, while the output's hold grows and every pin of
-# the cell keeps ::vt_setup_keep of setup. Returns the cells changed.
+# The tag-pipe outputs under ::output_size_aim take larger hold cells (the
+# port buffers are HB1xp67) from the port back, while the output's hold grows
+# and every pin of the cell keeps ::vt_setup_keep of setup. This reaches the
+# outputs whose launching register has too little setup at its data input to
+# take a higher threshold, and it changes no clock pin, so its aim can stand
+# above the threshold step's. Returns the cells changed.
 proc size_pad_outputs {pattern} {
   set changed {}
   set ends 0
@@ -353,11 +354,11 @@ proc size_pad_outputs {pattern} {
   foreach port [get_ports $pattern] {
     if {[get_property $port direction] ne "output"} continue
     set hold [get_property $port slack_min]
-    if {![string is double -strict $hold] || $hold >= $::vt_output_aim} continue
+    if {![string is double -strict $hold] || $hold >= $::output_size_aim} continue
     incr ends
     set path [lindex [find_timing_paths -path_delay min -to $port] 0]
     foreach inst [size_pad_path_cells $path] {
-      while {[get_property $port slack_min] < $::vt_output_aim} {
+      while {[get_property $port slack_min] < $::output_size_aim} {
         if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
         set before [get_property $port slack_min]
         set changes {}
@@ -369,13 +370,13 @@ proc size_pad_outputs {pattern} {
         }
         lappend changed $inst
       }
-      if {[get_property $port slack_min] >= $::vt_output_aim} break
+      if {[get_property $port slack_min] >= $::output_size_aim} break
     }
-    if {[get_property $port slack_min] < $::vt_output_aim} {
+    if {[get_property $port slack_min] < $::output_size_aim} {
       incr short
     }
   }
   set changed [lsort -unique $changed]
-  puts "output hold by cell size: $ends outputs under [format %.1f $::vt_output_aim] ps, [llength $changed] cells changed, $short outputs still short"
+  puts "output hold by cell size: $ends outputs under [format %.1f $::output_size_aim] ps, [llength $changed] cells changed, $short outputs still short"
   return $changed
 }
