@@ -63,8 +63,8 @@ Test runs are named as in the testbench, and layout checks by the script or sign
    * - DR-10
      - serious
      - Every flop resets at a clock edge. A master sees ``awready`` or ``rvalid`` still high at the edge at which the slave resets, or for the whole reset if ``axi_clk`` stops, and an update completing at the edge that resets its port register is lost.
-     - AXI ready and valid gated by the asynchronously asserted reset, ``axi_clk`` running through core reset, and ``upd_ready`` reset one stage ahead of the logic behind it.
-     - reset_traffic run, reset_length run, and the four-state reset simulation (``make reset-x``). Result: both runs pass in the sign-off bench and on both netlists from random starts (runs 023 and 024), and no control output is unknown after reset.
+     - AXI valid outputs gated by the asynchronously asserted reset, AXI readies low from the first ``axi_clk`` edge that samples the reset, one edge before the slave's flops reset, ``axi_clk`` running through core reset, and ``upd_ready`` reset one stage ahead of the logic behind it. The asynchronously asserted reset reaches no flop's data or enable input, so a reset inside a handshake's sampling window cannot tear a held write.
+     - reset_traffic run, reset_length run, the four-state reset simulation (``make reset-x``) and the reset-window bench (``make axi-reset-window``). Result: both runs pass in the sign-off bench and on both netlists from random starts, no control output is unknown after reset, and the reset-window bench passes 600 trials on the mended RTL and fails 388 with the readies gated by the asynchronous reset (runs/048).
    * - DR-11
      - serious
      - A core that never acknowledges, or a flush port held not ready, keeps the sequencer in one phase forever. The deadline flags a miss, but the walk and the drain never run.
