@@ -62,7 +62,7 @@ signoff:
 	signoff run signoff/pst_partition.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/pst_partition || status=1; \
 	signoff run signoff/kaikoura_pst.toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT)/kaikoura_pst || status=1; \
 	$(MAKE) ir-estimate ir-estimate-refuses signoff-taps signoff-taps-refuses || status=1; \
-	$(MAKE) -k targets clock-targets flat scan-shift reset-x equiv || status=1; \
+	$(MAKE) -k targets clock-targets flat scan-shift reset-x axi-reset-window equiv || status=1; \
 	$(MAKE) top-taps TAP_STAGE=6_final || status=1; \
 	exit $$status
 
