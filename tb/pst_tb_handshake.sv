@@ -75,6 +75,9 @@ module pst_tb_handshake #(
       end else begin
         countdown[i] = -1;
       end
+    end else begin
+      // a request withdrawn before its ack, as in a reset, leaves no count behind
+      foreach (countdown[i]) countdown[i] = -1;
     end
   end
 
