@@ -332,8 +332,8 @@ The tap report of the top's H-tree (``make top-taps``) and the flat timing repor
 Not signed off
 --------------
 
-The partition passes the sign-off command (runs 070 and 076); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
-The top's whole run 081 (layout of a607787) meets setup and hold in both modes at every corner, hold at FF by only 0.27 ps, and leaves the supply drop open: the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
-The project's own checks leave flat setup at the die pins and the flow check's readings on the router's extraction open; the top's hold-buffer share is met (6.77% against under 7%), and so is flat hold at the die pins.
-The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and every budget row is confirmed, while flat setup on the die-pin inputs (-34.3 ps at SS) is open, counted from the mean of both levels, and flat hold on ``tp_flush_data`` is met by 0.1 ps in shift.
+The partition passes the sign-off command (runs 070, 076 and 082); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
+The top's whole run 083 (layout of 2c8adf8) meets setup and hold in both modes at every corner, setup at SS by only 0.49 ps and hold at FF by 1.98 ps, and leaves the supply drop open: the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
+The project's own checks leave flat setup and flat hold at the die pins and the flow check's readings on the router's extraction open; the top's hold-buffer share is met (6.92% against under 7%).
+The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and every budget row is confirmed, while flat setup on the die-pin inputs (-36.2 ps at SS) and flat hold on ``tp_upd_ready`` (-1.1 ps at FF in func, -1.9 ps in shift) are open, counted from the mean of both levels.
 The figures of the Estimates section above are not signed off at any corner.

@@ -60,6 +60,11 @@ Bench time on the mended RTL, with all ten runs passing:
 
 The sign-off command notes runs over 40 s in all; the bench was already over it.
 
+Gate simulation in the first whole sign-off run of the rebuilt top failed both new runs from random and all-ones starts: the first sequence's drain ended at S+32 instead of S+23, with the channels' acks spread from S+22 to S+30.
+The same failure showed on the RTL with ``+verilator+rand+reset+2`` for seeds 1, 3, 5 and 6.
+The bench's handshake model cleared a channel's countdown only while some request or ack was high, so a count started by the random outputs before reset stayed behind (7, 9, 12 and 15 cycles at the drain's start).
+It now clears every count whenever no request or ack is high (2a26138); the ten runs then pass from zero, random (seeds 1 to 6) and all-ones starts on the RTL.
+
 The AXI reset's sampling window
 -------------------------------
 

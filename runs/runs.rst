@@ -583,6 +583,30 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,613
      - the tag-pipe outputs under 58 ps of hold at FF take higher thresholds for the flat reference: flat hold -6.1 / -7.4 -> +1.4 / +0.1 ps (met), flat setup -34.3 ps open; an aim of 60 ps dropped (047_top_output_hold_flat.rst)
+   * - 048
+     - 2026-12-25
+     - 27255e9
+     - RTL
+     - bench
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - not read
+     - the deadline miss at DONE and the AXI reset's sampling window: the deadline sweep fails for DEADLINE 22 and 23 on the RTL of 90706b6, the reset-window bench fails 388 of 600 trials there, and both pass on the mended RTL (048_rtl_fault_benches.rst)
+   * - 049
+     - 2026-12-25
+     - 2c8adf8
+     - top
+     - final, sign-off slack and electrical
+     - +0.49
+     - 0
+     - +1.98
+     - not read
+     - 0
+     - 3,651
+     - the top rebuilt after the RTL mends: scan links into the strips timed in func in the layout constraints, lower thresholds on setup ends, larger hold cells and port buffers with a 1 ps setup keep; sign-off -11.3 / -1.8 -> +0.49 / +1.98 ps, flat hold -1.1 / -1.9 ps open after three attempts (049_top_rebuild_after_rtl_mends.rst)
    * - 078
      - 2026-12-24
      - 9a654e3
@@ -631,3 +655,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,613
      - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, clocks, DRC, LVS, levels and mutants pass (081_signoff.rst)
+   * - 082
+     - 2026-12-25
+     - ccaebef
+     - partition
+     - whole sign-off run
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - SIGNOFF PASS, 28 passed, with the mended RTL in its bench; every figure as in run 076 (082_signoff.rst)
+   * - 083
+     - 2026-12-25
+     - 2a26138
+     - top
+     - whole sign-off run
+     - +0.49
+     - 0
+     - +1.98
+     - not read
+     - 0
+     - 3,651
+     - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, gate simulation, mutants (104 now caught), coverage without the deadline timer's exclusion, clocks, DRC, LVS and levels pass (083_signoff.rst)
