@@ -31,6 +31,22 @@ proc vt_pad_end_slack {end} {
   get_property $end slack_min
 }
 
+# the cells of a path from its end back (a path lists its pins from the end),
+# without registers, latches, clock gates and blocks
+proc vt_pad_path_cells {path} {
+  set block [ord::get_db_block]
+  set cells {}
+  foreach pin [[$path path] pins] {
+    if {[$pin is_top_level_port]} continue
+    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+    if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
+    set master [[$inst getMaster] getName]
+    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
+    lappend cells $inst
+  }
+  return $cells
+}
+
 # Raises a cell's threshold a step at a time while the end's hold (a pin or
 # a port) is under aim: a step is kept where the end's hold grows and the
 # cell's inputs keep ::vt_setup_keep of setup; with guard at 1 its outputs
@@ -69,7 +85,6 @@ proc vt_pad_raise {inst end aim guard} {
 }
 
 proc vt_pad {} {
-  set block [ord::get_db_block]
   set swaps 0
   set ends 0
   set short 0
@@ -82,17 +97,8 @@ proc vt_pad {} {
     set end [$path pin]
     if {[vt_pad_end_slack $end] >= $::hold_aim} continue
     incr ends
-    set cells {}
-    foreach pin [[$path path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
-      lappend cells $inst
-    }
     # from the start of the path
-    foreach inst [lreverse $cells] {
+    foreach inst [lreverse [vt_pad_path_cells $path]] {
       incr swaps [vt_pad_raise $inst $end $::hold_aim 0]
       if {[vt_pad_end_slack $end] >= $::hold_aim} break
     }
@@ -149,19 +155,89 @@ proc vt_pad_outputs {pattern} {
   return $swaps
 }
 
+# A master swap recorded in the list that changes names, as {inst master}
+# with the master it replaced, so that vt_pad_undo can take it back.
+proc vt_pad_swap {inst master changes} {
+  upvar $changes undo
+  lappend undo [list $inst [[$inst getMaster] getName]]
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $inst swapMaster [[ord::get_db] findMaster $master]
+  $inst setDoNotTouch $held
+}
+
+proc vt_pad_undo {changes} {
+  foreach change [lreverse $changes] {
+    lassign $change inst master
+    set held [$inst isDoNotTouch]
+    $inst setDoNotTouch 0
+    $inst swapMaster [[ord::get_db] findMaster $master]
+    $inst setDoNotTouch $held
+  }
+}
+
+# Lowers a cell's threshold a step at a time while the end's setup is under
+# aim: a step is kept where the end's setup grows and the hold on every pin of
+# the cell stays at ::hold_aim or where it was, and with end_hold at 1 where
+# the end's own hold stays at ::hold_aim too. Kept swaps are recorded in the
+# list that changes names. Returns the number of steps kept.
+proc vt_pad_lower {inst end aim end_hold changes} {
+  upvar $changes undo
+  set faster {R L L SL SL SL}
+  set swaps 0
+  while {[get_property $end slack_max] < $aim} {
+    if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} [[$inst getMaster] getName] -> stem vt]} break
+    set next [dict get $faster $vt]
+    if {$next eq $vt || [[ord::get_db] findMaster ${stem}$next] eq "NULL"} break
+    set before [get_property $end slack_max]
+    set hold [vt_pad_cell_slack $inst slack_min 1]
+    if {$hold eq ""} break
+    vt_pad_swap $inst ${stem}$next undo
+    set hold_after [vt_pad_cell_slack $inst slack_min 1]
+    if {[get_property $end slack_max] <= $before || $hold_after eq "" || $hold_after < min($hold, $::hold_aim)
+        || ($end_hold && [get_property $end slack_min] < $::hold_aim)} {
+      vt_pad_undo [list [lindex $undo end]]
+      set undo [lrange $undo 0 end-1]
+      break
+    }
+    incr swaps
+  }
+  return $swaps
+}
+
+# Gives a hold cell (HB1xp67 to HB3xp67) the next larger size a step at a
+# time while the end's hold is under aim: a step is kept where the end's hold
+# grows, and with setup_guard at 1 where every pin of the cell keeps
+# ::vt_setup_keep of setup. Kept swaps are recorded in the list that changes
+# names.
+proc vt_pad_enlarge {inst end aim setup_guard changes} {
+  upvar $changes undo
+  while {[get_property $end slack_min] < $aim} {
+    if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
+    set before [get_property $end slack_min]
+    vt_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt undo
+    set setup_short 0
+    if {$setup_guard} {
+      set setup [vt_pad_cell_slack $inst slack_max 1]
+      set setup_short [expr {$setup eq "" || $setup < $::vt_setup_keep}]
+    }
+    if {[get_property $end slack_min] <= $before || $setup_short} {
+      vt_pad_undo [list [lindex $undo end]]
+      set undo [lrange $undo 0 end-1]
+      break
+    }
+  }
+}
+
 # Setup by threshold, the mirror of vt_pad. A round's setup repair is taken
 # back whole where its timing in full ends worse than it began, so a few ends
 # can stay a picosecond or two short of setup at SS while their hold at FF has
 # ten or more to spare (the tag-pipe inputs behind their hold cells, a
 # partition's scan_out into a strip's flop). Each end under ::setup_aim is
-# walked from the end back: each cell takes the twin of the next lower
-# threshold (RVT to LVT to SLVT, same footprint), and keeps it where the end's
-# setup grows and the hold on every pin of the cell stays at ::hold_aim or
-# where it was; else it goes back. Returns the number of swaps.
+# walked from the end back, and each cell takes lower thresholds
+# (vt_pad_lower: RVT to LVT to SLVT, same footprint). Returns the number of
+# swaps.
 proc vt_relax_setup {} {
-  set block [ord::get_db_block]
-  set db [ord::get_db]
-  set faster {R L L SL SL SL}
   set swaps 0
   set ends 0
   set short 0
@@ -174,38 +250,9 @@ proc vt_relax_setup {} {
     set end [$path pin]
     if {[get_property $end slack_max] >= $::setup_aim} continue
     incr ends
-    set cells {}
-    foreach pin [[$path path] pins] {
-      if {[$pin is_top_level_port]} continue
-      set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-      if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
-      set master [[$inst getMaster] getName]
-      if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
-      lappend cells $inst
-    }
-    foreach inst $cells {
-      while {[get_property $end slack_max] < $::setup_aim} {
-        set master [[$inst getMaster] getName]
-        if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
-        set next [dict get $faster $vt]
-        if {$next eq $vt} break
-        set twin [$db findMaster ${stem}$next]
-        if {$twin eq "NULL"} break
-        set before [get_property $end slack_max]
-        set hold [vt_pad_cell_slack $inst slack_min 1]
-        if {$hold eq ""} break
-        set held [$inst isDoNotTouch]
-        $inst setDoNotTouch 0
-        $inst swapMaster $twin
-        set hold_after [vt_pad_cell_slack $inst slack_min 1]
-        if {[get_property $end slack_max] <= $before || $hold_after eq "" || $hold_after < min($hold, $::hold_aim)} {
-          $inst swapMaster [$db findMaster $master]
-          $inst setDoNotTouch $held
-          break
-        }
-        $inst setDoNotTouch $held
-        incr swaps
-      }
+    set changes {}
+    foreach inst [vt_pad_path_cells $path] {
+      incr swaps [vt_pad_lower $inst $end $::setup_aim 0 changes]
       if {[get_property $end slack_max] >= $::setup_aim} break
     }
     if {[get_property $end slack_max] < $::setup_aim} {
@@ -229,41 +276,7 @@ proc vt_relax_setup {} {
 # hold stays at the aim. An end that ends short of either keeps nothing.
 # The larger cells overlap their neighbours until the caller legalizes them.
 # Returns the cells whose master changed.
-proc size_pad_path_cells {path} {
-  set block [ord::get_db_block]
-  set cells {}
-  foreach pin [[$path path] pins] {
-    if {[$pin is_top_level_port]} continue
-    set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
-    if {$inst eq "NULL" || [lsearch -exact $cells $inst] >= 0} continue
-    set master [[$inst getMaster] getName]
-    if {[regexp {^(SDF|DFF|DHL|DLL|ICG)} $master] || [[$inst getMaster] isBlock]} continue
-    lappend cells $inst
-  }
-  return $cells
-}
-
-proc size_pad_swap {inst master changes} {
-  upvar $changes undo
-  lappend undo [list $inst [[$inst getMaster] getName]]
-  set held [$inst isDoNotTouch]
-  $inst setDoNotTouch 0
-  $inst swapMaster [[ord::get_db] findMaster $master]
-  $inst setDoNotTouch $held
-}
-
-proc size_pad_undo {changes} {
-  foreach change [lreverse $changes] {
-    lassign $change inst master
-    set held [$inst isDoNotTouch]
-    $inst setDoNotTouch 0
-    $inst swapMaster [[ord::get_db] findMaster $master]
-    $inst setDoNotTouch $held
-  }
-}
-
 proc size_pad {} {
-  set faster {R L L SL SL SL}
   set changed {}
   set ends 0
   set met 0
@@ -277,41 +290,16 @@ proc size_pad {} {
     set changes {}
 
     # larger hold cells
-    foreach inst [size_pad_path_cells $path] {
-      while {[get_property $end slack_min] < $::hold_aim} {
-        if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
-        set before [get_property $end slack_min]
-        size_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt changes
-        if {[get_property $end slack_min] <= $before} {
-          size_pad_undo [list [lindex $changes end]]
-          set changes [lrange $changes 0 end-1]
-          break
-        }
-      }
+    foreach inst [vt_pad_path_cells $path] {
+      vt_pad_enlarge $inst $end $::hold_aim 0 changes
       if {[get_property $end slack_min] >= $::hold_aim} break
     }
 
     # setup back by lower thresholds on the worst setup path
     if {[llength $changes] && [get_property $end slack_max] < $::vt_setup_keep} {
       set setup_path [lindex [find_timing_paths -path_delay max -to $end] 0]
-      foreach inst [size_pad_path_cells $setup_path] {
-        while {[get_property $end slack_max] < $::vt_setup_keep} {
-          set master [[$inst getMaster] getName]
-          if {![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem vt]} break
-          set next [dict get $faster $vt]
-          if {$next eq $vt} break
-          set before [get_property $end slack_max]
-          set hold [vt_pad_cell_slack $inst slack_min 1]
-          if {$hold eq ""} break
-          size_pad_swap $inst ${stem}$next changes
-          set hold_after [vt_pad_cell_slack $inst slack_min 1]
-          if {[get_property $end slack_max] <= $before || $hold_after eq "" \
-                || $hold_after < min($hold, $::hold_aim) || [get_property $end slack_min] < $::hold_aim} {
-            size_pad_undo [list [lindex $changes end]]
-            set changes [lrange $changes 0 end-1]
-            break
-          }
-        }
+      foreach inst [vt_pad_path_cells $setup_path] {
+        vt_pad_lower $inst $end $::vt_setup_keep 1 changes
         if {[get_property $end slack_max] >= $::vt_setup_keep} break
       }
     }
@@ -326,7 +314,7 @@ proc size_pad {} {
       }
     }
     if {!$kept} {
-      size_pad_undo $changes
+      vt_pad_undo $changes
       continue
     }
     if {[get_property $end slack_min] >= $::hold_aim} {
@@ -357,20 +345,13 @@ proc size_pad_outputs {pattern} {
     if {![string is double -strict $hold] || $hold >= $::output_size_aim} continue
     incr ends
     set path [lindex [find_timing_paths -path_delay min -to $port] 0]
-    foreach inst [size_pad_path_cells $path] {
-      while {[get_property $port slack_min] < $::output_size_aim} {
-        if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
-        set before [get_property $port slack_min]
-        set changes {}
-        size_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt changes
-        set setup [vt_pad_cell_slack $inst slack_max 1]
-        if {[get_property $port slack_min] <= $before || $setup eq "" || $setup < $::vt_setup_keep} {
-          size_pad_undo $changes
-          break
-        }
-        lappend changed $inst
-      }
+    set changes {}
+    foreach inst [vt_pad_path_cells $path] {
+      vt_pad_enlarge $inst $port $::output_size_aim 1 changes
       if {[get_property $port slack_min] >= $::output_size_aim} break
+    }
+    foreach change $changes {
+      lappend changed [lindex $change 0]
     }
     if {[get_property $port slack_min] < $::output_size_aim} {
       incr short
