@@ -147,6 +147,18 @@ export ROUTED_ECO_OUTPUT_HOLD_PORTS = tp_*
 # 60.3 ps at FF on the rebuilt top of 6726a00 (tp_flush_data[831], 58.0 ps
 # at the top and -2.3 ps flat), so this step aims 2 ps beyond it.
 export ROUTED_ECO_OUTPUT_SIZE_AIM   = 62
+# Flat timing reads the die inputs' setup at SS about 37 ps (tag-pipe
+# inputs) and 44 ps (core_flush_ack) below the top's constraints (make flat
+# at 2c8adf8: tp_upd_data[632] +0.5 ps at the top, -36.2 ps flat;
+# core_flush_ack[31] +8.6 and -35.8 ps), so the ends reached from them take
+# lower thresholds up to these aims, as far as their hold at FF stays at the
+# floor: the floor stands above the hold margin, since the flow's own check
+# reads these legs' hold up to 7 ps lower than the open extractor does.
+export ROUTED_ECO_INPUT_SETUP_AIMS  = tp_* 4 core_flush_ack* 11
+export ROUTED_ECO_INPUT_HOLD_FLOOR  = 8
+# The ends short of this hold at FF on the router's own extraction, which
+# the flow's check times, take higher thresholds as the last step.
+export ROUTED_ECO_CHECK_HOLD_AIM    = 0.5
 # On these parasitics the flow reads the padded legs' setup within about
 # 1 ps of sign-off, so a padded leg keeps less setup than at the tree stage.
 # The tree stage's chains add levels, so the padding goes deeper.

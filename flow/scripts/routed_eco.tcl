@@ -8,10 +8,10 @@
 # tree stage does (top_padding.tcl; the repair holds those nets), repairs
 # the other ends' hold and setup with cells left in place, and routes the
 # changes. Rounds stop once both corners meet their margins or a round
-# gains nothing; ends still short of hold then take higher thresholds
-# (top_vt_pad.tcl).
+# gains nothing; the threshold and size steps of top_vt_pad.tcl follow.
 # Settings: ROUTED_ECO_ROUNDS, ROUTED_ECO_HOLD_MARGIN, ROUTED_ECO_SETUP_MARGIN,
-# ROUTED_ECO_PAD_SETUP_KEEP and ROUTED_ECO_PAD_DEPTH.
+# ROUTED_ECO_PAD_SETUP_KEEP, ROUTED_ECO_PAD_DEPTH and the ROUTED_ECO_ settings
+# of the steps after the rounds (flow/kaikoura_pst/config.mk).
 
 proc routed_eco_extract {name} {
   set def $::env(RESULTS_DIR)/$name.def
@@ -181,6 +181,11 @@ set ::setup_aim $eco_setup
 if {$setup < $eco_setup && [vt_relax_setup]} {
   lassign [routed_eco_report "final after setup threshold swaps"] line setup hold
 }
+# the ends reached from the die inputs take lower thresholds up to their
+# aims for flat timing, where their hold allows
+if {[vt_relax_inputs $::env(ROUTED_ECO_INPUT_SETUP_AIMS) $::env(ROUTED_ECO_INPUT_HOLD_FLOOR)]} {
+  lassign [routed_eco_report "final after input threshold swaps"] line setup hold
+}
 # the ends still short of hold take larger hold cells, with lower thresholds
 # on their setup paths, and so do the tag-pipe outputs still short of their
 # aim; the larger cells are legalized and their nets routed again
@@ -207,3 +212,42 @@ if {[llength $sized]} {
   routed_eco_extract 5_3_eco_sized
   routed_eco_report "final after hold cell sizes"
 }
+
+# The flow's own check times the router's extraction, on which the layout
+# constraints take other reference registers, and there a few tag-pipe input
+# legs read up to 7 ps less hold at FF than on the open extractor's
+# parasitics. The ends under ROUTED_ECO_CHECK_HOLD_AIM on the router's
+# extraction take higher thresholds too, each swap keeping
+# ROUTED_ECO_VT_SETUP_KEEP of setup on that extraction, which reads setup
+# lower than sign-off's on most paths; a swap moves no wire. On the open
+# extractor's parasitics again, which take their own reference registers,
+# a swap is taken back where a path through the cell keeps less than
+# ROUTED_ECO_VT_SETUP_KEEP of setup.
+set spef $::env(RESULTS_DIR)/5_3_eco_check.spef
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $spef
+}
+file delete $spef
+read_sdc $::env(ROUTED_REPAIR_SDC)
+set_propagated_clock [all_clocks]
+set ::hold_aim $::env(ROUTED_ECO_CHECK_HOLD_AIM)
+routed_eco_report "router's extraction"
+set masters [vt_pad_masters]
+if {[vt_pad]} {
+  routed_eco_report "router's extraction after threshold swaps"
+}
+set changed [vt_pad_changed $masters]
+set ::hold_aim $eco_hold
+routed_eco_extract 5_3_eco_last
+set undone {}
+foreach change $changed {
+  set setup [vt_pad_cell_slack [lindex $change 0] slack_max 0]
+  if {$setup eq "" || $setup < $::vt_setup_keep} {
+    lappend undone $change
+  }
+}
+vt_pad_undo $undone
+puts "router's extraction: [llength $changed] cells to a higher threshold, [llength $undone] taken back for setup on the open extractor's parasitics"
+routed_eco_report "last"

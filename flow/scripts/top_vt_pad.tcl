@@ -176,6 +176,19 @@ proc vt_pad_undo {changes} {
   }
 }
 
+# The master of every cell, as {inst master} pairs, and those pairs whose
+# cell has another master since, which vt_pad_undo takes back.
+proc vt_pad_masters {} {
+  lmap inst [[ord::get_db_block] getInsts] {list $inst [[$inst getMaster] getName]}
+}
+
+proc vt_pad_changed {masters} {
+  lmap pair $masters {
+    if {[[[lindex $pair 0] getMaster] getName] eq [lindex $pair 1]} continue
+    set pair
+  }
+}
+
 # Lowers a cell's threshold a step at a time while the end's setup is under
 # aim: a step is kept where the end's setup grows and the hold on every pin of
 # the cell stays at ::hold_aim or where it was, and with end_hold at 1 where
@@ -329,12 +342,35 @@ proc size_pad {} {
   return $changed
 }
 
-# The tag-pipe outputs under ::output_size_aim take larger hold cells (the
-# port buffers are HB1xp67) from the port back, while the output's hold grows
-# and every pin of the cell keeps ::vt_setup_keep of setup. This reaches the
-# outputs whose launching register has too little setup at its data input to
-# take a higher threshold, and it changes no clock pin, so its aim can stand
-# above the threshold step's. Returns the cells changed.
+# Makes a port buffer (BUFx2 and up) the hold cell HB1xp67 of the same
+# threshold, the same function with more delay, kept where the end's hold
+# grows and, with setup_guard at 1, every pin of the cell keeps
+# ::vt_setup_keep of setup. The swap is recorded in the list that changes
+# names.
+proc vt_pad_hold_cell {inst end setup_guard changes} {
+  upvar $changes undo
+  if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} return
+  set before [get_property $end slack_min]
+  vt_pad_swap $inst HB1xp67_ASAP7_75t_$vt undo
+  set setup_short 0
+  if {$setup_guard} {
+    set setup [vt_pad_cell_slack $inst slack_max 1]
+    set setup_short [expr {$setup eq "" || $setup < $::vt_setup_keep}]
+  }
+  if {[get_property $end slack_min] <= $before || $setup_short} {
+    vt_pad_undo [list [lindex $undo end]]
+    set undo [lrange $undo 0 end-1]
+  }
+}
+
+# The tag-pipe outputs under ::output_size_aim take larger hold cells from
+# the port back, while the output's hold grows and every pin of the cell
+# keeps ::vt_setup_keep of setup; a port buffer that is a plain buffer (as
+# on some tp_upd_ready outputs, behind the inverter of their register's QN)
+# first becomes a hold cell. This reaches the outputs whose launching
+# register has too little setup on its other paths to take a higher
+# threshold, and it changes no clock pin, so its aim can stand above the
+# threshold step's. Returns the cells changed.
 proc size_pad_outputs {pattern} {
   set changed {}
   set ends 0
@@ -346,7 +382,11 @@ proc size_pad_outputs {pattern} {
     incr ends
     set path [lindex [find_timing_paths -path_delay min -to $port] 0]
     set changes {}
-    foreach inst [vt_pad_path_cells $path] {
+    set cells [vt_pad_path_cells $path]
+    if {[llength $cells]} {
+      vt_pad_hold_cell [lindex $cells 0] $port 1 changes
+    }
+    foreach inst $cells {
       vt_pad_enlarge $inst $port $::output_size_aim 1 changes
       if {[get_property $port slack_min] >= $::output_size_aim} break
     }
@@ -360,4 +400,48 @@ proc size_pad_outputs {pattern} {
   set changed [lsort -unique $changed]
   puts "output hold by cell size: $ends outputs under [format %.1f $::output_size_aim] ps, [llength $changed] cells changed, $short outputs still short"
   return $changed
+}
+
+# Setup of the die inputs for flat timing. Flat timing counts the die pins'
+# budgets from the mean clock arrival of both levels, which at SS comes
+# later than the top's own mean that the layout constraints count from, so
+# an input that meets setup at the top by a picosecond misses it flat by
+# the difference (about 37 ps on the tag-pipe inputs and 44 ps on
+# core_flush_ack in make flat at 2c8adf8). Each end reached from an input
+# that matches a pattern of aims ({pattern aim ...}) and has less setup at
+# SS than the pattern's aim is walked from the end back, and each cell takes
+# lower thresholds (vt_pad_lower), kept where the end's setup grows, the
+# end's hold stays at floor and the hold on every pin of the cell stays at
+# floor or where it was. Returns the number of swaps.
+proc vt_relax_inputs {aims floor} {
+  set kept_aim $::hold_aim
+  set ::hold_aim $floor
+  set swaps 0
+  set ends 0
+  set short 0
+  foreach {pattern aim} $aims {
+    set ports [lsearch -all -inline -glob [lmap port [all_inputs] {get_full_name $port}] $pattern]
+    if {![llength $ports]} continue
+    set paths [find_timing_paths -from [get_ports $ports] -path_delay max -sort_by_slack \
+                 -group_path_count 1000 -endpoint_path_count 1 -slack_max $aim]
+    if {[llength $paths] >= 1000} {
+      utl::warn FLW 948 "input setup by threshold: the search stops at 1000 ends under $aim ps from $pattern, and ends beyond them are left as they are"
+    }
+    foreach path $paths {
+      set end [$path pin]
+      if {[get_property $end slack_max] >= $aim} continue
+      incr ends
+      set changes {}
+      foreach inst [vt_pad_path_cells $path] {
+        incr swaps [vt_pad_lower $inst $end $aim 1 changes]
+        if {[get_property $end slack_max] >= $aim} break
+      }
+      if {[get_property $end slack_max] < $aim} {
+        incr short
+      }
+    }
+  }
+  set ::hold_aim $kept_aim
+  puts "input setup by threshold: $ends ends under their aims, $swaps cells to a lower threshold, $short ends still short"
+  return $swaps
 }
