@@ -679,3 +679,27 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,651
      - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows; slack, gate simulation, mutants (104 now caught), coverage without the deadline timer's exclusion, clocks, DRC, LVS and levels pass (083_signoff.rst)
+   * - 084
+     - 2026-12-25
+     - 666c2fd
+     - top
+     - final, sign-off slack and electrical
+     - +0.71
+     - 0
+     - +1.98
+     - not read
+     - 0
+     - 3,651
+     - rebuilt with the routed repair's plain port buffers to hold cells, input ends to lower thresholds and a last threshold step on the router's extraction: flat hold at FF +2.0 / +1.3 ps (-1.1 / -1.9 before), flat setup -34.3 ps (-36.2), flow check -0.6 / -0.4 ps (-2.5 / -1.2) (084_top_flat_die_pins.rst)
+   * - 085
+     - 2026-12-25
+     - 5928974
+     - top
+     - whole sign-off run
+     - +0.71
+     - 0
+     - +1.98
+     - not read
+     - 0
+     - 3,651
+     - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows, tried again and unchanged; slack, gate simulation, mutants, coverage, clocks, DRC, LVS and levels pass (085_signoff.rst)

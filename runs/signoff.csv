@@ -10,7 +10,7 @@ kaikoura_pst,bench_walk_cycles,15360
 kaikoura_pst,bench_walk_end_cycles,15369
 kaikoura_pst,bench_walk_end_ns,22395
 kaikoura_pst,bench_walk_start_ns,11429
-kaikoura_pst,cell_area_um2,3650.88
+kaikoura_pst,cell_area_um2,3650.64
 kaikoura_pst,core_area_um2,238678
 kaikoura_pst,die_area_um2,241065
 kaikoura_pst,excepted_endpoints,30
@@ -19,10 +19,10 @@ kaikoura_pst,hold_slack_ns,0.00198
 kaikoura_pst,max_delays_ns,0.714
 kaikoura_pst,period_ns,0.714
 kaikoura_pst,power_mw,1380.63
-kaikoura_pst,setup_slack_ns,0.000491
+kaikoura_pst,setup_slack_ns,0.000714
 kaikoura_pst,synth_cells,17625
 kaikoura_pst,timed_endpoints,26292
-kaikoura_pst,wire_length_um,244272
+kaikoura_pst,wire_length_um,244269
 pst_partition,bench_first_flush_cycles,9
 pst_partition,bench_held_flushes_after_fall,5
 pst_partition,bench_held_repeats_at_done,64
