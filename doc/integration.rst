@@ -332,7 +332,7 @@ The tap report of the top's H-tree (``make top-taps``) and the flat timing repor
 Not signed off
 --------------
 
-The partition passes the sign-off command (runs 070, 076 and 082); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
+The partition passes the sign-off command (runs 070, 076, 082 and 086); the top does not, and every open item stands in ``signoff/pending`` with its figure and cause.
 The top's whole run 085 (layout of 666c2fd) meets setup and hold in both modes at every corner, setup at SS by only 0.71 ps and hold at FF by 1.98 ps, and leaves the supply drop open: the drop is read with each partition's current drawn at one point of each of its pins, which the sign-off solver does, so its figure is not the grid's alone (runs/060), and ``make ir-estimate``, with the current spread over the pins, stands in as an estimate (runs/074).
 The project's own checks leave flat setup at the die pins and the flow check's readings on the router's extraction open; flat hold at the die pins and the top's hold-buffer share are met (6.92% against under 7%).
 The sign-off command does not judge flat timing, the views against their layouts, or whether the budgets of the two levels match, so those rest on ``make flat`` and its tables above, where every link is met and every budget row is confirmed, while flat setup on the die-pin inputs (-34.3 ps at SS, on ``tp_flush_ready``) is open and flat hold at the die pins is met by 2.0 ps at FF in func and 1.3 ps in shift, both counted from the mean of both levels.

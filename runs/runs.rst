@@ -703,3 +703,15 @@ Setup figures are at SS and hold at FF, in ps; overflow is the global router's, 
      - 0
      - 3,651
      - SIGNOFF OPEN, 28 passed: only ir open, on its 'tool:' rows, tried again and unchanged; slack, gate simulation, mutants, coverage, clocks, DRC, LVS and levels pass (085_signoff.rst)
+   * - 086
+     - 2026-12-25
+     - d7de948
+     - partition
+     - whole sign-off run
+     - +10.6
+     - 0
+     - +3.5
+     - not read
+     - 0
+     - 9,715
+     - SIGNOFF PASS, 28 passed, with the bench's handshake model of 2a26138 in its gate simulation (16 of 16); every figure as in run 082 (086_signoff.rst)
