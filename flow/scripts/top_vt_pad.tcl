@@ -218,27 +218,35 @@ proc vt_pad_lower {inst end aim end_hold changes} {
   return $swaps
 }
 
+# Gives a cell another master for the end's hold: the swap is kept where the
+# end's hold grows and, with setup_guard at 1, every pin of the cell keeps
+# ::vt_setup_keep of setup, and is then recorded in the list that changes
+# names; else it goes back. Returns 1 where it is kept.
+proc vt_pad_hold_swap {inst master end setup_guard changes} {
+  upvar $changes undo
+  set before [get_property $end slack_min]
+  vt_pad_swap $inst $master undo
+  set setup_short 0
+  if {$setup_guard} {
+    set setup [vt_pad_cell_slack $inst slack_max 1]
+    set setup_short [expr {$setup eq "" || $setup < $::vt_setup_keep}]
+  }
+  if {[get_property $end slack_min] <= $before || $setup_short} {
+    vt_pad_undo [list [lindex $undo end]]
+    set undo [lrange $undo 0 end-1]
+    return 0
+  }
+  return 1
+}
+
 # Gives a hold cell (HB1xp67 to HB3xp67) the next larger size a step at a
-# time while the end's hold is under aim: a step is kept where the end's hold
-# grows, and with setup_guard at 1 where every pin of the cell keeps
-# ::vt_setup_keep of setup. Kept swaps are recorded in the list that changes
-# names.
+# time while the end's hold is under aim, each step as vt_pad_hold_swap keeps
+# it.
 proc vt_pad_enlarge {inst end aim setup_guard changes} {
   upvar $changes undo
   while {[get_property $end slack_min] < $aim} {
     if {![regexp {^HB([1-3])xp67_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> size vt]} break
-    set before [get_property $end slack_min]
-    vt_pad_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt undo
-    set setup_short 0
-    if {$setup_guard} {
-      set setup [vt_pad_cell_slack $inst slack_max 1]
-      set setup_short [expr {$setup eq "" || $setup < $::vt_setup_keep}]
-    }
-    if {[get_property $end slack_min] <= $before || $setup_short} {
-      vt_pad_undo [list [lindex $undo end]]
-      set undo [lrange $undo 0 end-1]
-      break
-    }
+    if {![vt_pad_hold_swap $inst HB[expr {$size + 1}]xp67_ASAP7_75t_$vt $end $setup_guard undo]} break
   }
 }
 
@@ -250,28 +258,37 @@ proc vt_pad_enlarge {inst end aim setup_guard changes} {
 # walked from the end back, and each cell takes lower thresholds
 # (vt_pad_lower: RVT to LVT to SLVT, same footprint). Returns the number of
 # swaps.
-proc vt_relax_setup {} {
+# Walks each setup path whose end is under aim from the end back, each cell
+# taking lower thresholds (vt_pad_lower, with end_hold as there) until the
+# end reaches aim. Returns {ends swaps short}: the ends under aim, the swaps
+# kept and the ends still under aim.
+proc vt_relax_paths {paths aim end_hold} {
   set swaps 0
   set ends 0
   set short 0
+  foreach path $paths {
+    set end [$path pin]
+    if {[get_property $end slack_max] >= $aim} continue
+    incr ends
+    set changes {}
+    foreach inst [vt_pad_path_cells $path] {
+      incr swaps [vt_pad_lower $inst $end $aim $end_hold changes]
+      if {[get_property $end slack_max] >= $aim} break
+    }
+    if {[get_property $end slack_max] < $aim} {
+      incr short
+    }
+  }
+  list $ends $swaps $short
+}
+
+proc vt_relax_setup {} {
   set paths [find_timing_paths -path_delay max -sort_by_slack -group_path_count 1000 \
                -endpoint_path_count 1 -slack_max $::setup_aim]
   if {[llength $paths] >= 1000} {
     utl::warn FLW 947 "setup by threshold: the search stops at 1000 ends under the aim, and ends beyond them are left as they are"
   }
-  foreach path $paths {
-    set end [$path pin]
-    if {[get_property $end slack_max] >= $::setup_aim} continue
-    incr ends
-    set changes {}
-    foreach inst [vt_pad_path_cells $path] {
-      incr swaps [vt_pad_lower $inst $end $::setup_aim 0 changes]
-      if {[get_property $end slack_max] >= $::setup_aim} break
-    }
-    if {[get_property $end slack_max] < $::setup_aim} {
-      incr short
-    }
-  }
+  lassign [vt_relax_paths $paths $::setup_aim 0] ends swaps short
   puts "setup by threshold: $ends ends under the aim, $swaps cells to a lower threshold, $short ends still short"
   return $swaps
 }
@@ -343,24 +360,11 @@ proc size_pad {} {
 }
 
 # Makes a port buffer (BUFx2 and up) the hold cell HB1xp67 of the same
-# threshold, the same function with more delay, kept where the end's hold
-# grows and, with setup_guard at 1, every pin of the cell keeps
-# ::vt_setup_keep of setup. The swap is recorded in the list that changes
-# names.
+# threshold, the same function with more delay, as vt_pad_hold_swap keeps it.
 proc vt_pad_hold_cell {inst end setup_guard changes} {
   upvar $changes undo
   if {![regexp {^BUFx[0-9]+f?_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} return
-  set before [get_property $end slack_min]
-  vt_pad_swap $inst HB1xp67_ASAP7_75t_$vt undo
-  set setup_short 0
-  if {$setup_guard} {
-    set setup [vt_pad_cell_slack $inst slack_max 1]
-    set setup_short [expr {$setup eq "" || $setup < $::vt_setup_keep}]
-  }
-  if {[get_property $end slack_min] <= $before || $setup_short} {
-    vt_pad_undo [list [lindex $undo end]]
-    set undo [lrange $undo 0 end-1]
-  }
+  vt_pad_hold_swap $inst HB1xp67_ASAP7_75t_$vt $end $setup_guard undo
 }
 
 # The tag-pipe outputs under ::output_size_aim take larger hold cells from
@@ -409,10 +413,10 @@ proc size_pad_outputs {pattern} {
 # the difference (about 37 ps on the tag-pipe inputs and 44 ps on
 # core_flush_ack in make flat at 2c8adf8). Each end reached from an input
 # that matches a pattern of aims ({pattern aim ...}) and has less setup at
-# SS than the pattern's aim is walked from the end back, and each cell takes
-# lower thresholds (vt_pad_lower), kept where the end's setup grows, the
-# end's hold stays at floor and the hold on every pin of the cell stays at
-# floor or where it was. Returns the number of swaps.
+# SS than the pattern's aim takes lower thresholds on its path
+# (vt_relax_paths), kept where the end's setup grows, the end's hold stays at
+# floor and the hold on every pin of the cell stays at floor or where it was.
+# Returns the number of swaps.
 proc vt_relax_inputs {aims floor} {
   set kept_aim $::hold_aim
   set ::hold_aim $floor
@@ -427,19 +431,10 @@ proc vt_relax_inputs {aims floor} {
     if {[llength $paths] >= 1000} {
       utl::warn FLW 948 "input setup by threshold: the search stops at 1000 ends under $aim ps from $pattern, and ends beyond them are left as they are"
     }
-    foreach path $paths {
-      set end [$path pin]
-      if {[get_property $end slack_max] >= $aim} continue
-      incr ends
-      set changes {}
-      foreach inst [vt_pad_path_cells $path] {
-        incr swaps [vt_pad_lower $inst $end $aim 1 changes]
-        if {[get_property $end slack_max] >= $aim} break
-      }
-      if {[get_property $end slack_max] < $aim} {
-        incr short
-      }
-    }
+    lassign [vt_relax_paths $paths $aim 1] pattern_ends pattern_swaps pattern_short
+    incr ends $pattern_ends
+    incr swaps $pattern_swaps
+    incr short $pattern_short
   }
   set ::hold_aim $kept_aim
   puts "input setup by threshold: $ends ends under their aims, $swaps cells to a lower threshold, $short ends still short"
